@@ -1,0 +1,306 @@
+Interface specification
+=======================
+
+The IOMMU range-translation subsystem translates the virtual addresses of DMA bursts into physical addresses for one pair of HBM3 stacks. It consists of eight identical translation slices (``iommu_slice``, instances ``u_slice_0`` to ``u_slice_7``) and the top level ``iommu_top``, which holds the shared walker, the configuration registers, the reset synchronizers and the spine registers. This document gives what is seen at the ports and registers of both levels. The plan (Design plan) gives the structure, floorplan and clocking behind it.
+
+Addresses and formats
+---------------------
+
+Virtual addresses are 48 bits and physical addresses 44 bits. Pages are 4 KB. The virtual page number (VPN) is VA[47:12] (36 bits) and the physical page number (PPN) is PA[43:12] (32 bits). Every address on the memory port and in the configuration registers is a byte address.
+
+A DMA burst carries ``req_len`` in the AXI encoding, so it has ``req_len`` + 1 beats. A beat is 32 bytes. The burst covers the bytes from ``req_vaddr`` to ``req_vaddr`` + 32 x (``req_len`` + 1) - 1. A burst must not cross a 4 KB boundary. A slice detects a burst that does, and returns it with ``out_fault`` set, whatever the caches hold. Because ranges are whole pages, a burst inside one page is inside one range or outside every range.
+
+Range descriptors
+~~~~~~~~~~~~~~~~~
+
+Software keeps up to 4,096 range descriptors in memory, in one array of 16-byte entries starting at ``DESC_BASE``. Entry *i* is read as one 128-bit beat at ``DESC_BASE`` + 16 x *i*.
+
+========== ======= ==========================================================
+bits       field   meaning
+========== ======= ==========================================================
+[35:0]     base    first VPN of the range
+[71:36]    limit   last VPN of the range (inclusive)
+[107:72]   offset  added to the VPN, modulo 2^32, to give the PPN
+[108]      read    reads are allowed
+[109]      write   writes are allowed
+[127:110]  \-      ignored
+========== ======= ==========================================================
+
+The array must be sorted by base, in ascending order, with base <= limit and no two ranges overlapping. ``DESC_COUNT`` entries are used. A VPN lies in descriptor *i* when base <= VPN <= limit. The translated address is PA = {(VPN + offset) mod 2^32, VA[11:0]}. If the array breaks these rules, translations are undefined, but every request is still answered.
+
+Page tables
+~~~~~~~~~~~
+
+A VPN that lies in no range is translated by a four-level page table rooted at ``ROOT`` (4 KB aligned). Level *l* (0 to 3) is indexed by VPN[35 - 9l : 27 - 9l], and its 64-bit entry is read at table + 8 x index. Every read on the memory port is one 16-byte beat, so an entry is the half of the beat that address bit 3 selects.
+
+========== ======= ==========================================================
+bits       field   meaning
+========== ======= ==========================================================
+[0]        valid   the entry is valid
+[1]        read    reads are allowed (level 3 only)
+[2]        write   writes are allowed (level 3 only)
+[11:3]     \-      ignored
+[43:12]    address next table (levels 0 to 2), or the PPN (level 3)
+[63:44]    \-      ignored
+========== ======= ==========================================================
+
+An entry with valid = 0 at any level, or an error response to any read of the lookup, ends the lookup with a fault.
+
+Translation
+-----------
+
+A request is translated as follows:
+
+#. A burst that crosses a 4 KB boundary faults.
+#. If the VPN lies in a range, the range gives the PPN and the permissions.
+#. Otherwise the page table gives them. A missing entry or a memory error faults.
+#. A read needs the read permission, and a write the write permission. Without it the request faults.
+
+A faulting request is returned on ``out_*`` with ``out_fault`` = 1 and ``out_paddr`` = 0. Every accepted request gives exactly one output. ``out_len``, ``out_write`` and ``out_stream`` are copies of the request's fields.
+
+Order. Outputs of one stream leave in the order in which their requests were accepted. The order between streams is free. A miss stalls only its own stream.
+
+Latency. A request that hits at its first lookup and meets ``out_ready`` high reaches ``out_valid`` 4 cycles after it was accepted: accepted at edge *n*, ``out_valid`` is high from edge *n* + 4 (at most 7 by the requirements).
+
+Throughput. With ``out_ready`` high and every request a range hit, a slice accepts one request every cycle, in any mix of its four streams.
+
+Slice ports
+-----------
+
+Every port is synchronous to ``clk``, rising edge. Outputs come from flops. Every input is registered at the pin, except ``req_*`` and ``out_ready``, which meet the skid buffer and egress queue.
+
+DMA request and translated output (outer long edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== =====================================================
+port           dir   width meaning
+============== ===== ===== =====================================================
+req_valid      in    1     a request is offered
+req_ready      out   4     one bit for each stream; a request of stream *s* is taken at an edge where ``req_valid`` and ``req_ready[s]`` are high and ``req_stream`` = *s*
+req_vaddr      in    48    virtual address
+req_len        in    8     beats - 1
+req_write      in    1     1 for a write burst
+req_stream     in    2     stream, 0 to 3
+out_valid      out   1     a translated request is offered
+out_ready      in    1     the output is taken at an edge where both are high
+out_paddr      out   44    physical address (0 on a fault)
+out_len        out   8     copy of ``req_len``
+out_write      out   1     copy of ``req_write``
+out_stream     out   2     copy of ``req_stream``
+out_fault      out   1     the request faulted
+============== ===== ===== =====================================================
+
+``req_valid`` may be high while ``req_ready`` for its stream is low. The requester may then change the request, or keep it. ``out_*`` holds its value while ``out_valid`` is high and ``out_ready`` is low.
+
+Spine (inner long edge)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== =====================================================
+port           dir   width meaning
+============== ===== ===== =====================================================
+miss_valid     out   1     a miss is sent, one cycle
+miss_kind      out   1     0 demand, 1 prefetch
+miss_stream    out   2     the stream that missed or predicts
+miss_vpn       out   36    the VPN that missed (demand)
+miss_index     out   12    descriptor index of the stream's current range (prefetch)
+miss_credit    in    1     the walker freed one of the slice's two queue slots, one cycle
+fill_valid     in    1     a fill for this slice, one cycle
+fill_kind      in    2     0 demand range, 1 demand page, 2 prefetch range
+fill_stream    in    2     the stream that the fill answers
+fill_fault     in    1     the lookup faulted (no payload)
+fill_base      in    36    range base, or the page's VPN
+fill_limit     in    36    range limit, or the page's VPN
+fill_offset    in    36    range offset, or the PPN in bits [31:0]
+fill_perm      in    2     [0] read, [1] write
+fill_index     in    12    descriptor index (range fills)
+inv_valid      in    1     an invalidation command, one cycle
+inv_kind       in    2     0 all, 1 by descriptor index, 2 by page
+inv_index      in    12    descriptor index (by index)
+inv_vpn        in    36    VPN (by page)
+inv_ack        out   1     one cycle, once for each command, when the slice has drained it
+ctl_prefetch   in    1     stream predictors enabled (static)
+============== ===== ===== =====================================================
+
+Miss credits. After reset a slice holds two credits. Each miss, demand or prefetch, uses one, and each ``miss_credit`` pulse returns one. A slice sends no miss without a credit, so no miss is lost or repeated. The walker resets together with the slices, so both ends start with the same count.
+
+Demand misses. A slice keeps at most one demand miss outstanding for each stream, for the oldest request in the stream's replay queue. Each demand miss gets exactly one fill of kind 0 or 1 (with or without ``fill_fault``), unless an invalidation drops it in the slice (below).
+
+Prefetch. Each stream remembers the range entry of its last range hit. When a range hit of that stream has (VPN - base) >= (limit - base) - ((limit - base) >> 2), and ``ctl_prefetch`` is 1, and the stream has no prefetch outstanding and has sent none for this entry, the slice sends a prefetch miss with ``miss_index`` = the entry's descriptor index. The walker answers with a fill of kind 2. The stream sends no other prefetch while one is outstanding. A prefetch fill with ``fill_fault`` is discarded. The stream forgets its entry when that entry is replaced or invalidated.
+
+Fills. Fills are installed in arrival order, one a cycle. A range fill (kind 0 or 2) is installed in the range cache unless a valid entry already holds its descriptor index. The victim is the lowest invalid entry, else the entry that a round-robin pointer gives. A page fill writes one TLB way, in a cycle in which no request reads the TLB. It waits for such a cycle for at most 8 cycles, and then takes one input cycle from every stream. The way is the lowest invalid one of the set, else the one that a round-robin pointer gives. Where two ways of a set hold one page, the lowest way is used. A demand fill with ``fill_fault`` retires the head of its stream's replay queue with ``out_fault``. After a demand fill the stream's replay queue is replayed ahead of new input.
+
+The fill bus has no flow control. A slice can hold every fill that can be outstanding for it (four demand and four prefetch).
+
+Invalidation. The slice registers ``inv_*`` at its pin and applies the command at the next edge, the clearing edge:
+
+=============== =========================================================================================
+kind            what the clearing edge clears
+=============== =========================================================================================
+all (0)         every range entry, every TLB entry and every predictor state
+by index (1)    the range entries and predictor states that hold ``inv_index``, and every TLB entry
+by page (2)     every way of the TLB set VPN[6:0] of ``inv_vpn``
+=============== =========================================================================================
+
+A by-index command clears every TLB entry because a changed range can cover pages that the TLB translates. The same clearing edge drops every fill that is held in the slice, including one registered at the pin at the edge before, and clears the outstanding flags (demand and prefetch) of the streams that those fills answer. Such a stream's replay queue then misses again. A fill and a clear at one edge: the clear wins. Requests that matched before the clearing edge were translated under the old entries. ``inv_ack`` pulses once no result translated before the clearing edge is left in the slice, that is, once each of them has been taken at ``out_*``.
+
+Test and clock
+~~~~~~~~~~~~~~
+
+============== ===== ===== =====================================================
+port           dir   width meaning
+============== ===== ===== =====================================================
+clk            in    1     core clock
+rst_n          in    1     reset, active low, synchronous to ``clk``
+test_mode      in    1     1 in scan test: the slice's reset register is bypassed
+scan_en        in    1     1 during scan shift
+scan_in        in    4     scan chain inputs
+scan_out       out   4     scan chain outputs
+============== ===== ===== =====================================================
+
+Top-level ports
+---------------
+
+Per-slice groups are packed vectors indexed by slice: slice *s* owns bits [*s* x W +: W] of each, where W is the slice port's width (``req_ready`` is 32 bits, 4 for each slice).
+
+========================= ===== ===== ==================================================
+port                      dir   width meaning
+========================= ===== ===== ==================================================
+clk                       in    1     core clock, 1.0 GHz
+rst_n                     in    1     core reset, active low, asynchronous
+cfg_clk                   in    1     configuration clock, 500 MHz, from the source of ``clk``
+cfg_rst_n                 in    1     configuration reset, active low, asynchronous
+req_valid                 in    8     slice request groups, as at the slice
+req_ready                 out   32
+req_vaddr                 in    384
+req_len                   in    64
+req_write                 in    8
+req_stream                in    16
+out_valid                 out   8     slice output groups, as at the slice
+out_ready                 in    8
+out_paddr                 out   352
+out_len                   out   64
+out_write                 out   8
+out_stream                out   16
+out_fault                 out   8
+mem_arvalid               out   1     AXI4 read address channel
+mem_arready               in    1
+mem_araddr                out   44
+mem_arid                  out   4
+mem_arlen                 out   8     always 0
+mem_arsize                out   3     always 4 (16 bytes)
+mem_arburst               out   2     always 1 (INCR)
+mem_rvalid                in    1     AXI4 read data channel
+mem_rready                out   1
+mem_rdata                 in    128
+mem_rid                   in    4
+mem_rresp                 in    2
+mem_rlast                 in    1
+cfg_awvalid               in    1     AXI4-Lite, ``cfg_clk``
+cfg_awready               out   1
+cfg_awaddr                in    12
+cfg_wvalid                in    1
+cfg_wready                out   1
+cfg_wdata                 in    32
+cfg_wstrb                 in    4
+cfg_bvalid                out   1
+cfg_bready                in    1
+cfg_bresp                 out   2
+cfg_arvalid               in    1
+cfg_arready               out   1
+cfg_araddr                in    12
+cfg_rvalid                out   1
+cfg_rready                in    1
+cfg_rdata                 out   32
+cfg_rresp                 out   2
+cfg_irq                   out   1     STATUS.INV_DONE and CONTROL.IRQ_ENABLE
+scan_en                   in    1     1 during scan shift
+test_mode                 in    1     1 in scan test
+scan_in                   in    36    chains 0 to 35
+scan_out                  out   36
+========================= ===== ===== ==================================================
+
+Chain 4\ *s* + *k* is chain *k* of slice *s*. Chains 32 to 34 hold the top's ``clk`` registers and chain 35 its ``cfg_clk`` registers.
+
+Memory port
+~~~~~~~~~~~
+
+The memory port is an AXI4 read master with one-beat reads of 16 bytes. ``mem_arvalid`` stays high until its handshake, with the address and ID unchanged. The four lookup engines use IDs 0 to 3 and the prefetch engine ID 4. Reads of one ID may be outstanding together, and their data return in order. Data of different IDs may return in any order. ``mem_rresp`` other than OKAY (0) is a memory error. Every read has one beat, so a beat with ``mem_rlast`` = 0 is also taken as a memory error. The interconnect behind the port is reset with ``rst_n``, so no read is outstanding after a core reset.
+
+Configuration port and registers
+--------------------------------
+
+The configuration port is an AXI4-Lite slave on ``cfg_clk`` with 32-bit data and a 12-bit address. A write takes effect at the edge at which both its address and data handshakes have completed (the later of the two). ``cfg_wstrb`` must be all ones; a write with other strobes is answered with SLVERR and changes nothing. A read or write to an address not in the table is answered with DECERR (read data 0). One read and one write may be in progress together, and they are answered independently.
+
+========= =============== ====== ==============================================================
+address   name            access contents
+========= =============== ====== ==============================================================
+0x000     CONTROL         RW     [0] ENABLE, [1] IRQ_ENABLE, [2] PREFETCH_ENABLE
+0x004     STATUS          RO/W1C [0] INV_BUSY (RO), [1] INV_DONE, [2] INV_ABORTED, [3] FAULT, [4] MEM_ERROR
+0x008     DESC_BASE_LO    RW     descriptor array address [31:4]; [3:0] read 0
+0x00C     DESC_BASE_HI    RW     descriptor array address [43:32] in [11:0]
+0x010     DESC_COUNT      RW     [12:0] number of descriptors, 0 to 4,096; larger values are held at 4,096
+0x014     ROOT_LO         RW     page-table root [31:12]; [11:0] read 0
+0x018     ROOT_HI         RW     page-table root [43:32] in [11:0]
+0x020     INV_CMD         WO     [1:0] kind: 0 all, 1 by index, 2 by page; a write starts the command
+0x024     INV_INDEX       RW     [11:0] descriptor index
+0x028     INV_PAGE_LO     RW     VPN [31:0]
+0x02C     INV_PAGE_HI     RW     VPN [35:32] in [3:0]
+0x030     FAULT_PAGE_LO   RO     first faulting VPN [31:0]
+0x034     FAULT_PAGE_HI   RO     [3:0] VPN [35:32]
+0x038     FAULT_SOURCE    RO     [2:0] slice, [5:4] stream, [8] cause: 0 missing entry, 1 memory error
+0x040     MEM_ERROR_LO    RO     address of the first read with an error response [31:0]
+0x044     MEM_ERROR_HI    RO     [11:0] address [43:32], [17:16] response, [23:20] ID
+========= =============== ====== ==============================================================
+
+Bits not named read 0 and ignore writes. Every register resets to 0 with ``cfg_rst_n``.
+
+ENABLE. The walker starts a lookup only while ENABLE is 1. Misses that arrive while it is 0 stay in the walker's queues (and hold their credits) until it is set. Hits are translated from the caches whatever ENABLE is. Each lookup takes ``DESC_BASE``, ``DESC_COUNT`` and ``ROOT`` at its start and keeps them to its end, so a later write, or a configuration reset, changes no lookup in progress.
+
+PREFETCH_ENABLE reaches the slices as ``ctl_prefetch`` through one register stage at the walker and one in each slice.
+
+Invalidation command. Writing INV_CMD with kind 0, 1 or 2 sets INV_BUSY at the write edge. The command uses INV_INDEX or INV_PAGE as they stand then. INV_BUSY stays set until the eighth slice has acknowledged this same command, and INV_DONE (and ``cfg_irq`` if IRQ_ENABLE) is then set. A write to INV_CMD, INV_INDEX, INV_PAGE_LO or INV_PAGE_HI while INV_BUSY is 1 is answered with SLVERR and changes nothing, so the pending command is never overwritten. A write of kind 3 is answered with SLVERR. Writes of INV_DONE, INV_ABORTED, FAULT or MEM_ERROR with 1 clear those bits.
+
+The invalidation bound is counted in ``clk`` edges from the write edge (edge 0). The walker launches the command at edge 1, the slices register it at edge 2 and clear at edge 3. Seen at the ports, a request accepted at edge 3 or later is translated under the new state, and one accepted earlier may be translated under either. At most 4 edges are allowed.
+
+While the command is in the walker, the walker also clears its own caches and marks stale the lookups that the command can change. A stale demand lookup starts again (from the range search, or for a by-page command from the walk), so no demand fill built from data read before edge 1 leaves the walker after edge 1.
+
+=============== ======================================================= ==================================================================
+kind            walker caches cleared                                   lookups marked stale
+=============== ======================================================= ==================================================================
+all             gap cache, walk cache                                   every lookup
+by index *i*    gap cache                                               searches that read descriptor *i* or hold it in their window, and every lookup in its page walk or sent to it by the gap cache
+by page *V*     walk-cache entries of V's level-0 entry (VPN[35:27])    walks of VPNs that share V's level-0 entry; their reads issued before edge 1 write no walk-cache entry
+=============== ======================================================= ==================================================================
+
+A stale lookup's reads still return, and the engine discards their data by count. Prefetch lookups are not marked stale; a prefetch fill that returns after an invalidation is installed.
+
+Faults. FAULT and its record are set by the first demand lookup that ends with a fault fill while FAULT is 0. MEM_ERROR and its record are set by the first read with an error response while MEM_ERROR is 0, for any lookup, prefetch included.
+
+Resets
+------
+
+Both resets are asynchronous, active low, and are synchronized into their own domains by three-stage synchronizers. Every register uses a synchronous reset. In test mode the synchronizers and the slices' reset registers are bypassed.
+
+Core reset (``rst_n``). It resets the walker, the spine registers and all eight slices: every cache, queue, credit and predictor is cleared. The walker's reset passes through the same two register stages as the slices' (the spine register and the register inside the slice), so the walker and the slices leave reset at the same edge. Every ``req_ready`` bit, ``mem_arvalid`` and ``mem_rready`` are low while the core domain is in reset and for the first cycle after. The memory interconnect is reset with ``rst_n``. The configuration registers keep their values. An invalidation that has been launched is aborted: INV_BUSY falls and INV_ABORTED is set. A command written while the core is in reset, and not yet launched, stays pending and is launched after the reset ends.
+
+Configuration reset (``cfg_rst_n``). It resets the configuration registers and the AXI4-Lite port, whose ready outputs are low while it lasts. The AXI4-Lite master must be reset with it. The core domain runs on. ENABLE is 0 after it, so no new lookup starts until software sets it again. Lookups in progress end normally with the values that they took at their start. An invalidation that the walker has launched runs to its end, and INV_BUSY reads 1 until then, but its completion sets no status bit.
+
+Minimum lengths. ``rst_n`` must be low for at least 4 ``clk`` cycles, and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. The first two cycles let the synchronizer capture the asynchronous edge, and the rest keep every register in reset for at least one edge, including the handshakes between the clocks, which hold each event for two ``clk`` cycles. The first access after a reset may come in the first cycle in which the port's ready is high.
+
+Where requests meet
+-------------------
+
+=============================================================== ================================================================================================
+case                                                            outcome
+=============================================================== ================================================================================================
+a fill and a request on one TLB set                             the fill writes in a cycle with no TLB read; a request that read the set before the write misses and is replayed; no request sees a half-written entry
+two streams of one slice miss on one page or one descriptor     each gets its own lookup and fill; a range fill whose index is already cached is not installed again; two ways may hold one page, and the lowest is used
+two slices miss on one page or one descriptor                   independent lookups and fills, in any order
+a prefetch and a demand miss for one descriptor                 both are served; whichever fill arrives second finds the index cached and is not installed
+an invalidation and a fill for one entry                        a fill installed before the clearing edge is cleared by it; a fill held in the slice at the clearing edge is dropped and its stream misses again; a demand lookup that the command makes stale starts again in the walker
+an invalidation and a request on one entry                      a request accepted at or after edge 3 uses the new state; one accepted before may use the old one, and is drained before ``inv_ack``
+two invalidation commands                                       the second is refused with SLVERR while the first is busy
+a configuration write and a read of one register                a read whose address handshake is at the write edge or earlier returns the old value, and a later one the new value
+a core reset during an invalidation                             INV_ABORTED; the slices lose the command
+a configuration reset during a lookup                           the lookup ends with its own latched base, count and root
+=============================================================== ================================================================================================

@@ -1,0 +1,62 @@
+module iommu_top
+  import iommu_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   cfg_clk,
+  input  logic                   cfg_rst_n,
+  input  logic                   test_mode,
+  input  logic                   scan_en,
+  input  logic [35:0]            scan_in,
+  output logic [35:0]            scan_out,
+
+  input  logic [7:0]             req_valid,
+  output logic [31:0]            req_ready,
+  input  logic [383:0]           req_vaddr,
+  input  logic [63:0]            req_len,
+  input  logic [7:0]             req_write,
+  input  logic [15:0]            req_stream,
+
+  output logic [7:0]             out_valid,
+  input  logic [7:0]             out_ready,
+  output logic [351:0]           out_paddr,
+  output logic [63:0]            out_len,
+  output logic [7:0]             out_write,
+  output logic [15:0]            out_stream,
+  output logic [7:0]             out_fault,
+
+  output logic                   mem_arvalid,
+  input  logic                   mem_arready,
+  output logic [43:0]            mem_araddr,
+  output logic [3:0]             mem_arid,
+  output logic [7:0]             mem_arlen,
+  output logic [2:0]             mem_arsize,
+  output logic [1:0]             mem_arburst,
+  input  logic                   mem_rvalid,
+  output logic                   mem_rready,
+  input  logic [127:0]           mem_rdata,
+  input  logic [3:0]             mem_rid,
+  input  logic [1:0]             mem_rresp,
+  input  logic                   mem_rlast,
+
+  input  logic                   cfg_awvalid,
+  output logic                   cfg_awready,
+  input  logic [11:0]            cfg_awaddr,
+  input  logic                   cfg_wvalid,
+  output logic                   cfg_wready,
+  input  logic [31:0]            cfg_wdata,
+  input  logic [3:0]             cfg_wstrb,
+  output logic                   cfg_bvalid,
+  input  logic                   cfg_bready,
+  output logic [1:0]             cfg_bresp,
+  input  logic                   cfg_arvalid,
+  output logic                   cfg_arready,
+  input  logic [11:0]            cfg_araddr,
+  output logic                   cfg_rvalid,
+  input  logic                   cfg_rready,
+  output logic [31:0]            cfg_rdata,
+  output logic [1:0]             cfg_rresp,
+  output logic                   cfg_irq
+);
+
+endmodule

@@ -1,0 +1,33 @@
+kind = "block"
+kit = "asap7"
+cells = 46000                      # twice the estimate of 23,000
+
+[limits]
+ir_drop_pct = 0.8                  # this level's share of the 3% a rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram7_128x64 = 3.0 }
+
+[[timing.clock]]
+name = ["*"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "bench_translations_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_max_hit_latency_cycles"
+max = 7
