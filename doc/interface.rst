@@ -110,13 +110,13 @@ fill_stream    in    2     the stream that the fill answers
 fill_fault     in    1     the lookup faulted (no payload)
 fill_base      in    36    range base, or the page's VPN
 fill_limit     in    36    range limit, or the page's VPN
-fill_offset    in    36    range offset, or the PPN in bits [31:0]
+fill_offset    in    32    range offset modulo 2^32, or the PPN
 fill_perm      in    2     [0] read, [1] write
 fill_index     in    12    descriptor index (range fills)
 inv_valid      in    1     an invalidation command, one cycle
 inv_kind       in    2     0 all, 1 by descriptor index, 2 by page
 inv_index      in    12    descriptor index (by index)
-inv_vpn        in    36    VPN (by page)
+inv_set        in    7     TLB set, VPN[6:0] (by page)
 inv_ack        out   1     one cycle, once for each command, when the slice has drained it
 ctl_prefetch   in    1     stream predictors enabled (static)
 ============== ===== ===== =====================================================
@@ -125,7 +125,7 @@ Miss credits. After reset a slice holds two credits. Each miss, demand or prefet
 
 Demand misses. A slice keeps at most one demand miss outstanding for each stream, for the oldest request in the stream's replay queue. Each demand miss gets exactly one fill of kind 0 or 1 (with or without ``fill_fault``), unless an invalidation drops it in the slice (below).
 
-Prefetch. Each stream remembers the range entry of its last range hit. When a range hit of that stream has (VPN - base) >= (limit - base) - ((limit - base) >> 2), and ``ctl_prefetch`` is 1, and the stream has no prefetch outstanding and has sent none for this entry, the slice sends a prefetch miss with ``miss_index`` = the entry's descriptor index. The walker answers with a fill of kind 2. The stream sends no other prefetch while one is outstanding. A prefetch fill with ``fill_fault`` is discarded. The stream forgets its entry when that entry is replaced or invalidated.
+Prefetch. Each stream remembers the range entry of its last range hit. When a range hit of that stream has (VPN - base) >= (limit - base) - ((limit - base) >> 2), and ``ctl_prefetch`` is 1, and the stream has no prefetch outstanding and has sent none for this entry, the slice sends a prefetch miss with ``miss_index`` = the entry's descriptor index. The walker reads descriptor ``miss_index`` + 1 when that is below ``DESC_COUNT``, and answers with a fill of kind 2. Otherwise it reads nothing and answers with a fill of kind 2 and ``fill_fault``, so no index past the array (and no wrap of 4,095 + 1 to 0) is ever installed. The stream sends no other prefetch while one is outstanding. A prefetch fill with ``fill_fault`` is discarded. The stream forgets its entry when that entry is replaced or invalidated.
 
 Fills. Fills are installed in arrival order, one a cycle. A range fill (kind 0 or 2) is installed in the range cache unless a valid entry already holds its descriptor index. The victim is the lowest invalid entry, else the entry that a round-robin pointer gives. A page fill writes one TLB way, in a cycle in which no request reads the TLB. It waits for such a cycle for at most 8 cycles, and then takes one input cycle from every stream. The way is the lowest invalid one of the set, else the one that a round-robin pointer gives. Where two ways of a set hold one page, the lowest way is used. A demand fill with ``fill_fault`` retires the head of its stream's replay queue with ``out_fault``. After a demand fill the stream's replay queue is replayed ahead of new input.
 
@@ -138,7 +138,7 @@ kind            what the clearing edge clears
 =============== =========================================================================================
 all (0)         every range entry, every TLB entry and every predictor state
 by index (1)    the range entries and predictor states that hold ``inv_index``, and every TLB entry
-by page (2)     every way of the TLB set VPN[6:0] of ``inv_vpn``
+by page (2)     every way of the TLB set ``inv_set``
 =============== =========================================================================================
 
 A by-index command clears every TLB entry because a changed range can cover pages that the TLB translates. The same clearing edge drops every fill that is held in the slice, including one registered at the pin at the edge before, and clears the outstanding flags (demand and prefetch) of the streams that those fills answer. Such a stream's replay queue then misses again. A fill and a clear at one edge: the clear wins. Requests that matched before the clearing edge were translated under the old entries. ``inv_ack`` pulses once no result translated before the clearing edge is left in the slice, that is, once each of them has been taken at ``out_*``.
@@ -260,7 +260,7 @@ PREFETCH_ENABLE reaches the slices as ``ctl_prefetch`` through one register stag
 
 Invalidation command. Writing INV_CMD with kind 0, 1 or 2 sets INV_BUSY at the write edge. The command uses INV_INDEX or INV_PAGE as they stand then. INV_BUSY stays set until the eighth slice has acknowledged this same command, and INV_DONE (and ``cfg_irq`` if IRQ_ENABLE) is then set. A write to INV_CMD, INV_INDEX, INV_PAGE_LO or INV_PAGE_HI while INV_BUSY is 1 is answered with SLVERR and changes nothing, so the pending command is never overwritten. A write of kind 3 is answered with SLVERR. Writes of INV_DONE, INV_ABORTED, FAULT or MEM_ERROR with 1 clear those bits.
 
-The invalidation bound is counted in ``clk`` edges from the write edge (edge 0). The walker launches the command at edge 1, the slices register it at edge 2 and clear at edge 3. Seen at the ports, a request accepted at edge 3 or later is translated under the new state, and one accepted earlier may be translated under either. At most 4 edges are allowed.
+The invalidation bound is counted in ``clk`` edges from the write edge (edge 0). The walker launches the command at edge 1, the slices register it at edge 2 and clear at edge 3. Seen at the ports, a request accepted at edge 3 or later is translated under the new state, and one accepted earlier may be translated under either. At most 4 edges are allowed. Where the core domain is in reset at the write, the count starts at the edge at which the walker takes the command.
 
 While the command is in the walker, the walker also clears its own caches and marks stale the lookups that the command can change. A stale demand lookup starts again (from the range search, or for a by-page command from the walk), so no demand fill built from data read before edge 1 leaves the walker after edge 1.
 
@@ -279,11 +279,11 @@ Faults. FAULT and its record are set by the first demand lookup that ends with a
 Resets
 ------
 
-Both resets are asynchronous, active low, and are synchronized into their own domains by three-stage synchronizers. Every register uses a synchronous reset. In test mode the synchronizers and the slices' reset registers are bypassed.
+Both resets are asynchronous, active low, and are synchronized into their own domains by three-stage synchronizers. Every register uses a synchronous reset. In test mode the synchronizers' outputs and the slices' reset registers are bypassed, so the reset pins control the registers during scan capture.
 
-Core reset (``rst_n``). It resets the walker, the spine registers and all eight slices: every cache, queue, credit and predictor is cleared. The walker's reset passes through the same two register stages as the slices' (the spine register and the register inside the slice), so the walker and the slices leave reset at the same edge. Every ``req_ready`` bit, ``mem_arvalid`` and ``mem_rready`` are low while the core domain is in reset and for the first cycle after. The memory interconnect is reset with ``rst_n``. The configuration registers keep their values. An invalidation that has been launched is aborted: INV_BUSY falls and INV_ABORTED is set. A command written while the core is in reset, and not yet launched, stays pending and is launched after the reset ends.
+Core reset (``rst_n``). It resets the walker, the spine registers and all eight slices: every cache, queue, credit and predictor is cleared. The walker's reset passes through two register stages of the same kind as the slices' (the spine register and the slice's own reset register), so the walker and the slices leave reset at the same edge. Every ``req_ready`` bit, ``mem_arvalid`` and ``mem_rready`` are low while the core domain is in reset and for the first cycle after. The memory interconnect is reset with ``rst_n``. The configuration registers keep their values. An invalidation that has been launched is aborted: INV_BUSY falls and INV_ABORTED is set. A command written while the core is in reset, and not yet launched, stays pending and is launched after the reset ends.
 
-Configuration reset (``cfg_rst_n``). It resets the configuration registers and the AXI4-Lite port, whose ready outputs are low while it lasts. The AXI4-Lite master must be reset with it. The core domain runs on. ENABLE is 0 after it, so no new lookup starts until software sets it again. Lookups in progress end normally with the values that they took at their start. An invalidation that the walker has launched runs to its end, and INV_BUSY reads 1 until then, but its completion sets no status bit.
+Configuration reset (``cfg_rst_n``). It resets the configuration registers and the AXI4-Lite port, whose ready outputs are low while it lasts. The AXI4-Lite master must be reset with it. The core domain runs on. ENABLE is 0 after it, so no new lookup starts until software sets it again. Lookups in progress end normally with the values that they took at their start. An invalidation that the walker has launched runs to its end. INV_BUSY is the OR of the configuration domain's own pending flag and the walker's busy flag, so it reads 1 until then, but that completion sets no status bit.
 
 Minimum lengths. ``rst_n`` must be low for at least 4 ``clk`` cycles, and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. The first two cycles let the synchronizer capture the asynchronous edge, and the rest keep every register in reset for at least one edge, including the handshakes between the clocks, which hold each event for two ``clk`` cycles. The first access after a reset may come in the first cycle in which the port's ready is high.
 
