@@ -1,0 +1,124 @@
+Design review
+=============
+
+The Design plan of the IOMMU range-translation subsystem was reviewed against the requirements before design work began. Concrete cases were worked through it step by step: the area and pin counts against the floorplan, the timing budgets across the boundary between the levels and across corners, the clock and power plans, and the hazards of the invalidation, fill and reset protocols. Only faults that could be shown with a failing case were kept. The plan was fixed for each fault below, and the Interface specification states the behaviour that results.
+
+Each row names the testbench run or the flow step that covers it. Runs are named as in the testbench (workload, misses, backpressure, invalidate, streams, reset_core, reset_cfg, reset_both, crossing and their seeded repeats).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A page fill for page V leaves the walker at edge 100 and is held in the slice for an idle SRAM cycle behind back-to-back requests. The invalidation of V clears the set at edge 103 and is acknowledged near edge 108. At edge 110 the held fill writes the old mapping, which is still live after the invalidation has completed.
+     - serious
+     - The clearing edge drops every fill held in the slice and clears the outstanding flags of the streams that those fills answer, so those streams miss again. A clear wins over a fill at the same edge.
+     - testbench run invalidate, with page and range fills held behind sustained traffic, and the cycle model of the slice pipeline, which includes a held fill
+   * - R2
+     - ``cfg_clk`` was divided from ``clk`` by a flop that the core reset left in either parity. In the wrong phase an AXI4-Lite input had 1,000 - 900 - 30 = 70 ps before the internal edge, and ``cfg_rdata`` about 70 ps after it, while timing against the generated clock passed. A core reset alone also stopped or doubled ``cfg_clk``.
+     - serious
+     - ``cfg_clk`` is an input port from the source of ``clk``, with no divider, and the AXI4-Lite ports are timed against it.
+     - testbench runs reset_core and reset_cfg, with both clocks from one source and the other clock running, and sign-off timing of ``cfg_*`` against ``cfg_clk``
+   * - R3
+     - Engine 1 issues a read with ID 1, the core is reset at cycle 20, and engine 1 issues ID 1 again at cycle 55. At cycle 300 the old read's data is taken as the new walk's level-0 entry, and the page fill carries an arbitrary frame. A lookup restarted by an invalidation fails in the same way, and a reset while ``mem_arvalid`` waited for ``mem_arready`` dropped it without a handshake.
+     - serious
+     - The memory interconnect is reset with ``rst_n``. An engine that restarts discards by count the beats of its earlier reads. ``mem_arvalid`` is held until its handshake.
+     - testbench run misses, with long and ID-reordered memory latency, run invalidate during outstanding reads, and run reset_core in mid-walk
+   * - R4
+     - Request R1 of stream 0 misses and R2 queues behind it. The fill is installed at edge F. Request R3 of stream 0, accepted at F - 2 as a TLB hit, reaches P3 after F, finds no miss outstanding and leaves ahead of the replays of R1 and R2.
+     - serious
+     - A request joins its stream's replay queue while that queue is not empty, during replay too, and each ``req_ready`` bit counts its stream's requests in P0 to P3.
+     - the scoreboard's order check in every run, and testbench run streams, with a miss followed by hits of the same stream on another page
+   * - R5
+     - With ``DESC_COUNT`` = 100, a stream in descriptor 99 prefetches index 100, which lies beyond the array, and the slice installs whatever memory holds there as a valid range. Index 4,095 + 1 wraps to 0.
+     - serious
+     - The walker reads index + 1 only when it is below ``DESC_COUNT``, and otherwise returns a prefetch fault fill, which the slice discards.
+     - testbench run streams, through the last descriptor of the array and with 4,096 descriptors
+   * - R6
+     - With one free walker slot, the slice sends miss M at edge 20 and miss N at edge 21 on a ready registered two edges before. The queue is full at edge 22 and N is dropped at edge 23, so its stream never gets a fill and the slice deadlocks. When ready returns, one held miss can be pushed two or three times.
+     - serious
+     - Misses use credit flow control, with two walker slots for each slice and one ``miss_credit`` pulse for each slot freed.
+     - testbench runs misses and backpressure, with all 32 streams missing while the memory port stalls, and an assertion on each slice's credit count
+   * - R7
+     - Stream A misses, its replay queue fills in about 32 cycles, and a single ``req_ready`` then stops streams B to D for the whole lookup of 13 or more dependent reads.
+     - serious
+     - ``req_ready`` has one bit for each stream, each from a flop. The gap cache lets page misses inside a known gap skip the range search.
+     - testbench run streams, in which one stream misses repeatedly and the other three keep one request per cycle between them
+   * - R8
+     - By-page invalidations arrive every 100 cycles and each restarts every demand lookup. A lookup needs 1,300 cycles or more, so no miss completes while the invalidations last.
+     - serious
+     - Only the lookups that the command can change are marked stale and restarted.
+     - testbench run invalidate, with a burst of by-page invalidations during misses and a watchdog on every miss
+   * - R9
+     - Counted from the walker's launch register, the bound of 4 leaves three wire cycles where the requirement leaves one. Counted from the configuration write, the first plan took write, takeover, launch, slice pin and clear, 4 edges with no margin, while its testbench figure would have printed 2.
+     - serious
+     - The takeover register is the launch register, which gives 3 edges from the write, and the testbench measures from the write.
+     - ``FIGURE invalidation_cycles`` in run invalidate and in the other runs that invalidate, held to the specification's ``bench_max_invalidation_cycles``
+   * - R10
+     - A slice sized to 54% at synthesis (136 x 68 um) reads about 57% placed and 62% to 68% routed, after scan flops, SRAM hold buffers, the clock tree and repair.
+     - serious
+     - 54% is the final routed figure (standard cells without fill or decap, plus macros, over the core), which gives about 148 x 74 um. The first placement corrects it.
+     - the project's utilization measurement on each layout, and the outline as a goal from RTL freeze
+   * - R11
+     - The slices draw about 2 W/mm2. At that density the drop at the top was estimated at 1.3% to 3.5% of the supply, against a top share of 2.0%.
+     - minor
+     - The split is 0.8% in the slice and 2.2% at the top, with bumps at most 50 um apart on each rail and the feed points spread over each bump.
+     - sign-off's IR check at each level
+   * - R12
+     - The slice's cell limit of 46,000 was read as the estimate, so that sign-off would allow 1.5 x 23,000 cells.
+     - not a fault
+     - None needed. The limit is twice the estimate, so synthesis may give up to 69,000 cells. The plan's wording was made plain.
+     - sign-off's size check at synthesis
+
+Second review
+-------------
+
+The revised plan was read again, and six more cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Software widens descriptor *i* to cover page V, whose earlier page walk left an entry in a slice's TLB, and writes a by-index command for *i*. The command cleared only the range entries that held *i*, so a later request for V hit the old TLB entry. A walk of V sent by the gap cache before the command could also fill the TLB after it.
+     - serious
+     - A by-index command clears every TLB entry. The walker marks stale every lookup in its page walk or sent there by the gap cache.
+     - testbench run invalidate
+   * - S2
+     - A by-page command for V cleared V's walk-cache entries. A walk of a neighbouring page that shares V's level-0 entry had issued its reads before the command, and its data put the invalidated upper-level entry back into the walk cache.
+     - serious
+     - The command marks stale the walks of every page that shares V's level-0 entry (VPN[35:27]), and their reads issued before the launch write no walk-cache entry.
+     - testbench run invalidate
+   * - S3
+     - INV_DONE from an earlier invalidation could be read as the completion of the latest one, and a command written while another waited for its acknowledges could overwrite it.
+     - serious
+     - INV_BUSY is set from the write to the eighth acknowledge of this command. A write of INV_CMD, INV_INDEX, INV_PAGE_LO or INV_PAGE_HI while INV_BUSY is set is answered with SLVERR and changes nothing.
+     - testbench run invalidate
+   * - S4
+     - A burst that crossed the end of a page or a range was translated and checked at its first address only, so its later beats could reach memory outside the range or without permission.
+     - serious
+     - A beat is 32 bytes and a burst must not cross a 4 KB boundary. A crossing check beside the range match returns such a burst with ``out_fault``.
+     - testbench run crossing
+   * - S5
+     - After a configuration reset alone, the walker's lookups used a descriptor base, count and page-table root of zero.
+     - serious
+     - Each lookup latches ``DESC_BASE``, ``DESC_COUNT`` and ``ROOT`` at its start, and lookups start only while ENABLE is set, which the reset clears.
+     - testbench run reset_cfg
+   * - S6
+     - An invalidation launched as the core reset ended was lost, because the walker left reset two edges before the slices, and later commands waited for acknowledges that never came.
+     - serious
+     - The walker's reset passes through the same two register stages as the slices' reset.
+     - testbench run reset_core

@@ -1,0 +1,315 @@
+Design plan
+===========
+
+The IOMMU range-translation subsystem translates the virtual addresses of DMA bursts for one pair of HBM3 stacks, in ASAP7 at 1.0 GHz. It is built from eight instances of one hardened partition, the translation slice ``iommu_slice`` (``u_slice_0`` to ``u_slice_7``), and the top level ``iommu_top``, whose flat logic holds the shared walker, the configuration registers, the reset synchronizers and the spine registers. A slice translates one request per cycle from four DMA streams against a range cache in flops and a page TLB in four SRAMs. Misses go over the spine to the walker, which searches the range descriptors in memory and walks the page tables. The chip carries four subsystems.
+
+What is seen at the ports and registers is specified in the Interface specification. This plan gives the structure, clocking, floorplan and budgets behind it.
+
+Throughput and clock
+--------------------
+
+Two HBM3 stacks deliver 1.64 TB/s. In 256-byte bursts this is 1.64 x 10^12 / 256 = 6.41 x 10^9 bursts/s, or 0.80 x 10^9 bursts/s for each of the eight slices. With 25% headroom a slice must translate 0.80 x 1.25 = 1.0 x 10^9 requests/s, which is one request per cycle at 1.0 GHz. The eight slices then carry 8 x 256 B x 1.0 GHz = 2.05 TB/s. The range-cache depth does not change the throughput.
+
+Levels
+------
+
+================ ============================================ ===========================================================
+level            kind                                         contents
+================ ============================================ ===========================================================
+``iommu_slice``  hardened partition, eight instances          ingress and skid buffer, range cache, page TLB (four SRAMs), translate, egress queue, miss unit, stream predictors, invalidation unit
+``iommu_top``    top level, flat logic around the slices      walker (miss queues and arbiter, range search with gap cache, page walker with walk cache, prefetch engine, fill and invalidation control, AXI4 read master), configuration registers, reset synchronizers, spine registers
+================ ============================================ ===========================================================
+
+Clocks and modes
+----------------
+
+=========== ================================ ========== =========== ==========================================
+clock       source                           func       shift       domain
+=========== ================================ ========== =========== ==========================================
+``clk``     input port                       1.0 ns     10.0 ns     the slices and all of the top except the configuration registers
+``cfg_clk`` input port, same source as clk   2.0 ns     10.0 ns     AXI4-Lite port and configuration registers (top only)
+=========== ================================ ========== =========== ==========================================
+
+Each rising edge of ``cfg_clk`` coincides with every second rising edge of ``clk`` at the source, so the two clocks are synchronous and related. Paths between them are timed as ordinary paths of one ``clk`` period (1.0 ns), the shortest distance between a launching and a capturing edge, and need no synchronizer. Both trees are built to the same insertion delay, so that skew between the domains is not taken from these paths. An event from ``clk`` to ``cfg_clk`` is held for two ``clk`` cycles, so that a ``cfg_clk`` edge always falls inside it, and a command from ``cfg_clk`` is taken once by the core domain.
+
+Setup is timed at SS, 0.63 V, 100 C and hold at FF as well, with 5% OCV and an uncertainty of 30 ps for setup and 8 ps for hold.
+
+======= ============= ============== ===========================================
+mode    ``scan_en``   ``test_mode``  clocks
+======= ============= ============== ===========================================
+func    0             0              ``clk`` 1.0 GHz, ``cfg_clk`` 500 MHz
+shift   1             1              both at 100 MHz, in phase
+======= ============= ============== ===========================================
+
+There is no capture mode in the sign-off set. After scan shift both domains must be reset before functional use.
+
+Scan is full scan. Each slice has four chains, which pass straight through to top chains 0 to 31 (top chain 4s + k is chain k of slice s). Top chains 32 to 34 hold the top's ``clk`` registers and chain 35 its ``cfg_clk`` registers, so no chain mixes clocks. The scan ports stand in the RTL with their outputs tied low, and the chains are stitched by location after global placement. Clock gates are the kit's ICG behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
+
+Resets
+------
+
+``rst_n`` (core domain) and ``cfg_rst_n`` (configuration domain) are asynchronous, active-low input ports. Each is synchronized into its own domain by a three-stage synchronizer wrapper built from ordinary scan flops, and all functional registers use a synchronous reset, because the ASAP7 scan flops have no asynchronous reset. Assertion and release therefore take the same path and the same number of edges. The core reset reaches each slice through one register stage on the spine and one register inside the slice (the slice's ``rst_n`` port is synchronous to ``clk``). The walker's reset passes through two stages of the same kind, so the walker and the slices leave reset at the same edge. What each reset does alone is given in the Interface specification, section Resets.
+
+Latencies are counted from the first edge of the reset's clock at which the first synchronizer stage samples the new level.
+
+============= ==================================================== ======= ======================================
+reset         path to the last register it resets                  stages  last register takes the reset at
+============= ==================================================== ======= ======================================
+``rst_n``     synchronizer (3), spine register, slice register      5       ``clk`` edge 6
+``rst_n``     synchronizer (3), two walker stages                   5       ``clk`` edge 6
+``cfg_rst_n`` synchronizer (3)                                     3       ``cfg_clk`` edge 4
+============= ==================================================== ======= ======================================
+
+In test mode the synchronizers and the slices' reset registers are bypassed, so the reset is controlled from its port during scan.
+
+The minimum length of each reset is 4 cycles of its clock. An asynchronous edge can fall inside the first stage's setup and hold window and be missed at that clock edge, so up to two cycles can pass before the first stage holds the reset for certain. The other two cycles keep all registers of the domain in reset for at least two consecutive edges, since the later stages only delay the reset. One edge clears an ordinary register. The longest hold in the design is the handshake between the clocks, which keeps each event for two ``clk`` cycles, and two consecutive reset edges clear it whichever cycle of the transfer the reset meets. In the configuration domain the same count is taken in ``cfg_clk`` cycles, each of which is two ``clk`` cycles.
+
+Slice
+-----
+
+The slice is sized by one parameter, ``RANGE_ENTRIES``. It is planned at 12 and accepted from 8 to 16, and it is set once, after the first synthesis, to bring the slice nearest its estimate of 23,000 cells.
+
+Pipeline
+~~~~~~~~
+
+A request accepted at edge *n* moves through five stages. Each stage is registered at the edge given.
+
+======= ======== ===============================================================================
+stage   edge     work
+======= ======== ===============================================================================
+P0      *n*      input register behind ``req_*``, with the skid buffer. The VPN is registered in one copy for each group of four range entries. The TLB set index VA[18:12] goes from P0 to all four SRAMs, which capture it at edge *n* + 1.
+P1      *n* + 1  range match. Each valid entry compares the VPN VA[47:12] with its base and limit (base <= VPN <= limit), and the match vector is registered. A crossing check beside it flags a burst that crosses a 4 KB boundary.
+P2      *n* + 2  range select (one-hot multiplexer of offset, permissions and descriptor index) and the physical address add. In parallel the SRAMs' read data feeds four tag compares, the valid bits and the way multiplexer.
+P3      *n* + 3  merge. A range hit wins over a TLB hit, the permission is checked against read or write, and a fault or a miss is decided. The result is written into the egress queue.
+P4      *n* + 4  the head of the egress queue drives ``out_*`` from flops.
+======= ======== ===============================================================================
+
+A request that hits at its first lookup with ``out_ready`` high therefore reaches ``out_valid`` 4 cycles after it was accepted, against a limit of 7. The three spare cycles are not used by this plan.
+
+Flow control is per stream. Each bit of ``req_ready`` comes from a flop and counts the requests of its stream in P0 to P3, so a miss stalls only its own stream and the other streams keep one request per cycle between them. Translation is in order within a stream and free across streams. A request that misses both caches enters its stream's replay queue, and the oldest one is sent on ``miss_*`` as a demand miss. A request joins its stream's replay queue while that queue is not empty, including while it replays, so no request overtakes an older one of its stream. After the fill is installed the queue replays ahead of new input. Misses cross the spine with credit flow control, with two walker slots for each slice and one ``miss_credit`` pulse for each slot freed. The rules for fills, victims and the prefetch of each stream are given in the Interface specification, section Spine. The slice keeps a "prefetch outstanding" register for each stream from the start, and the fill bus carries kind and stream, so the planned change that drops a prefetch fill returning after an invalidation needs no new pin.
+
+Range match
+~~~~~~~~~~~
+
+The range match is fixed at one cycle. Each entry holds a valid bit, base, limit and offset of 36 bits each, the read and write permissions and a 12-bit descriptor index, 123 flops in all, or 1,476 at 12 entries. Each entry has two 36-bit magnitude comparators, so each VPN bit fans out to 2 x ``RANGE_ENTRIES`` = 24 comparator inputs, and VPN[6:0] also drives the SRAM addresses. This fanout is the main timing risk of the slice. It is broken up by registering the VPN in P0 in one copy for each group of four entries, three copies at 12 entries, so that each copy drives 8 comparators. Each copy is placed at its group in the centre band. Overlapping entries are resolved by the lowest index, and the 12-way select of P2 is a one-hot multiplexer of the match vector.
+
+Of the 1,000 ps period the P1 path loses 30 ps of uncertainty, about 100 ps of clock-to-output at SS and about 40 ps of setup, which leaves about 830 ps for the fanout, the two compares of an entry and the match.
+
+TLB read path
+~~~~~~~~~~~~~
+
+The TLB has four ways of 128 sets, one ``fakeram7_128x64`` per way behind the wrapper ``tlb_way_ram``, which covers 512 pages. Physical addresses are 44 bits, so a word holds the tag VA[47:19] (29 bits), the physical page number (32 bits) and the two permissions, 63 of its 64 bits. A 48-bit physical address would need 67 bits and would not fit. The valid bits (4 x 128) are flops, so the whole TLB can be cleared in one cycle.
+
+The SRAM's Liberty gives 218 ps from clock to output. It is a typical-only view, so sign-off adds a 10% derate, which gives 218 x 1.1 = 240 ps. Behind it the P2 path carries four 29-bit tag compares, the valid bits and a way multiplexer of 34 bits into the P2 register. With the 30 ps uncertainty and a setup of about 40 ps, 1,000 - 30 - 240 - 40 = 690 ps are left for this logic and the wire from the SRAM pins. The tag compares are placed at the stacks' pin edges for that reason. The address reaches the SRAMs from P0 and must meet their setup of 50 ps. Because the SRAM model is typical only, all figures on this path are estimates.
+
+A TLB fill writes one SRAM in a cycle in which no request reads it. Fills wait for such a cycle for at most 8 cycles and then take one input cycle from every stream.
+
+Invalidation in the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice registers ``inv_*`` at its pin and clears the matching valid bits at the next edge, the clearing edge. A by-index command clears every TLB entry as well as the range entries and predictor states that hold the index, because a changed range can cover pages that the TLB translates. The clearing edge also drops all fills held in the slice and clears the outstanding flags of the streams that those fills answer, so those streams miss again. Where a fill and a clear fall on one edge, the clear wins. The egress queue tags each result with a one-bit epoch that flips at the clearing edge, and ``inv_ack`` pulses once no result of the old epoch is left in P2, P3 or the egress queue. A burst has drained when it has been taken at ``out_*`` (``out_valid`` and ``out_ready``).
+
+Walker
+------
+
+The miss arbiter takes one miss per cycle from the eight per-slice queues, round robin. Four lookup engines run at once, with AXI IDs 0 to 3, and the prefetch engine uses ID 4. Each lookup latches ``DESC_BASE``, ``DESC_COUNT`` and ``ROOT`` at its start and keeps them to its end. A lookup starts only while ENABLE is set.
+
+A range search first looks up a gap cache of the last 8 gaps between descriptors that earlier searches found empty. Otherwise it binary-searches the sorted descriptor array, with one 16-byte descriptor per 128-bit beat, which takes at most log2(4,096) + 1 = 13 reads. A found range returns a range fill. Otherwise the gap is cached and a four-level page walk follows (9 bits a level, 4 KB pages, 64-bit entries), which first looks up a 16-entry walk cache of upper-level entries in flops and ends with a page fill. A missing descriptor or page entry, or an AXI error response, returns a fault fill. The prefetch engine reads descriptor index + 1 directly when it is below ``DESC_COUNT``, and otherwise returns a prefetch fault fill, which the slice discards.
+
+Fills leave on one fill bus per side, shared by that side's four slices, with a valid bit for each slice. Reads of one ID return in order, so an engine that restarts discards by count the beats of the reads that it issued before. ``mem_arvalid`` is held until its handshake. The memory interconnect is reset with ``rst_n``.
+
+An invalidation command written into the configuration registers is taken by the walker's launch register at the next ``clk`` edge, and that register drives both invalidation buses. In the same cycle the walker clears its caches where the command matches and marks stale only the lookups that the command can change. A stale demand lookup starts again, so no demand fill built from data read before the launch leaves the walker after it. The caches cleared and the lookups marked for each kind are tabled in the Interface specification, section Configuration port and registers. INV_BUSY is set from the write to the eighth acknowledge of that same command, and a write of the command or its operands while it is set is refused.
+
+Invalidation bound
+~~~~~~~~~~~~~~~~~~
+
+The bound is counted in ``clk`` edges from the configuration write of the command to the edge at which the last slice clears its valid bits.
+
+====== ==========================================================
+edge   event
+====== ==========================================================
+0      configuration write of INV_CMD
+1      the walker's launch register takes the command
+2      every slice registers ``inv_*`` at its pin
+3      every slice clears the matching entries (clearing edge)
+====== ==========================================================
+
+This gives 3 edges against a limit of 4. The path from the launch register to the slice pins is one full cycle of wire, which reaches the far slice on each side (see Port budgets), and one edge is left as margin.
+
+Sizes
+-----
+
+============================ ================ ================================== ====================
+level                        cells (estimate) limit ``cells``                      synthesis may reach
+============================ ================ ================================== ====================
+``iommu_slice``, 12 entries  about 23,000     46,000                              69,000
+``iommu_top``, own logic     about 15,000     30,000                              45,000
+subsystem                    about 199,000    \-                                  \-
+============================ ================ ================================== ====================
+
+The limits set ``cells`` at twice the estimate, and sign-off allows synthesis 1.5 times that setting. The subsystem holds 8 x 23,000 + 15,000 = 199,000 cells and 8 x 4 = 32 SRAM macros. The range cache moves the slice most. At 8 and 16 entries it holds 984 and 1,968 flops, with 16 and 32 comparators.
+
+Floorplan
+---------
+
+Utilization is the final routed figure, which counts the standard cells without fill or decap, plus the macros, over the core area.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice is a 2:1 rectangle sized for 54% routed utilization. The standard-cell area at synthesis is estimated from the cell count, with about a fifth of the cells flops (DFFHQNx1 is 0.29 um2) and the rest small gates of about 0.12 um2, which gives about 0.155 um2 a cell. The growth to the routed layout comes from scan flops (SDFHx1 is 0.36 um2), SRAM hold buffers, the clock tree and repair. A slice sized at 54% from the synthesized area alone (136 x 68 um, so 9,248 x 0.54 - 1,445 = 3,550 um2 of cells) would read 62% to 68% routed, which is 4,290 to 4,840 um2 of cells and a growth of 1.21 to 1.36. The plan takes 1.25.
+
+================================== ==================================================== ===============
+item                               arithmetic                                           area
+================================== ==================================================== ===============
+SRAM macros                        4 x 16.72 um x 21.6 um                               1,445 um2
+standard cells at synthesis        23,000 x 0.155 um2 (estimate)                        3,550 um2
+standard cells routed              3,550 um2 x 1.25 (estimate)                          4,440 um2
+cells and macros                   1,445 + 4,440                                        5,885 um2
+core at 54%                        5,885 / 0.54                                         10,900 um2
+outline, 2:1                       width sqrt(2 x 10,900) = 148 um, height 74 um        about 148 x 74 um
+================================== ==================================================== ===============
+
+The first placement measures the growth and corrects the outline. The outline then joins the limits at RTL freeze. The margin between the slice's core and its outline is kept as small as the rows allow, because the eight slices' margins add to the width of the top.
+
+North is the outer long edge and south the inner one, along the spine. The four SRAMs stand in two stacks of two (16.72 x 43.2 um each) in the south-west and south-east corners, flush with the core edges, with their pin edges facing the centre. The macro's pins are on its west edge, so the south-east stack is placed R0 and the south-west stack mirrored. The tag compares sit at the stacks' pin edges. The range cache and its comparators fill the centre band between P0 in the north and the miss and fill logic in the south. The south edge has 148 - 2 x 16.72 = 114.6 um between the stacks for the spine pins.
+
+=============================== ==================================================================== ======
+edge                            pins                                                                 count
+=============================== ==================================================================== ======
+north, west half                ``req_*``                                                            64
+north, east half                ``out_*``, ``scan_in``, ``scan_out``                                 66
+south, centre                   ``miss_*``, ``fill_*``, ``inv_*``, ``inv_ack``, ``ctl_prefetch``,    238
+                                ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+=============================== ==================================================================== ======
+
+The pins are on M3. The spine pins are spaced 0.288 um apart, so the 238 of them take about 69 um of the 114.6 um between the stacks.
+
+Top outline
+~~~~~~~~~~~
+
+The top is a rectangle of about 1,394 x 113 um with a notch of about 140 x 75 um cut into the centre of its north edge for the NoC router and HBM controller. Slices 0 to 3 stand in a row west of the notch and slices 4 to 7 east of it, all R0 and north-aligned, with 10 um channels (at most 12 um). A spine band of about 36 um runs along the south edge under both rows and holds the spine registers, their repeaters and the clock trunks. The walker fills the region south of the notch. Its ports stand on the notch floor, facing the router, with ``mem_*`` at the west end, ``cfg_*`` at the east end and both clocks and both resets between them. The ``req_*`` and ``out_*`` top ports of each slice, and the top ports of its four scan chains, stand on the north edge straight above its pins. ``scan_en``, ``test_mode`` and top chains 32 to 35 are on the notch floor as well. The top's ports are on M5.
+
+================= ======================================================= ==========
+dimension         arithmetic                                              figure
+================= ======================================================= ==========
+row width         4 x 148 um + 3 x 10 um                                  622 um
+width             2 x 622 um + 140 um notch + 10 um of margins            1,394 um
+height            74 um slice + 36 um spine band + 3 um of margins        113 um
+notch depth       74 um slice + 1 um margin at the north edge             75 um
+walker region     140 um x (113 - 75) um                                  140 x 38 um
+================= ======================================================= ==========
+
+The 10 um of width margins are 1.08 um at each end of the die and a gap of 4 um at each notch wall (2 x 1.08 + 2 x 4 = 10.16 um). The top's cells are estimated at 15,000 x 0.155 um2 x 1.25 = 2,910 um2, which would fill 55% of the walker region of 5,320 um2 if all of them stood there. The spine registers and repeaters stand in the spine band beside it. The spine height and the notch width are set at the first top placement from the congestion map.
+
+The widest convergence is at the walker's two side edges, each about 38 um high, where the buses of four slices enter.
+
+======================================= ================================================ =========
+bus                                     bits                                             wires
+======================================= ================================================ =========
+miss, one for each slice                52 out and ``miss_credit``, 53                   8 x 53 = 424
+fill, one for each side                 123 shared and 4 ``fill_valid``                  2 x 127 = 254
+invalidation, one for each side         22 shared and 4 ``inv_ack``                      2 x 26 = 52
+control and reset, one for each slice   ``ctl_prefetch``, ``rst_n``                      8 x 2 = 16
+total                                                                                    746
+======================================= ================================================ =========
+
+These wires leave the walker horizontally on M2, M4 and M6. With the pitches of the ASAP7 technology LEF, one 38 um edge offers 38 / 0.036 = 1,055 tracks on M2, 38 / 0.048 = 791 on M4 and 38 / 0.064 = 593 on M6, 2,439 in total. The 373 wires of one side take 373 / 2,439 = 15% of them, which is under a fifth. If one M2 track in every 7.5 is taken by the cell rails, the share rises to 17%. The slice needs only the low 32 bits of a range offset (the PPN is taken modulo 2^32) and only the TLB set of a by-page command, so the fill and invalidation buses carry no more than that.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The slices route signals on M1 to M6. The top routes signals on M1 to M7, and only on M7 over the slices. M8 and M9 carry power.
+
+Power grid and IR drop
+----------------------
+
+The slice's grid is made of M1 and M2 rails, M5 straps and M6 straps, and the M6 straps are the slice's supply pins. The M5 straps cross the SRAMs' M4 supply stripes and connect to them. At the top, M7 straps join the slices' M6 pins, and M8 and M9 form the power mesh, fed from a bump array with a pitch of at most 50 um on each rail.
+
+The static IR drop is at most 3% a rail in total. The drops of the two levels add, so the budget is shared as 0.8% inside the slice, from its M6 pins, and 2.2% at the top, from the bumps to the slices' pins and the top's cells. At the 0.7 V typical supply these are 5.6 mV and 15.4 mV of the 21 mV.
+
+Each SRAM is taken at 3 mW, which is 12 mW for a slice. The slices draw about 2 W/mm2, which gives 2 W/mm2 x 0.0109 mm2 = 22 mW for a slice, 31 mA at 0.7 V, and about 175 mW for the eight. A bump footprint of 50 x 50 um at that density carries 5 mW, about 7 mA, so the top's feed points are spread over each bump's footprint. These power figures are estimates until the workload run gives the activity.
+
+SLVT cells are at most 28% of the cells at each level.
+
+Port budgets
+------------
+
+The slice is closed alone against budgets at its ports. Two features of the floorplan make one set of budgets hold at all eight positions. The slices are all placed R0 and north-aligned, so the DMA ports of each slice lie the same short distance below their top ports on the north edge. The spine ports are registered at both ends, so their budget is set by the farthest slice and a nearer slice has more margin. Delays count from the mean clock arrival at the registers, and all minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 16 36
+
+   * - ports
+     - dir
+     - max delay
+     - derivation
+   * - ``req_valid``, ``req_vaddr``, ``req_len``, ``req_write``, ``req_stream``
+     - in
+     - 450 ps
+     - top budget 400 ps, plus at most 50 ps of top route and buffer from the top port straight above the pin
+   * - ``req_ready``
+     - out
+     - 450 ps
+     - 400 ps plus 50 ps, as above
+   * - ``out_valid``, ``out_paddr``, ``out_len``, ``out_write``, ``out_stream``, ``out_fault``
+     - out
+     - 500 ps
+     - top budget 450 ps plus 50 ps
+   * - ``out_ready``
+     - in
+     - 500 ps
+     - 450 ps plus 50 ps
+   * - ``miss_*``, ``fill_*``, ``inv_*``, ``inv_ack``, ``ctl_prefetch``, ``rst_n``
+     - both
+     - 650 ps
+     - the walker's flop and the wire to the farthest slice
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - both
+     - 20% of the period
+     - 200 ps in func
+   * - every port in shift
+     - both
+     - 20% of the period
+     - 2.0 ns
+
+Each input is taken as driven by a BUFx4_ASAP7_75t_R and each output as loaded with 4 fF. Of the 1,000 ps period less the 30 ps uncertainty, the slice keeps 1,000 - 30 - 450 = 520 ps behind ``req_*`` for the input buffer, the skid-buffer select and the setup of P0, and 1,000 - 30 - 500 = 470 ps for ``out_ready`` and for the clock-to-output and output buffer of the egress flops.
+
+A spine crossing is one path from a flop at the walker to a flop at the slice pin, or back. Its 1,000 ps are shared as 650 ps for the walker's flop and the wire, and 350 ps for the slice. The slice's timing run takes the 30 ps uncertainty out of its share, which leaves 320 ps for an input buffer and setup, or for a clock-to-output and an output buffer.
+
+The farthest slices are 0 and 7. The walker's centre lies at x = 697 um, and slice 0's spine pins at the centre of its south edge lie at about x = 79 um, so the route runs about 618 um along the spine and a few um up to the pins, about 620 um of repeated wire. Slices 1, 2 and 3 are 158, 316 and 474 um nearer. The delay below is estimated from the layer resistance and capacitance used by the flow for ASAP7 and the kit's slow-corner tables for BUFx12f (about 31 ps plus 0.56 ps/fF, 2.2 fF input), with a repeater every 150 um.
+
+=========== =========== ============ ============= =============== ============== ===========
+layer       ohm/um      fF/um        per 150 um    620 um with 5%  with the flop  margin
+=========== =========== ============ ============= =============== ============== ===========
+M6          11.9        0.176        75 ps         324 ps          424 ps         226 ps
+M4          20.3        0.189        98 ps         426 ps          526 ps         124 ps
+=========== =========== ============ ============= =============== ============== ===========
+
+The walker's flop is taken at about 100 ps from clock to output at SS. The 50 ps of top route, the 620 um, the wire and flop delays and so the split of 350 and 650 ps are estimates. They are corrected from the flat timing of the first top placement with extracted parasitics.
+
+Budgets for closure
+-------------------
+
+No synthesis or layout has been run yet, so the plan column gives planned figures and estimates only.
+
+=============================== ===================================== ===================== ============= =================================
+figure                          limit                                 bound                 plan          measured by
+=============================== ===================================== ===================== ============= =================================
+translations per 1,000 cycles   ``bench_translations_per_kcycle``     at least 1,000        1,000         testbench run workload
+longest hit latency             ``bench_max_hit_latency_cycles``      at most 7 cycles      4 cycles      every testbench run
+invalidation to every slice     ``bench_max_invalidation_cycles``     at most 4 edges       3 edges       every run that invalidates
+static IR drop, slice           ``ir_drop_pct``                       0.8%                                sign-off
+static IR drop, top             ``ir_drop_pct``                       2.2%                                sign-off
+cells, slice                    ``cells``                             46,000                about 23,000  sign-off, at synthesis
+cells, top                      ``cells``                             30,000                about 15,000  sign-off, at synthesis
+SLVT share                      project                               at most 28%                         the project's script
+slice utilization               project                               54% routed            54%           the project's script
+channels between slices         project                               at most 12 um         10 um         the project's script
+=============================== ===================================== ===================== ============= =================================
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. The freeze will be declared later, together with each level's outline, which then joins the level's limits.
