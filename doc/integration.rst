@@ -41,7 +41,7 @@ Both resets are asynchronous, active low, and synchronized inside the macro, eac
 =============== ==================== ====================================== ============================================================
 port            minimum length       last register reset at                 what it resets
 =============== ==================== ====================================== ============================================================
-``rst_n``       4 ``clk`` cycles     sixth ``clk`` edge                     the walker, the spine registers and all eight slices
+``rst_n``       8 ``clk`` cycles     sixth ``clk`` edge                     the walker, the spine registers and all eight slices
 ``cfg_rst_n``   4 ``cfg_clk`` cycles fourth ``cfg_clk`` edge                the configuration registers and the AXI4-Lite port
 =============== ==================== ====================================== ============================================================
 

@@ -60,7 +60,7 @@ A faulting request is returned on ``out_*`` with ``out_fault`` = 1 and ``out_pad
 
 Order. Outputs of one stream leave in the order in which their requests were accepted. The order between streams is free. A miss stalls only its own stream.
 
-Latency. A request that hits at its first lookup and meets ``out_ready`` high reaches ``out_valid`` 4 cycles after it was accepted: accepted at edge *n*, ``out_valid`` is high from edge *n* + 4 (at most 7 by the requirements).
+Latency. A request that hits at its first lookup and meets ``out_ready`` high reaches ``out_valid`` 4 cycles after it was accepted: accepted at edge *n*, ``out_valid`` rises at edge *n* + 4, and the output can be taken at edge *n* + 5. The hit latency is this count of 4 cycles, from the acceptance edge to the edge at which ``out_valid`` rises (at most 7 by the requirements).
 
 Throughput. With ``out_ready`` high and every request a range hit, a slice accepts one request every cycle, in any mix of its four streams.
 
@@ -274,18 +274,18 @@ by page *V*     walk-cache entries of V's level-0 entry (VPN[35:27])    walks of
 
 A stale lookup's reads still return, and the engine discards their data by count. Prefetch lookups are not marked stale; a prefetch fill that returns after an invalidation is installed.
 
-Faults. FAULT and its record are set by the first demand lookup that ends with a fault fill while FAULT is 0. MEM_ERROR and its record are set by the first read with an error response while MEM_ERROR is 0, for any lookup, prefetch included.
+Faults. FAULT and its record are set by the first demand lookup that ends with a fault fill while FAULT is 0. Permission faults and 4 KB crossings are decided in the slices and are not recorded. MEM_ERROR and its record are set by the first read with an error response while MEM_ERROR is 0, for any lookup, prefetch included.
 
 Resets
 ------
 
 Both resets are asynchronous, active low, and are synchronized into their own domains by three-stage synchronizers. Every register uses a synchronous reset. In test mode the synchronizers' outputs and the slices' reset registers are bypassed, so the reset pins control the registers during scan capture.
 
-Core reset (``rst_n``). It resets the walker, the spine registers and all eight slices: every cache, queue, credit and predictor is cleared. The walker's reset passes through two register stages of the same kind as the slices' (the spine register and the slice's own reset register), so the walker and the slices leave reset at the same edge. Every ``req_ready`` bit, ``mem_arvalid`` and ``mem_rready`` are low while the core domain is in reset and for the first cycle after. The memory interconnect is reset with ``rst_n``. The configuration registers keep their values. An invalidation that has been launched is aborted: INV_BUSY falls and INV_ABORTED is set. A command written while the core is in reset, and not yet launched, stays pending and is launched after the reset ends.
+Core reset (``rst_n``). It resets the walker, the spine registers and all eight slices: every cache, queue, credit and predictor is cleared. The walker's reset passes through two register stages of the same kind as the slices' (the spine register and the slice's own reset register), so the walker and the slices leave reset at the same edge. Number the rising ``clk`` edges from the first one at which the ``rst_n`` pin is sampled high, after a reset, as edge 1. The synchronizer's output rises after edge 3, the spine register's after edge 4, and the slices' and the walker's reset registers' after edge 5. Edge 6 is the first at which the logic is not held in reset. Every ``req_ready`` bit and ``mem_rready`` are low up to edge 6, since they come from registers that the reset clears, and the first transfer on those ports can be taken at edge 7. Likewise the logic enters reset at the sixth edge after ``rst_n`` is first sampled low. ``mem_arvalid`` can therefore stay high for up to five cycles after ``rst_n`` falls, while the interconnect, which is reset by the pin itself, ignores it. The memory interconnect is reset with ``rst_n``. The configuration registers keep their values. An invalidation that has been launched is aborted: INV_BUSY falls and INV_ABORTED is set. A command written while the core is in reset, and not yet launched, stays pending and is launched after the reset ends.
 
 Configuration reset (``cfg_rst_n``). It resets the configuration registers and the AXI4-Lite port, whose ready outputs are low while it lasts. The AXI4-Lite master must be reset with it. The core domain runs on. ENABLE is 0 after it, so no new lookup starts until software sets it again. Lookups in progress end normally with the values that they took at their start. An invalidation that the walker has launched runs to its end. INV_BUSY is the OR of the configuration domain's own pending flag and the walker's busy flag, so it reads 1 until then, but that completion sets no status bit.
 
-Minimum lengths. ``rst_n`` must be low for at least 4 ``clk`` cycles, and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. The first two cycles let the synchronizer capture the asynchronous edge, and the rest keep every register in reset for at least one edge, including the handshakes between the clocks, which hold each event for two ``clk`` cycles. The first access after a reset may come in the first cycle in which the port's ready is high.
+Minimum lengths. ``rst_n`` must be low for at least 8 ``clk`` cycles, and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. The logic enters reset five edges after the interconnect does, so ``rst_n`` must stay low until the walker is held in reset, or the interconnect could take a read from the walker's old state and return its data after the reset (6 cycles). Two more cycles allow for the synchronizer's capture of the asynchronous edge. For ``cfg_rst_n`` the first two cycles let the synchronizer capture the edge, and the rest keep every register in reset for at least one edge, including the handshakes between the clocks, which hold each event for two ``clk`` cycles. The first access after a reset may come in the first cycle in which the port's ready is high.
 
 Where requests meet
 -------------------

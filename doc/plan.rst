@@ -62,7 +62,7 @@ reset         path to the last register it resets                  stages  last 
 
 In test mode the synchronizers and the slices' reset registers are bypassed, so the reset is controlled from its port during scan.
 
-The minimum length of each reset is 4 cycles of its clock. An asynchronous edge can fall inside the first stage's setup and hold window and be missed at that clock edge, so up to two cycles can pass before the first stage holds the reset for certain. The other two cycles keep all registers of the domain in reset for at least two consecutive edges, since the later stages only delay the reset. One edge clears an ordinary register. The longest hold in the design is the handshake between the clocks, which keeps each event for two ``clk`` cycles, and two consecutive reset edges clear it whichever cycle of the transfer the reset meets. In the configuration domain the same count is taken in ``cfg_clk`` cycles, each of which is two ``clk`` cycles.
+The core reset must be low for at least 8 ``clk`` cycles and the configuration reset for at least 4 ``cfg_clk`` cycles. An asynchronous edge can fall inside the first stage's setup and hold window and be missed at that clock edge, so up to two cycles can pass before the first stage holds the reset for certain. The memory interconnect is reset by the ``rst_n`` pin itself, while the walker enters reset five edges later, so ``rst_n`` must stay low until the walker is held in reset, or the interconnect could accept a read from the walker's old state and return its data to the new one. That takes six cycles, and the capture margin makes eight. In the configuration domain the other two cycles keep every register in reset for at least two consecutive edges. The longest hold there is the handshake between the clocks, which keeps each event for two ``clk`` cycles, and two consecutive reset edges clear it whichever cycle of the transfer the reset meets.
 
 Slice
 -----

@@ -1,0 +1,39 @@
+include = "signoff/iommu_top.limits.toml"
+design = "designs/iommu_top.json"
+patience = 3
+related_clocks = [["clk", "cfg_clk"]]
+
+[files]
+synth = "build/top/synth/iommu_top.v"
+def = "build/top/final/iommu_top.def"
+gds = "build/top/final/iommu_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iommu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iommu_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "iommu_slice"
+lef = "build/slice/views/iommu_slice.lef"
+gds = "build/slice/final/iommu_slice.gds"
+lib = { slow = "build/slice/views/iommu_slice_slow.lib", typical = "build/slice/views/iommu_slice_typical.lib", fast = "build/slice/views/iommu_slice_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized into its own domain by a three-stage synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
