@@ -1,0 +1,64 @@
+# clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the sram has a typical view only, so it takes 10% both ways in place of the 5% above
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+
+# mode
+# the flow sets test_ports_free so that repair sees the shift paths as well, as sign-off times both modes
+if {![info exists ::test_ports_free] || !$::test_ports_free} {
+    # functional mode: scan shift is off
+    set_case_analysis 0 [get_ports scan_en]
+    # functional mode: the reset register stays in the reset path
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# port drive and load
+# timing views are written without the driver, which the top's own cells replace
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# dma request, outer edge
+set request_inputs [get_ports -filter "direction == input" req_*]
+set request_outputs [get_ports -filter "direction == output" req_*]
+set_input_delay {*}$outside -max 450 $request_inputs
+set_input_delay {*}$outside -min 0 $request_inputs
+set_output_delay {*}$outside -max 450 $request_outputs
+set_output_delay {*}$outside -min 0 $request_outputs
+
+# translated output, outer edge
+set translated_inputs [get_ports -filter "direction == input" out_*]
+set translated_outputs [get_ports -filter "direction == output" out_*]
+set_input_delay {*}$outside -max 500 $translated_inputs
+set_input_delay {*}$outside -min 0 $translated_inputs
+set_output_delay {*}$outside -max 500 $translated_outputs
+set_output_delay {*}$outside -min 0 $translated_outputs
+
+# spine, registered at both ends
+set spine_inputs [get_ports -filter "direction == input" {rst_n miss_* fill_* inv_* ctl_*}]
+set spine_outputs [get_ports -filter "direction == output" {miss_* inv_*}]
+set_input_delay {*}$outside -max 650 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max 650 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
+
+# test
+set test_inputs [get_ports {scan_en scan_in[*] test_mode}]
+set_input_delay {*}$outside -max 200 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max 200 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

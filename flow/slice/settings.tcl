@@ -1,0 +1,40 @@
+# floorplan
+# growth is the routed over the synthesized standard-cell area, 1.21 as placed and 12% more for the clock tree and hold repair
+# a margin of 2.16 um, a whole number of rows and of m4 tracks, puts the sram pins on their tracks
+set floorplan(utilization) 0.54
+set floorplan(growth) 1.36
+set floorplan(aspect) 2.0
+set floorplan(margin) 2.16
+set floorplan(sram) fakeram7_128x64
+set floorplan(pin_layer) M3
+set floorplan(spine_pitch) 0.288
+
+# taps
+set taps(cell) TAPCELL_ASAP7_75t_R
+set taps(distance) 25
+set taps(halo) 1.08
+
+# scan
+set scan(flops) DFFHQNx\[123\]_ASAP7_75t_*
+set scan(twins) {DFFHQN SDFH}
+set scan(cells) SDFH*
+set scan(enable) scan_en
+set scan(test_ports) {scan_en test_mode}
+set scan(chains) {clk {0 1 2 3}}
+set scan(band) 5.4
+
+# power
+set power(m5_width) 0.12
+set power(m5_pitch) 2.16
+set power(m6_width) 0.288
+set power(m6_pitch) 4.32
+
+# spares
+set spares(cells) {NAND2x1 NOR2x1 AOI22x1 OAI22x1 INVx2 BUFx2 XOR2x1 SDFHx1}
+set spares(columns) 3
+set spares(rows) 2
+set spares(tie) TIELOx1_ASAP7_75t_R
+
+# placement
+set place(density) 0.62
+set place(setup_margin) 20
