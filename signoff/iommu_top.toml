@@ -1,4 +1,4 @@
-include = "signoff/iommu_top.limits.toml"
+include = ["signoff/iommu_top.limits.toml", "flow/top/power_sources.toml"]
 design = "designs/iommu_top.json"
 patience = 3
 related_clocks = [["clk", "cfg_clk"]]

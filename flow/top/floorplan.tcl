@@ -1,0 +1,139 @@
+source $::env(FLOW_DIR)/session.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design $design
+source $::env(FLOW_DIR)/constrain.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set slice_master [$db findMaster $floorplan(slice)]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+
+proc snap {value step} {
+    expr {round(ceil($value / $step - 1e-6)) * $step}
+}
+
+# outline
+# the notch is as deep as the slices, so its floor lines up with their south edges and the walker
+# below it is exactly as tall as the spine band
+set edge $floorplan(edge)
+set channel $floorplan(channel)
+set wall $floorplan(wall)
+set notch_width $floorplan(notch_width)
+set spine $floorplan(spine)
+set row_length [expr {4 * $slice_width + 3 * $channel}]
+# two sites of slack take up the slices' snapping to the tracks
+set die_width [snap [expr {2 * ($edge + $row_length + $wall) + $notch_width + 0.108}] 0.054]
+set slice_y [expr {$edge + $spine}]
+set die_height [expr {2 * $edge + [snap [expr {$spine + $slice_height}] 0.27]}]
+set notch_west [snap [expr {$edge + $row_length + $wall}] 0.054]
+set notch_east [snap [expr {$notch_west + $notch_width}] 0.054]
+set notch_floor [expr {$slice_y + $edge}]
+
+set die [list 0 0 $die_width 0 $die_width $die_height $notch_east $die_height $notch_east $notch_floor \
+    $notch_west $notch_floor $notch_west $die_height 0 $die_height]
+set inner_top [expr {$die_height - $edge}]
+set core [list $edge $edge [expr {$die_width - $edge}] $edge [expr {$die_width - $edge}] $inner_top \
+    [expr {$notch_east + $edge}] $inner_top [expr {$notch_east + $edge}] $slice_y \
+    [expr {$notch_west - $edge}] $slice_y [expr {$notch_west - $edge}] $inner_top $edge $inner_top]
+initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
+source $platform/openRoad/make_tracks.tcl
+
+# rows
+# the slices fill the band above the spine, and the channels between them are too narrow for taps,
+# so only the spine band keeps its rows
+foreach row [$block getRows] {
+    if {[ord::dbu_to_microns [[$row getBBox] yMax]] > $slice_y} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# slices
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $slice_master} continue
+    regexp {u_slice_(\d+)} [$inst getName] -> index
+    set column [expr {$index % 4}]
+    if {$index < 4} {
+        set x [expr {$edge + $column * ($slice_width + $channel)}]
+    } else {
+        set x [expr {$notch_east + $wall + $column * ($slice_width + $channel)}]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0
+    $inst setPlacementStatus LOCKED
+}
+
+# north edge ports
+# each request, output and slice scan port stands straight above the slice pin that it feeds
+set placed {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set pins [lmap iterm [$net getITerms] {
+        expr {[[$iterm getInst] getMaster] eq $slice_master ? $iterm : [continue]}
+    }]
+    if {[llength $pins] != 1} continue
+    set pin [lindex $pins 0]
+    set box [$pin getBBox]
+    set inst_box [[$pin getInst] getBBox]
+    if {[$box yMin] < ([$inst_box yMin] + [$inst_box yMax]) / 2} continue
+    set layer [[[lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $die_height] -force_to_die_boundary
+    lappend placed [$bterm getName]
+}
+
+# notch ports
+# the memory port takes the floor with the clocks, resets and the top's own scan ports at its centre,
+# and the configuration port climbs the walls from the floor, writes on the west and reads on the east
+set names [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName }]]
+proc take {patterns} {
+    upvar names names placed placed
+    set taken {}
+    foreach pattern $patterns {
+        foreach name $names {
+            if {[string match $pattern $name] && $name ni $placed} {
+                lappend taken $name
+                lappend placed $name
+            }
+        }
+    }
+    return $taken
+}
+set floor [concat [take {mem_ar*}] [take {clk rst_n scan_en test_mode scan_in* scan_out* cfg_clk cfg_rst_n}] \
+    [take {mem_r*}]]
+set west_wall [take {cfg_aw* cfg_w* cfg_b*}]
+set east_wall [take {cfg_ar* cfg_r* cfg_irq}]
+
+# the placer would move these pins to the die's outer edges, so each is set with one end on the notch
+set pin_length 0.084
+set pitch $floorplan(floor_pitch)
+set x [expr {($notch_west + $notch_east - ([llength $floor] - 1) * $pitch) / 2}]
+foreach name $floor {
+    place_pin -pin_name $name -layer $floorplan(floor_layer) -pin_size [list 0.024 $pin_length] \
+        -location [list $x [expr {$notch_floor - $pin_length / 2}]]
+    set x [expr {$x + $pitch}]
+}
+set pitch $floorplan(wall_pitch)
+foreach side {west east} names [list $west_wall $east_wall] x [list [expr {$notch_west - $pin_length / 2}] \
+    [expr {$notch_east + $pin_length / 2}]] {
+    set y [expr {$notch_floor + $floorplan(wall_start)}]
+    foreach name $names {
+        place_pin -pin_name $name -layer $floorplan(wall_layer) -pin_size [list $pin_length 0.024] \
+            -location [list $x $y]
+        set y [expr {$y + $pitch}]
+    }
+}
+set unplaced [lmap bterm [$block getBTerms] {
+    expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}
+}]
+if {[llength $unplaced]} {
+    error "ports without a place: $unplaced"
+}
+
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def

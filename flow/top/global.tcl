@@ -1,0 +1,15 @@
+source $::env(FLOW_DIR)/session.tcl
+
+read_db $build/4_power.odb
+source $::env(FLOW_DIR)/constrain.tcl
+
+# the slices block M1 to M6, so only M7 crosses them
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_placement -timing_driven -density $place(density)
+
+hook checks clocked timed
+
+source $::env(FLOW_DIR)/top/scan_stitch.tcl
+
+write_db $build/5_global.odb
+write_def $build/5_global.def

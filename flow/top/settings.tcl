@@ -1,0 +1,45 @@
+# floorplan
+# the die is derived from the slice's outline: two rows of four slices, the notch between the rows,
+# and the spine band under both
+set floorplan(slice) iommu_slice
+set floorplan(edge) 1.08
+set floorplan(channel) 10.0
+set floorplan(wall) 4.0
+set floorplan(notch_width) 140.0
+set floorplan(spine) 36.18
+set floorplan(floor_layer) M5
+set floorplan(floor_pitch) 0.576
+set floorplan(wall_layer) M4
+set floorplan(wall_pitch) 0.192
+set floorplan(wall_start) 1.0
+
+# taps
+set taps(cell) TAPCELL_ASAP7_75t_R
+set taps(distance) 25
+set taps(halo_x) 2.0
+set taps(halo_y) 1.08
+
+# scan
+set scan(flops) DFFHQNx\[123\]_ASAP7_75t_*
+set scan(twins) {DFFHQN SDFH}
+set scan(cells) SDFH*
+set scan(enable) scan_en
+set scan(test_ports) {scan_en test_mode}
+set scan(chains) {clk {32 33 34} cfg_clk {35}}
+set scan(column) 10.0
+
+# power
+set power(m5_width) 0.12
+set power(m5_pitch) 5.4
+set power(m6_width) 0.288
+set power(m6_pitch) 5.4
+set power(m7_width) 0.544
+set power(m7_pitch) 10.8
+set power(mesh_width) 1.6
+set power(mesh_pitch) 10.0
+set power(bump_pitch) 50.0
+set power(bump_pad) 16.0
+
+# placement
+set place(density) 0.65
+set place(setup_margin) 20

@@ -1,0 +1,119 @@
+ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(ROOT)/tools/tools.mk
+include $(ROOT)/flow/kit.mk
+
+TOP := iommu_top
+TOP_BUILD ?= $(ROOT)/build/top
+TOP_FLOW := $(ROOT)/flow/top
+TOP_SDC := $(ROOT)/constraints/$(TOP).func.sdc
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl
+TOP_RTL = $(ROOT)/rtl/common/iommu_pkg.sv $(ROOT)/rtl/common/clock_gate.sv $(ROOT)/rtl/common/reset_sync.sv \
+  $(ROOT)/rtl/top/walker_pkg.sv $(sort $(filter-out $(ROOT)/rtl/top/walker_pkg.sv,$(wildcard $(ROOT)/rtl/top/*.sv)))
+
+# slice views
+# the top is built from the slice's placed abstract and timing model, so its figures are estimates
+SLICE_VIEWS ?= $(ROOT)/build/slice/views
+SLICE_LEF ?= $(SLICE_VIEWS)/iommu_slice.lef
+SLICE_LIB ?= $(SLICE_VIEWS)/iommu_slice_slow.lib
+SLICE_TYPICAL_ONLY ?= $(if $(wildcard $(SLICE_VIEWS)/iommu_slice_fast.lib),0,1)
+TOP_LIBS_SLOW = $(call kit_libs,SS,$(VT)) $(SLICE_LIB)
+TOP_CELL_LEFS = $(foreach vt,$(VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_suffix,$(vt))_1x_220121a.lef) $(SLICE_LEF)
+TOP_NETLIST ?= $(TOP_BUILD)/synth/$(TOP).v
+
+TOP_ENV = DESIGN=$(TOP) BUILD=$(TOP_BUILD) FLOW_DIR=$(ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
+  SETTINGS=$(TOP_SETTINGS) SDC=$(TOP_SDC) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(TOP_CELL_LEFS)' \
+  LIBS_SLOW='$(TOP_LIBS_SLOW)' DONT_USE='$(DONT_USE_LAYOUT)' NETLIST=$(TOP_NETLIST) \
+  SLICE_TYPICAL_ONLY=$(SLICE_TYPICAL_ONLY) THREADS=4
+
+TOP_COMMON = $(ROOT)/flow/session.tcl $(ROOT)/flow/constrain.tcl $(TOP_SETTINGS) $(TOP_SDC) \
+  $(PNR_HOOKS) $(TOP_BUILD)/layout.vars
+
+FORCE:
+.PHONY: FORCE
+
+# content stamps: a stage runs again only when the hashes of its inputs change
+define top_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define top_values
+$(1): FORCE
+	@mkdir -p $$(dir $$@)
+	@printf '%s\n' $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call top_values,$(TOP_BUILD)/synth.vars,'$(TOP_LIBS_SLOW)' '$(DONT_USE_SYNTH)' '$(TOP_RTL)' 'SLICE_TYPICAL_ONLY=$(SLICE_TYPICAL_ONLY)'))
+$(eval $(call top_values,$(TOP_BUILD)/layout.vars,'$(TOP_LIBS_SLOW)' '$(TOP_CELL_LEFS)' '$(DONT_USE_LAYOUT)' '$(TOP_NETLIST)'))
+
+# synthesis, with the slices as macros of their timing model
+$(eval $(call top_stamp,$(TOP_BUILD)/synth.inputs,$(TOP_RTL) $(SLICE_LIB) $(SYNTH_SCRIPT) $(TOP_SDC) $(TOP_BUILD)/synth.vars))
+$(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth.inputs
+	@mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/logs
+	@echo 'top synthesis'
+	@SYNTH_TOP=$(TOP) SYNTH_FILES='$(TOP_RTL)' SYNTH_PARAMETERS= \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_LIBS='$(TOP_LIBS_SLOW)' SYNTH_DONT_USE='$(DONT_USE_SYNTH)' \
+	SYNTH_RESULTS=$(TOP_BUILD)/synth SYNTH_REPORTS=$(TOP_BUILD)/synth/reports SYNTH_THREADS=4 \
+	SLICE_TYPICAL_ONLY=$(SLICE_TYPICAL_ONLY) \
+	$(call SYNTH_RUN,$(TOP_BUILD)/synth) > $(TOP_BUILD)/logs/1_synth.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/1_synth.log; false)
+	@grep -i -m1 "cells" $(TOP_BUILD)/synth/reports/results.txt
+
+# layout stages, each from the database of the one before
+top_stage = $(TOP_ENV) $(call PNR_RUN,$(TOP_FLOW)/$(1).tcl,$(TOP_BUILD)/logs/$(1).log)
+
+$(eval $(call top_stamp,$(TOP_BUILD)/floorplan.inputs,$(TOP_NETLIST) $(SLICE_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)))
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo 'top floorplan'
+	@$(call top_stage,floorplan)
+
+$(eval $(call top_stamp,$(TOP_BUILD)/taps.inputs,$(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/taps.tcl $(ROOT)/flow/scan_swap.tcl $(TOP_COMMON)))
+$(TOP_BUILD)/3_taps.odb: $(TOP_BUILD)/taps.inputs
+	@echo 'top taps'
+	@$(call top_stage,taps)
+
+$(eval $(call top_stamp,$(TOP_BUILD)/power.inputs,$(TOP_BUILD)/3_taps.odb $(TOP_FLOW)/power.tcl $(TOP_FLOW)/bumps.tcl $(TOP_COMMON)))
+$(TOP_BUILD)/4_power.odb: $(TOP_BUILD)/power.inputs
+	@echo 'top power'
+	@$(call top_stage,power)
+
+$(eval $(call top_stamp,$(TOP_BUILD)/global.inputs,$(TOP_BUILD)/4_power.odb $(TOP_FLOW)/global.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON)))
+$(TOP_BUILD)/5_global.odb: $(TOP_BUILD)/global.inputs
+	@echo 'top global'
+	@$(call top_stage,global)
+
+$(eval $(call top_stamp,$(TOP_BUILD)/resize.inputs,$(TOP_BUILD)/5_global.odb $(TOP_FLOW)/resize.tcl $(TOP_COMMON)))
+$(TOP_BUILD)/6_placed.odb: $(TOP_BUILD)/resize.inputs
+	@echo 'top resize'
+	@$(call top_stage,resize)
+
+$(eval $(call top_stamp,$(TOP_BUILD)/report.inputs,$(TOP_BUILD)/6_placed.odb $(TOP_FLOW)/report.tcl $(TOP_FLOW)/regions.tcl $(TOP_COMMON)))
+$(TOP_BUILD)/reports/placed_summary.txt: $(TOP_BUILD)/report.inputs
+	@echo 'top report'
+	@$(call top_stage,report)
+
+# bump feed points for the sign-off's power sources
+$(TOP_FLOW)/power_sources.toml: $(TOP_BUILD)/4_power.odb
+	@cp $(TOP_BUILD)/power_sources.toml $@
+
+# picture
+# a script error leaves the gui session open, so the session is bounded
+$(TOP_BUILD)/$(TOP)_placed.png: $(TOP_BUILD)/6_placed.odb $(TOP_FLOW)/picture.tcl
+	@echo 'top picture'
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(TOP_CELL_LEFS)' PICTURE_DEF=$(TOP_BUILD)/6_placed.def PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_splash -threads 4 $(TOP_FLOW)/picture.tcl \
+	  > $(TOP_BUILD)/logs/picture.log 2>&1
+
+top-synth: $(TOP_BUILD)/synth/$(TOP).v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-taps: $(TOP_BUILD)/3_taps.odb
+top-power: $(TOP_BUILD)/4_power.odb
+top-global: $(TOP_BUILD)/5_global.odb
+top-place: $(TOP_BUILD)/6_placed.odb
+top-report: $(TOP_BUILD)/reports/placed_summary.txt
+top-sources: $(TOP_FLOW)/power_sources.toml
+top-picture: $(TOP_BUILD)/$(TOP)_placed.png
+.PHONY: top-synth top-floorplan top-taps top-power top-global top-place top-report top-sources top-picture
