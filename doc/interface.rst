@@ -131,6 +131,10 @@ Fills. Fills are installed in arrival order, one a cycle. A range fill (kind 0 o
 
 The fill bus has no flow control. A slice can hold every fill that can be outstanding for it (four demand and four prefetch).
 
+Order on the spine. The fill bus and the invalidation bus pass the same number of register stages from the walker to every slice (the walker's output register and the slice's pin register), so a fill sent before an invalidation reaches the slice before it. An invalidation that overtook a fill would let the slice acknowledge and then install the old mapping.
+
+Flow control of the streams. Each ``req_ready`` bit comes from a flop and counts the stream's requests that have been accepted and not yet retired, in P0 to P3 or in the stream's replay queue. The egress queue's occupancy bounds all four bits. Neither a replay queue nor the egress queue can then overflow.
+
 Invalidation. The slice registers ``inv_*`` at its pin and applies the command at the next edge, the clearing edge:
 
 =============== =========================================================================================
@@ -293,6 +297,7 @@ Where requests meet
 =============================================================== ================================================================================================
 case                                                            outcome
 =============================================================== ================================================================================================
+a range fill that replaces an entry that a request has matched   the fill also clears that entry's bit in the match vector registered at the same edge, so the request replays and never takes the new entry's offset with the old match
 a fill and a request on one TLB set                             the fill writes in a cycle with no TLB read; a request that read the set before the write misses and is replayed; no request sees a half-written entry
 two streams of one slice miss on one page or one descriptor     each gets its own lookup and fill; a range fill whose index is already cached is not installed again; two ways may hold one page, and the lowest is used
 two slices miss on one page or one descriptor                   independent lookups and fills, in any order
