@@ -3,7 +3,7 @@ Design review
 
 The Design plan of the IOMMU range-translation subsystem was reviewed against the requirements before design work began. Concrete cases were worked through it step by step: the area and pin counts against the floorplan, the timing budgets across the boundary between the levels and across corners, the clock and power plans, and the hazards of the invalidation, fill and reset protocols. Only faults that could be shown with a failing case were kept. The plan was fixed for each fault below, and the Interface specification states the behaviour that results.
 
-Each row names the testbench run or the flow step that covers it. Runs are named as in the testbench (workload, misses, backpressure, invalidate, streams, reset_core, reset_cfg, reset_both, crossing and their seeded repeats).
+Each row names the testbench run or the flow step that covers it. Runs are named by their ``+test`` argument (workload, traffic, errors, invalidate, reorder, reset_core, reset_cfg, reset_both), and the checks of each are listed in the testbench's case list.
 
 First review
 ------------
@@ -21,42 +21,42 @@ First review
      - A page fill for page V leaves the walker at edge 100 and is held in the slice for an idle SRAM cycle behind back-to-back requests. The invalidation of V clears the set at edge 103 and is acknowledged near edge 108. At edge 110 the held fill writes the old mapping, which is still live after the invalidation has completed.
      - serious
      - The clearing edge drops every fill held in the slice and clears the outstanding flags of the streams that those fills answer, so those streams miss again. A clear wins over a fill at the same edge.
-     - testbench run invalidate, with page and range fills held behind sustained traffic, and the cycle model of the slice pipeline, which includes a held fill
+     - testbench run invalidate, with twelve commands swept across a held page fill and range fill under sustained hits; the Murphi cycle model with a held fill
    * - R2
      - ``cfg_clk`` was divided from ``clk`` by a flop that the core reset left in either parity. In the wrong phase an AXI4-Lite input had 1,000 - 900 - 30 = 70 ps before the internal edge, and ``cfg_rdata`` about 70 ps after it, while timing against the generated clock passed. A core reset alone also stopped or doubled ``cfg_clk``.
      - serious
      - ``cfg_clk`` is an input port from the source of ``clk``, with no divider, and the AXI4-Lite ports are timed against it.
-     - testbench runs reset_core and reset_cfg, with both clocks from one source and the other clock running, and sign-off timing of ``cfg_*`` against ``cfg_clk``
+     - every testbench run, with both clocks from one process and each reset alone while the other clock runs; sign-off times ``cfg_*`` against ``cfg_clk``
    * - R3
      - Engine 1 issues a read with ID 1, the core is reset at cycle 20, and engine 1 issues ID 1 again at cycle 55. At cycle 300 the old read's data is taken as the new walk's level-0 entry, and the page fill carries an arbitrary frame. A lookup restarted by an invalidation fails in the same way, and a reset while ``mem_arvalid`` waited for ``mem_arready`` dropped it without a handshake.
      - serious
      - The memory interconnect is reset with ``rst_n``. An engine that restarts discards by count the beats of its earlier reads. ``mem_arvalid`` is held until its handshake.
-     - testbench run misses, with long and ID-reordered memory latency, run invalidate during outstanding reads, and run reset_core in mid-walk
+     - testbench run reorder, with reads of 100 to 300 cycles reordered across IDs, an invalidation while they are outstanding and a core reset in mid-walk; the Murphi message model
    * - R4
      - Request R1 of stream 0 misses and R2 queues behind it. The fill is installed at edge F. Request R3 of stream 0, accepted at F - 2 as a TLB hit, reaches P3 after F, finds no miss outstanding and leaves ahead of the replays of R1 and R2.
      - serious
-     - A request joins its stream's replay queue while that queue is not empty, during replay too, and each ``req_ready`` bit counts its stream's requests in P0 to P3.
-     - the scoreboard's order check in every run, and testbench run streams, with a miss followed by hits of the same stream on another page
+     - A stream's ``req_ready`` bit stays low while its replay queue holds requests, so no later request of the stream can overtake a waiting one, and each waiting request is replayed once.
+     - the scoreboard's order check in every run; run traffic starts each slice with a miss followed by hits of the same stream on another page
    * - R5
      - With ``DESC_COUNT`` = 100, a stream in descriptor 99 prefetches index 100, which lies beyond the array, and the slice installs whatever memory holds there as a valid range. Index 4,095 + 1 wraps to 0.
      - serious
      - The walker reads index + 1 only when it is below ``DESC_COUNT``, and otherwise returns a prefetch fault fill, which the slice discards.
-     - testbench run streams, through the last descriptor of the array and with 4,096 descriptors
+     - testbench runs workload (descriptor 4,095 of 4,096) and traffic (the last of 100 and of 2,500 descriptors)
    * - R6
      - With one free walker slot, the slice sends miss M at edge 20 and miss N at edge 21 on a ready registered two edges before. The queue is full at edge 22 and N is dropped at edge 23, so its stream never gets a fill and the slice deadlocks. When ready returns, one held miss can be pushed two or three times.
      - serious
      - Misses use credit flow control, with two walker slots for each slice and one ``miss_credit`` pulse for each slot freed.
-     - testbench runs misses and backpressure, with all 32 streams missing while the memory port stalls, and an assertion on each slice's credit count
+     - testbench run reorder, with all 32 streams missing while ``mem_arready`` is held low for 3,000 cycles, and the credit assertions of the RTL; the Murphi message model
    * - R7
      - Stream A misses, its replay queue fills in about 32 cycles, and a single ``req_ready`` then stops streams B to D for the whole lookup of 13 or more dependent reads.
      - serious
      - ``req_ready`` has one bit for each stream, each from a flop. The gap cache lets page misses inside a known gap skip the range search.
-     - testbench run streams, in which one stream misses repeatedly and the other three keep one request per cycle between them
+     - testbench run workload, in which one stream walks while three hit and at most two input cycles may be lost for each walk
    * - R8
      - By-page invalidations arrive every 100 cycles and each restarts every demand lookup. A lookup needs 1,300 cycles or more, so no miss completes while the invalidations last.
      - serious
      - Only the lookups that the command can change are marked stale and restarted.
-     - testbench run invalidate, with a burst of by-page invalidations during misses and a watchdog on every miss
+     - testbench run invalidate, with by-page commands back to back throughout every stream's walk and a watchdog on every request
    * - R9
      - Counted from the walker's launch register, the bound of 4 leaves three wire cycles where the requirement leaves one. Counted from the configuration write, the first plan took write, takeover, launch, slice pin and clear, 4 edges with no margin, while its testbench figure would have printed 2.
      - serious
@@ -111,7 +111,7 @@ The revised plan was read again, and six more cases were found.
      - A burst that crossed the end of a page or a range was translated and checked at its first address only, so its later beats could reach memory outside the range or without permission.
      - serious
      - A beat is 32 bytes and a burst must not cross a 4 KB boundary. A crossing check beside the range match returns such a burst with ``out_fault``.
-     - testbench run crossing
+     - testbench run errors, with bursts across 4 KB inside a cached range, at a range end and between two cached pages
    * - S5
      - After a configuration reset alone, the walker's lookups used a descriptor base, count and page-table root of zero.
      - serious
@@ -120,5 +120,40 @@ The revised plan was read again, and six more cases were found.
    * - S6
      - An invalidation launched as the core reset ended was lost, because the walker left reset two edges before the slices, and later commands waited for acknowledges that never came.
      - serious
-     - The walker's reset passes through the same two register stages as the slices' reset.
-     - testbench run reset_core
+     - The walker's reset passes through two register stages of the same kind as the slices' reset, so both leave reset at one edge, and a command written during a core reset waits and is launched after it.
+     - testbench run reset_core, with INV_CMD written in each of 20 cycles from the start of a core reset
+
+Protocol models and first implementation
+----------------------------------------
+
+The protocol models and the first placement found four more cases, each with its failing case shown. The specification and the RTL were changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - An invalidation overtakes a page fill on the spine. The slice clears, drains and acknowledges, and then installs the old mapping.
+     - serious
+     - The fill and invalidation buses pass the same register stages from the walker to every slice.
+     - Murphi message model, with the ordering switch as a planted fault
+   * - M2
+     - A range fill replaces entry *e* at the edge at which a request's match on *e* is registered. At P2 the request selects the new descriptor's offset with the old match.
+     - serious
+     - The fill clears that entry's bit of the registered match vector, so the request replays.
+     - Murphi cycle model, with the match-clear switch as a planted fault
+   * - M3
+     - A ready bit that counts only P0 to P3 admits more requests once a missed one moves to its replay queue, and the queue overflows.
+     - serious
+     - A stream's ready bit is low while its replay queue holds requests, and all bits fall when a replay or page fill claims the next P0 slot.
+     - Murphi cycle model; replay-queue and egress assertions in every testbench run
+   * - I1
+     - Synthesis merged the test-mode reset bypass mux into a neighbouring complex gate, so in the functional mode ``rst_n`` still reached the spine reset register past its synchronizer.
+     - serious
+     - No reset path is bypassed. The reset synchronizers and reset registers are scan flops, and ``test_mode`` holds every clock gate open instead.
+     - sign-off's crossings check on the final netlist

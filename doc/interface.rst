@@ -67,7 +67,7 @@ Throughput. With ``out_ready`` high and every request a range hit, a slice accep
 Slice ports
 -----------
 
-Every port is synchronous to ``clk``, rising edge. Outputs come from flops. Every input is registered at the pin, except ``req_*`` and ``out_ready``, which meet the skid buffer and egress queue.
+Every port is synchronous to ``clk``, rising edge. Outputs come from flops. Every input is registered at the pin, except ``req_*``, which are registered in P0, and ``out_ready``, which meets the egress queue.
 
 DMA request and translated output (outer long edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -133,7 +133,7 @@ The fill bus has no flow control. A slice can hold every fill that can be outsta
 
 Order on the spine. The fill bus and the invalidation bus pass the same number of register stages from the walker to every slice (the walker's output register and the slice's pin register), so a fill sent before an invalidation reaches the slice before it. An invalidation that overtook a fill would let the slice acknowledge and then install the old mapping.
 
-Flow control of the streams. Each ``req_ready`` bit comes from a flop and counts the stream's requests that have been accepted and not yet retired, in P0 to P3 or in the stream's replay queue. The egress queue's occupancy bounds all four bits. Neither a replay queue nor the egress queue can then overflow.
+Flow control of the streams. Each ``req_ready`` bit comes from a flop. A stream's bit is low while its replay queue holds requests, so each waiting request is replayed once and no later request of the stream overtakes it. All four bits are low for one cycle when a replay or a page fill has claimed the next P0 slot, and while the egress queue's occupancy leaves no room. Neither a replay queue nor the egress queue can then overflow, and a request is never held between the pins and P0.
 
 Invalidation. The slice registers ``inv_*`` at its pin and applies the command at the next edge, the clearing edge:
 
@@ -155,7 +155,7 @@ port           dir   width meaning
 ============== ===== ===== =====================================================
 clk            in    1     core clock
 rst_n          in    1     reset, active low, synchronous to ``clk``
-test_mode      in    1     1 in scan test: the slice's reset register is bypassed
+test_mode      in    1     1 in scan test: every clock gate is held open
 scan_en        in    1     1 during scan shift
 scan_in        in    4     scan chain inputs
 scan_out       out   4     scan chain outputs
@@ -218,7 +218,7 @@ cfg_rdata                 out   32
 cfg_rresp                 out   2
 cfg_irq                   out   1     STATUS.INV_DONE and CONTROL.IRQ_ENABLE
 scan_en                   in    1     1 during scan shift
-test_mode                 in    1     1 in scan test
+test_mode                 in    1     1 in scan test: every clock gate is held open
 scan_in                   in    36    chains 0 to 35
 scan_out                  out   36
 ========================= ===== ===== ==================================================
@@ -283,7 +283,7 @@ Faults. FAULT and its record are set by the first demand lookup that ends with a
 Resets
 ------
 
-Both resets are asynchronous, active low, and are synchronized into their own domains by three-stage synchronizers. Every register uses a synchronous reset. In test mode the synchronizers' outputs and the slices' reset registers are bypassed, so the reset pins control the registers during scan capture.
+Both resets are asynchronous, active low, and are synchronized into their own domains by three-stage synchronizers. Every register uses a synchronous reset. No reset path is bypassed in test mode. The synchronizers and the reset registers are scan flops, so in scan test the internal resets are loaded through the chains like any other state, and the reset pins reach only the first stage of their synchronizers.
 
 Core reset (``rst_n``). It resets the walker, the spine registers and all eight slices: every cache, queue, credit and predictor is cleared. The walker's reset passes through two register stages of the same kind as the slices' (the spine register and the slice's own reset register), so the walker and the slices leave reset at the same edge. Number the rising ``clk`` edges from the first one at which the ``rst_n`` pin is sampled high, after a reset, as edge 1. The synchronizer's output rises after edge 3, the spine register's after edge 4, and the slices' and the walker's reset registers' after edge 5. Edge 6 is the first at which the logic is not held in reset. Every ``req_ready`` bit and ``mem_rready`` are low up to edge 6, since they come from registers that the reset clears, and the first transfer on those ports can be taken at edge 7. Likewise the logic enters reset at the sixth edge after ``rst_n`` is first sampled low. ``mem_arvalid`` can therefore stay high for up to five cycles after ``rst_n`` falls, while the interconnect, which is reset by the pin itself, ignores it. The memory interconnect is reset with ``rst_n``. The configuration registers keep their values. An invalidation that has been launched is aborted: INV_BUSY falls and INV_ABORTED is set. A command written while the core is in reset, and not yet launched, stays pending and is launched after the reset ends.
 

@@ -16,7 +16,7 @@ Levels
 ================ ============================================ ===========================================================
 level            kind                                         contents
 ================ ============================================ ===========================================================
-``iommu_slice``  hardened partition, eight instances          ingress and skid buffer, range cache, page TLB (four SRAMs), translate, egress queue, miss unit, stream predictors, invalidation unit
+``iommu_slice``  hardened partition, eight instances          ingress, range cache, page TLB (four SRAMs), translate, egress queue, miss unit, stream predictors, invalidation unit
 ``iommu_top``    top level, flat logic around the slices      walker (miss queues and arbiter, range search with gap cache, page walker with walk cache, prefetch engine, fill and invalidation control, AXI4 read master), configuration registers, reset synchronizers, spine registers
 ================ ============================================ ===========================================================
 
@@ -60,14 +60,14 @@ reset         path to the last register it resets                  stages  last 
 ``cfg_rst_n`` synchronizer (3)                                     3       ``cfg_clk`` edge 4
 ============= ==================================================== ======= ======================================
 
-In test mode the synchronizers and the slices' reset registers are bypassed, so the reset is controlled from its port during scan.
+No reset path is bypassed in test mode: the synchronizers and reset registers are scan flops, loaded through the chains, and ``test_mode`` holds every clock gate open.
 
 The core reset must be low for at least 8 ``clk`` cycles and the configuration reset for at least 4 ``cfg_clk`` cycles. An asynchronous edge can fall inside the first stage's setup and hold window and be missed at that clock edge, so up to two cycles can pass before the first stage holds the reset for certain. The memory interconnect is reset by the ``rst_n`` pin itself, while the walker enters reset five edges later, so ``rst_n`` must stay low until the walker is held in reset, or the interconnect could accept a read from the walker's old state and return its data to the new one. That takes six cycles, and the capture margin makes eight. In the configuration domain the other two cycles keep every register in reset for at least two consecutive edges. The longest hold there is the handshake between the clocks, which keeps each event for two ``clk`` cycles, and two consecutive reset edges clear it whichever cycle of the transfer the reset meets.
 
 Slice
 -----
 
-The slice is sized by one parameter, ``RANGE_ENTRIES``. It is planned at 12 and accepted from 8 to 16, and it is set once, after the first synthesis, to bring the slice nearest its estimate of 23,000 cells.
+The slice is sized by one parameter, ``RANGE_ENTRIES``. It was planned at 12 and is accepted from 8 to 16. After the first synthesis it was set to 16, which brings the slice nearest its estimate (section Sizes).
 
 Pipeline
 ~~~~~~~~
@@ -77,7 +77,7 @@ A request accepted at edge *n* moves through five stages. Each stage is register
 ======= ======== ===============================================================================
 stage   edge     work
 ======= ======== ===============================================================================
-P0      *n*      input register behind ``req_*``, with the skid buffer. The VPN is registered in one copy for each group of four range entries. The TLB set index VA[18:12] goes from P0 to all four SRAMs, which capture it at edge *n* + 1.
+P0      *n*      input register behind ``req_*``. A replay or a page fill claims its slot one cycle ahead, so no request waits between the pins and P0. The VPN is registered in one copy for each group of four range entries. The TLB set index VA[18:12] goes from P0 to all four SRAMs, which capture it at edge *n* + 1.
 P1      *n* + 1  range match. Each valid entry compares the VPN VA[47:12] with its base and limit (base <= VPN <= limit), and the match vector is registered. A crossing check beside it flags a burst that crosses a 4 KB boundary.
 P2      *n* + 2  range select (one-hot multiplexer of offset, permissions and descriptor index) and the physical address add. In parallel the SRAMs' read data feeds four tag compares, the valid bits and the way multiplexer.
 P3      *n* + 3  merge. A range hit wins over a TLB hit, the permission is checked against read or write, and a fault or a miss is decided. The result is written into the egress queue.
@@ -86,12 +86,12 @@ P4      *n* + 4  the head of the egress queue drives ``out_*`` from flops.
 
 A request that hits at its first lookup with ``out_ready`` high therefore reaches ``out_valid`` 4 cycles after it was accepted, against a limit of 7. The three spare cycles are not used by this plan.
 
-Flow control is per stream. Each bit of ``req_ready`` comes from a flop and counts the requests of its stream in P0 to P3, so a miss stalls only its own stream and the other streams keep one request per cycle between them. Translation is in order within a stream and free across streams. A request that misses both caches enters its stream's replay queue, and the oldest one is sent on ``miss_*`` as a demand miss. A request joins its stream's replay queue while that queue is not empty, including while it replays, so no request overtakes an older one of its stream. After the fill is installed the queue replays ahead of new input. Misses cross the spine with credit flow control, with two walker slots for each slice and one ``miss_credit`` pulse for each slot freed. The rules for fills, victims and the prefetch of each stream are given in the Interface specification, section Spine. The slice keeps a "prefetch outstanding" register for each stream from the start, and the fill bus carries kind and stream, so the planned change that drops a prefetch fill returning after an invalidation needs no new pin.
+Flow control is per stream. Each bit of ``req_ready`` comes from a flop, and a stream's bit is low while its replay queue holds requests, so a miss stalls only its own stream and the other streams keep one request per cycle between them. All four bits fall for one cycle when a replay or a page fill claims the next P0 slot. Translation is in order within a stream and free across streams. A request that misses both caches enters its stream's replay queue, and the oldest one is sent on ``miss_*`` as a demand miss. Because the stream is held while its queue is not empty, no request overtakes an older one of its stream, and each waiting request is replayed once. After the fill is installed the queue replays ahead of new input. Misses cross the spine with credit flow control, with two walker slots for each slice and one ``miss_credit`` pulse for each slot freed. The rules for fills, victims and the prefetch of each stream are given in the Interface specification, section Spine. The slice keeps a "prefetch outstanding" register for each stream from the start, and the fill bus carries kind and stream, so the planned change that drops a prefetch fill returning after an invalidation needs no new pin.
 
 Range match
 ~~~~~~~~~~~
 
-The range match is fixed at one cycle. Each entry holds a valid bit, base, limit and offset of 36 bits each, the read and write permissions and a 12-bit descriptor index, 123 flops in all, or 1,476 at 12 entries. Each entry has two 36-bit magnitude comparators, so each VPN bit fans out to 2 x ``RANGE_ENTRIES`` = 24 comparator inputs, and VPN[6:0] also drives the SRAM addresses. This fanout is the main timing risk of the slice. It is broken up by registering the VPN in P0 in one copy for each group of four entries, three copies at 12 entries, so that each copy drives 8 comparators. Each copy is placed at its group in the centre band. Overlapping entries are resolved by the lowest index, and the 12-way select of P2 is a one-hot multiplexer of the match vector.
+The range match is fixed at one cycle. Each entry holds a valid bit, base, limit and offset of 36 bits each, the read and write permissions and a 12-bit descriptor index, 123 flops in all, or 1,968 at 16 entries. Each entry has two 36-bit magnitude comparators, so each VPN bit fans out to 2 x ``RANGE_ENTRIES`` = 32 comparator inputs, and VPN[6:0] also drives the SRAM addresses. This fanout is the main timing risk of the slice. It is broken up by registering the VPN in P0 in one copy for each group of four entries, four copies at 16 entries, so that each copy drives 8 comparators. Each copy is placed at its group in the centre band. Overlapping entries are resolved by the lowest index, and the 16-way select of P2 is a one-hot multiplexer of the match vector.
 
 Of the 1,000 ps period the P1 path loses 30 ps of uncertainty, about 100 ps of clock-to-output at SS and about 40 ps of setup, which leaves about 830 ps for the fanout, the two compares of an entry and the match.
 
@@ -139,15 +139,17 @@ This gives 3 edges against a limit of 4. The path from the launch register to th
 Sizes
 -----
 
-============================ ================ ================================== ====================
-level                        cells (estimate) limit ``cells``                      synthesis may reach
-============================ ================ ================================== ====================
-``iommu_slice``, 12 entries  about 23,000     46,000                              69,000
-``iommu_top``, own logic     about 15,000     30,000                              45,000
-subsystem                    about 199,000    \-                                  \-
-============================ ================ ================================== ====================
+============================ ================ ================ ================================== ====================
+level                        planned cells    synthesized      limit ``cells``                    synthesis may reach
+============================ ================ ================ ================================== ====================
+``iommu_slice``, 8 entries   \-               14,807           46,000                             69,000
+``iommu_slice``, 12 entries  about 23,000     16,418           46,000                             69,000
+``iommu_slice``, 16 entries  \-               17,478           46,000                             69,000
+``iommu_top``, own logic     about 15,000     18,974           30,000                             45,000
+subsystem, 16 entries        about 199,000    158,798          \-                                 \-
+============================ ================ ================ ================================== ====================
 
-The limits set ``cells`` at twice the estimate, and sign-off allows synthesis 1.5 times that setting. The subsystem holds 8 x 23,000 + 15,000 = 199,000 cells and 8 x 4 = 32 SRAM macros. The range cache moves the slice most. At 8 and 16 entries it holds 984 and 1,968 flops, with 16 and 32 comparators.
+The synthesized counts are those of the project's synthesis at the slow corner, with every register kept. The limits set ``cells`` at twice the estimate, and sign-off allows synthesis 1.5 times that setting. The range cache moves the slice most: at 8, 12 and 16 entries it holds 984, 1,476 and 1,968 flops, with 16, 24 and 32 comparators. Even at 16 entries the slice stays 24% below the estimate of 23,000 cells, so ``RANGE_ENTRIES`` is set to 16, the end of the accepted range nearest the estimate, and the planned size of the slice is corrected to 17,500 cells. The top's own logic is 26% above its estimate of 15,000, mostly in the output inverters that keep every register's polarity and in the enable multiplexers of the walker's tables, and its planned size is corrected to 19,000. The subsystem then holds 8 x 17,478 + 18,974 = 158,798 cells and 8 x 4 = 32 SRAM macros.
 
 Floorplan
 ---------
@@ -274,7 +276,7 @@ The slice is closed alone against budgets at its ports. Two features of the floo
      - 20% of the period
      - 2.0 ns
 
-Each input is taken as driven by a BUFx4_ASAP7_75t_R and each output as loaded with 4 fF. Of the 1,000 ps period less the 30 ps uncertainty, the slice keeps 1,000 - 30 - 450 = 520 ps behind ``req_*`` for the input buffer, the skid-buffer select and the setup of P0, and 1,000 - 30 - 500 = 470 ps for ``out_ready`` and for the clock-to-output and output buffer of the egress flops.
+Each input is taken as driven by a BUFx4_ASAP7_75t_R and each output as loaded with 4 fF. Of the 1,000 ps period less the 30 ps uncertainty, the slice keeps 1,000 - 30 - 450 = 520 ps behind ``req_*`` for the input buffer, the P0 slot select and the setup of P0, and 1,000 - 30 - 500 = 470 ps for ``out_ready`` and for the clock-to-output and output buffer of the egress flops.
 
 A spine crossing is one path from a flop at the walker to a flop at the slice pin, or back. Its 1,000 ps are shared as 650 ps for the walker's flop and the wire, and 350 ps for the slice. The slice's timing run takes the 30 ps uncertainty out of its share, which leaves 320 ps for an input buffer and setup, or for a clock-to-output and an output buffer.
 
@@ -302,8 +304,8 @@ longest hit latency             ``bench_max_hit_latency_cycles``      at most 7 
 invalidation to every slice     ``bench_max_invalidation_cycles``     at most 4 edges       3 edges       every run that invalidates
 static IR drop, slice           ``ir_drop_pct``                       0.8%                                sign-off
 static IR drop, top             ``ir_drop_pct``                       2.2%                                sign-off
-cells, slice                    ``cells``                             46,000                about 23,000  sign-off, at synthesis
-cells, top                      ``cells``                             30,000                about 15,000  sign-off, at synthesis
+cells, slice                    ``cells``                             46,000                17,478        sign-off, at synthesis
+cells, top                      ``cells``                             30,000                18,974        sign-off, at synthesis
 SLVT share                      project                               at most 28%                         the project's script
 slice utilization               project                               54% routed            54%           the project's script
 channels between slices         project                               at most 12 um         10 um         the project's script

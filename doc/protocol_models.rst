@@ -99,3 +99,5 @@ Engine restart without discard. An engine issues a read of descriptor 1, and the
 Range select after a replacement (fault in the specification). Stream 0 misses on descriptor 1 and stream 1 on descriptor 0. The fill for descriptor 1 is installed at edge 7, and stream 0's replay enters P0 at edge 8. The fill for descriptor 0 arrives at edge 8 and is installed at edge 9 in the only entry, replacing descriptor 1, at the same edge at which stream 0's replayed request moves from P1 to P2 with a match on that entry. In P2 the range select reads the entry, which now holds descriptor 0, and the request leaves at edge 12 translated with descriptor 0's offset. The specification installs range fills without a stall, and the match (P1) and the select (P2) are one edge apart, so this case can occur in the design whenever every entry is valid and the round-robin victim is the matched entry. The proposed fix is that a range fill that writes an entry also clears that entry's bit in the match vector registered at the same edge, so the request misses and is replayed, as for a TLB fill. The cycle model includes this fix by default (``FILL_CLEARS_MATCH``).
 
 Ready bit counting only P0 to P3 (fault in the wording). Stream 0 sends a request to descriptor 0 that misses and one to descriptor 1. Once the first has moved to the replay queue it is no longer in P0 to P3, so the ready bit rises and a third request is accepted into a stream whose replay queue and egress share cannot hold it. The ready bit must count every request of the stream that has been accepted and not yet taken at ``out_*``, including those in the replay queue and the egress queue. The specification should say so in its slice pipeline description.
+
+Since the models were run, the slice's RTL has dropped the skid buffer and holds a stream's ``req_ready`` low while its replay queue holds requests. Requests in the cycle model are chosen freely at the pins, so the RTL's sequences are among those that it explores, but its skid buffer is a part that the RTL no longer has.

@@ -1,4 +1,4 @@
-ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/flow/kit.mk
 
@@ -7,7 +7,7 @@ SLICE_BUILD := $(ROOT)/build/slice
 SLICE_FLOW := $(ROOT)/flow/slice
 SLICE_SDC := $(ROOT)/constraints/$(SLICE).func.sdc
 SLICE_SETTINGS := $(SLICE_FLOW)/settings.tcl
-RANGE_ENTRIES ?= 12
+RANGE_ENTRIES ?= 16
 
 SLICE_RTL = $(ROOT)/rtl/common/iommu_pkg.sv $(ROOT)/rtl/common/clock_gate.sv \
   $(sort $(wildcard $(ROOT)/rtl/slice/*.sv))
@@ -94,12 +94,36 @@ $(SLICE_BUILD)/reports/placed_summary_slow.txt: $(SLICE_BUILD)/report.inputs
 	@echo 'report'
 	@$(foreach corner,slow fast,CORNER=$(corner) $(call slice_stage,report,4,report_$(corner)) &&) true
 
-# timing views, one session a corner
+$(eval $(call stamp,$(SLICE_BUILD)/cts.inputs,$(SLICE_BUILD)/7_placed.odb $(SLICE_FLOW)/cts.tcl $(SLICE_COMMON)))
+$(SLICE_BUILD)/8_cts.odb: $(SLICE_BUILD)/cts.inputs
+	@echo 'clock tree'
+	@$(call slice_stage,cts,8)
+
+$(eval $(call stamp,$(SLICE_BUILD)/route.inputs,$(SLICE_BUILD)/8_cts.odb $(SLICE_FLOW)/route.tcl $(SLICE_COMMON)))
+$(SLICE_BUILD)/9_route.odb: $(SLICE_BUILD)/route.inputs
+	@echo 'route'
+	@$(call slice_stage,route,8)
+$(SLICE_BUILD)/final/$(SLICE).def: $(SLICE_BUILD)/9_route.odb ;
+
+# gds, the routed def merged with the cells' layout
+# the kit ships no layout for the sram, which stays an empty cell
+SLICE_CELL_GDS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_suffix,$(vt))_220121a.gds)
+PYTHON_EXE ?= python3
+SLICE_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(eval $(call stamp,$(SLICE_BUILD)/gds.inputs,$(SLICE_BUILD)/final/$(SLICE).def $(SLICE_FLOW)/gds.py $(SLICE_CELL_GDS) $(SLICE_LAYER_MAP) $(SLICE_BUILD)/layout.vars))
+$(SLICE_BUILD)/final/$(SLICE).gds: $(SLICE_BUILD)/gds.inputs
+	@echo 'gds'
+	@$(PYTHON_EXE) $(SLICE_FLOW)/gds.py --def $(SLICE_BUILD)/final/$(SLICE).def --technology $(SLICE_LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --cells $(SLICE_CELL_GDS) --empty '$(notdir $(basename $(MACRO_LEFS)))' \
+	  --output $@ > $(SLICE_BUILD)/logs/gds.log 2>&1 || (tail -20 $(SLICE_BUILD)/logs/gds.log; false)
+	@tail -1 $(SLICE_BUILD)/logs/gds.log
+
+# timing views and hand-off files from the routed slice, one session a corner
 SLICE_CORNERS := slow fast typical
-$(eval $(call stamp,$(SLICE_BUILD)/views.inputs,$(SLICE_BUILD)/7_placed.odb $(SLICE_FLOW)/views.tcl $(SLICE_COMMON)))
+$(eval $(call stamp,$(SLICE_BUILD)/views.inputs,$(SLICE_BUILD)/9_route.odb $(SLICE_FLOW)/handoff.tcl $(SLICE_COMMON)))
 $(SLICE_BUILD)/views/$(SLICE)_slow.lib: $(SLICE_BUILD)/views.inputs
 	@echo 'views'
-	@$(foreach corner,$(SLICE_CORNERS),CORNER=$(corner) $(call slice_stage,views,4,views_$(corner)) &&) true
+	@$(foreach corner,$(SLICE_CORNERS),CORNER=$(corner) $(call slice_stage,handoff,4,views_$(corner)) &&) true
 
 # picture
 $(eval $(call stamp,$(SLICE_BUILD)/picture.inputs,$(SLICE_BUILD)/7_placed.odb $(ROOT)/flow/picture.tcl))
@@ -107,6 +131,22 @@ $(SLICE_BUILD)/$(SLICE)_placed.png: $(SLICE_BUILD)/picture.inputs
 	@echo 'picture'
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' PICTURE_DEF=$(SLICE_BUILD)/7_placed.def PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(ROOT)/flow/picture.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1
+
+# equivalence, placed netlist against the rtl
+SLICE_EQUIV := $(ROOT)/build/equiv/slice
+$(eval $(call stamp,$(SLICE_EQUIV).inputs,$(SLICE_BUILD)/5_global.odb $(SLICE_RTL) $(SLICE_BUILD)/synth.vars $(EQUIV_SCRIPT)))
+$(SLICE_EQUIV)/verdict.txt: $(SLICE_EQUIV).inputs
+	@echo 'equivalence'
+	@rm -f $@ && mkdir -p $(SLICE_EQUIV)
+	@EQUIV_TOP=$(SLICE) EQUIV_FILES='$(SLICE_RTL)' EQUIV_PARAMETERS='RANGE_ENTRIES=$(RANGE_ENTRIES)' \
+	EQUIV_LIBS='$(LIBS_SLOW)' EQUIV_NETLIST=$(SLICE_BUILD)/5_global.v EQUIV_HINTS=$(SLICE_BUILD)/synth/stages \
+	EQUIV_CLOCKS=clk EQUIV_HELD=scan_en=0 EQUIV_DROPPED=scan_out \
+	$(call EQUIV_JOB,$(SLICE_EQUIV)) > $(SLICE_EQUIV)/job.log 2>&1 || (tail -20 $(SLICE_EQUIV)/job.log; false)
+	@cd $$(realpath $(SLICE_EQUIV)) && $(call EQUIV_RUN,job.yaml) > run.log 2>&1 || (tail -5 run.log; false)
+	@tail -1 $(SLICE_EQUIV)/run.log | tee $@
+
+slice-equiv: $(SLICE_EQUIV)/verdict.txt
+.PHONY: slice-equiv
 
 slice-synth: $(SLICE_BUILD)/synth/$(SLICE).v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
@@ -116,6 +156,9 @@ slice-global: $(SLICE_BUILD)/5_global.odb
 slice-spares: $(SLICE_BUILD)/6_spares.odb
 slice-place: $(SLICE_BUILD)/7_placed.odb
 slice-report: $(SLICE_BUILD)/reports/placed_summary_slow.txt
+slice-cts: $(SLICE_BUILD)/8_cts.odb
+slice-route: $(SLICE_BUILD)/9_route.odb
+slice-gds: $(SLICE_BUILD)/final/$(SLICE).gds
 slice-views: $(SLICE_BUILD)/views/$(SLICE)_slow.lib
 slice-picture: $(SLICE_BUILD)/$(SLICE)_placed.png
 
@@ -123,4 +166,4 @@ slice-early: $(SLICE_BUILD)/7_placed.odb
 	cd $(ROOT) && signoff run signoff/$(SLICE).toml --early $(SLICE_BUILD)/7_placed.def
 
 .PHONY: slice-synth slice-floorplan slice-taps slice-power slice-global slice-spares slice-place \
-  slice-report slice-views slice-picture slice-early
+  slice-report slice-cts slice-route slice-gds slice-views slice-picture slice-early

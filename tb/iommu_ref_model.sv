@@ -330,7 +330,7 @@ package iommu_ref_pkg;
           return $sformatf("old mapping of vaddr 0x%0h used after INV_DONE (accepted at edge %0d)",
                            head.request.vaddr, head.accept_edge);
       end else begin
-        foreach (pending[slice][stream][i])
+        for (int i = 0; i < pending[slice][stream].size(); i++)
           if (pending[slice][stream][i].request.len == len && pending[slice][stream][i].request.write == write &&
               result_matches(pending[slice][stream][i].now_result, fault, paddr))
             return $sformatf("order: output matches request %0d places behind vaddr 0x%0h (accepted at edge %0d)",

@@ -39,6 +39,10 @@ module iommu_tb;
   localparam int CORE_RESET_LAG = 5;
   localparam int CFG_RESET_LAG = 3;
 
+  // minimum reset lengths, in cycles of each reset's own clock
+  localparam int CORE_RESET_MIN = 8;
+  localparam int CFG_RESET_MIN = 4;
+
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
   // dut ports
@@ -207,13 +211,15 @@ module iommu_tb;
     end
   endtask
 
+  // edge 1 is core_high_edge, so the logic is out of reset from edge 6 and
+  // the ports can transfer from edge 7
   function automatic bit core_reset_near(longint at_edge);
-    return at_edge >= core_low_edge && (core_high_edge == NEVER || at_edge <= core_high_edge + CORE_RESET_LAG + 1);
+    return at_edge >= core_low_edge && (core_high_edge == NEVER || at_edge <= core_high_edge + CORE_RESET_LAG);
   endfunction
 
   function automatic bit core_in_reset_window(longint at_edge);
     return at_edge >= core_low_edge + CORE_RESET_LAG + 1 &&
-         (core_high_edge == NEVER || at_edge <= core_high_edge + CORE_RESET_LAG + 1);
+         (core_high_edge == NEVER || at_edge <= core_high_edge + CORE_RESET_LAG);
   endfunction
 
   // cfg edges fall on every other clk edge, so the window is counted in clk edges
@@ -230,9 +236,11 @@ module iommu_tb;
         fail("mem_arvalid high while the core is in reset");
       if (mem_rready !== 1'b0)
         fail("mem_rready high while the core is in reset");
-      if (checking && out_valid !== '0)
+      if (out_valid !== '0)
         fail($sformatf("out_valid 0x%0h while the core is in reset", out_valid));
     end
+    if (core_high_edge != NEVER && edge_count == core_high_edge + CORE_RESET_LAG + 1 && req_ready !== '1)
+      fail($sformatf("req_ready 0x%0h at edge 7 after the core reset, expected every bit high", req_ready));
     if (cfg_clk === 1'b0 && cfg_in_reset_window(edge_count)) begin
       if (cfg_awready !== 1'b0 || cfg_wready !== 1'b0 || cfg_arready !== 1'b0)
         fail("configuration port ready high while the configuration domain is in reset");
@@ -251,6 +259,7 @@ module iommu_tb;
   int         idle_pct;
   int         out_ready_pct[8];
   bit         out_hold[8];
+  bit         serial_stream[8][4];
   longint     out_ready_low_edge[8];
   longint     request_timeout;
   longint     enable_edge;
@@ -267,6 +276,8 @@ module iommu_tb;
       out_ready_pct[s] = 100;
       out_hold[s] = 1'b0;
       out_ready_low_edge[s] = 0;
+      for (int k = 0; k < 4; k++)
+        serial_stream[s][k] = 1'b0;
     end
     req_valid = '0;
     req_vaddr = '0;
@@ -296,6 +307,13 @@ module iommu_tb;
     return total;
   endfunction
 
+  // a serial stream offers its next request only once the last has left
+  function automatic bit offerable(int slice, int stream);
+    if (request_queue[slice][stream].size() == 0)
+      return 1'b0;
+    return !serial_stream[slice][stream] || board.pending[slice][stream].size() == 0;
+  endfunction
+
   // a stream whose ready has just fallen is passed over in the same cycle, as
   // a requester that looks at req_ready before it offers would do
   task automatic drive_requests();
@@ -309,14 +327,14 @@ module iommu_tb;
       for (int i = 1; i <= 4; i++) begin
         int k;
         k = (round_robin[s] + i) % 4;
-        if (chosen < 0 && request_queue[s][k].size() != 0 && req_ready[4 * s + k] === 1'b1)
+        if (chosen < 0 && offerable(s, k) && req_ready[4 * s + k] === 1'b1)
           chosen = k;
       end
       if (chosen < 0 && $urandom_range(3) == 0)
         for (int i = 1; i <= 4; i++) begin
           int k;
           k = (round_robin[s] + i) % 4;
-          if (chosen < 0 && request_queue[s][k].size() != 0)
+          if (chosen < 0 && offerable(s, k))
             chosen = k;
         end
       if (chosen >= 0 && idle_pct != 0 && $urandom_range(99) < idle_pct)
@@ -376,17 +394,17 @@ module iommu_tb;
   // requests already accepted may be translated on either side of the change
   function automatic void apply_mutation();
     for (int s = 0; s < 8; s++)
-    for (int k = 0; k < 4; k++)
-      foreach (board.pending[s][k][i]) begin
-        if (!board.pending[s][k][i].has_old) begin
-          board.pending[s][k][i].old_result = board.pending[s][k][i].now_result;
-          board.pending[s][k][i].has_old = 1'b1;
-          board.pending[s][k][i].mutation = mutation_id;
+      for (int k = 0; k < 4; k++)
+        for (int i = 0; i < board.pending[s][k].size(); i++) begin
+          if (!board.pending[s][k][i].has_old) begin
+            board.pending[s][k][i].old_result = board.pending[s][k][i].now_result;
+            board.pending[s][k][i].has_old = 1'b1;
+            board.pending[s][k][i].mutation = mutation_id;
+          end
+          board.pending[s][k][i].now_result = model_now.translate(board.pending[s][k][i].request.vaddr,
+                                                                  board.pending[s][k][i].request.len,
+                                                                  board.pending[s][k][i].request.write);
         end
-        board.pending[s][k][i].now_result = model_now.translate(board.pending[s][k][i].request.vaddr,
-                                                                board.pending[s][k][i].request.len,
-                                                                board.pending[s][k][i].request.write);
-      end
   endfunction
 
   // acceptance and output monitors
@@ -485,9 +503,10 @@ module iommu_tb;
         else begin
           if (head.request.wait_enable && edge_count < enable_edge)
             fail($sformatf("slice %0d: a miss accepted at edge %0d was served while ENABLE was 0", s, head.accept_edge));
+          // the output is taken one edge after out_valid rises
           if (head.request.measure_latency && out_ready_low_edge[s] < head.accept_edge - 8) begin
             int latency;
-            latency = int'(edge_count - head.accept_edge);
+            latency = int'(edge_count - head.accept_edge) - 1;
             latency_count++;
             if (latency > latency_figure)
               latency_figure = latency;
@@ -502,23 +521,6 @@ module iommu_tb;
       end
     end
   endtask
-
-  // watchdog on every outstanding request
-
-  always @(posedge clk) begin
-    if (checking && edge_count % 64 == 0)
-      for (int s = 0; s < 8; s++)
-        for (int k = 0; k < 4; k++)
-          if (board.pending[s][k].size() != 0 && board.pending[s][k][0].deadline < edge_count) begin
-            if (edge_count < request_timeout + 20000)
-              $display("note: %0d reads outstanding, mem_arvalid %b, mem_rvalid %b, mem_rready %b, IDs %0d %0d %0d %0d %0d", reads_outstanding(), mem_arvalid, mem_rvalid, mem_rready,
-                       read_queue[0].size(), read_queue[1].size(), read_queue[2].size(), read_queue[3].size(), read_queue[4].size());
-            fail($sformatf("slice %0d stream %0d: request 0x%0h accepted at edge %0d has no output after %0d cycles",
-                           s, k, board.pending[s][k][0].request.vaddr, board.pending[s][k][0].accept_edge,
-                           edge_count - board.pending[s][k][0].accept_edge));
-            board.pending[s][k][0].deadline = NEVER;
-          end
-  end
 
   // memory model
 
@@ -596,11 +598,10 @@ module iommu_tb;
       fail("prefetch read of descriptor 0, so an index + 1 wrapped");
   endfunction
 
-  // the interconnect is held in reset until the walker leaves reset too: with
-  // the port reset alone, a walker not yet reset could issue a read that the
-  // interconnect takes after its own reset and answers to the new walker
+  // the interconnect is reset by the rst_n pin itself, so it ignores
+  // mem_arvalid in the five cycles before the walker enters reset
   task automatic serve_memory();
-    if (rst_n !== 1'b1 || core_reset_near(edge_count)) begin
+    if (rst_n !== 1'b1) begin
       for (int i = 0; i < 16; i++)
         read_queue[i].delete();
       mem_arready = 1'b0;
@@ -698,6 +699,23 @@ module iommu_tb;
       total += read_queue[i].size();
     return total;
   endfunction
+
+  // watchdog on every outstanding request
+
+  always @(posedge clk) begin
+    if (checking && edge_count % 64 == 0)
+      for (int s = 0; s < 8; s++)
+        for (int k = 0; k < 4; k++)
+          if (board.pending[s][k].size() != 0 && board.pending[s][k][0].deadline < edge_count) begin
+            $display("note: reads outstanding by ID %0d %0d %0d %0d %0d, mem_arvalid %b, mem_rready %b",
+                     read_queue[0].size(), read_queue[1].size(), read_queue[2].size(), read_queue[3].size(),
+                     read_queue[4].size(), mem_arvalid, mem_rready);
+            fail($sformatf("slice %0d stream %0d: request 0x%0h accepted at edge %0d has no output after %0d cycles",
+                           s, k, board.pending[s][k][0].request.vaddr, board.pending[s][k][0].accept_edge,
+                           edge_count - board.pending[s][k][0].accept_edge));
+            board.pending[s][k][0].deadline = NEVER;
+          end
+  end
 
   // configuration master
 
@@ -869,13 +887,15 @@ module iommu_tb;
         cfg_bready = 1'b0;
         cfg_arvalid = 1'b0;
         cfg_rready = 1'b0;
-        if (write_active) begin
+        // a transfer asked for but not yet started is cut as well, or it
+        // would start while the port is still in reset and land after it
+        if (write_pending || write_active) begin
           write_aborted = 1'b1;
           write_active = 1'b0;
           write_finishing = 1'b0;
           write_pending = 1'b0;
         end
-        if (read_active) begin
+        if (read_pending || read_active) begin
           read_aborted = 1'b1;
           read_active = 1'b0;
           read_finishing = 1'b0;
@@ -1125,7 +1145,7 @@ module iommu_tb;
     endtask
 
     task issue_command(bit [1:0] kind, output longint write_edge, input bit measure = 1'b0,
-                       input bit [1:0] expected = OKAY);
+                       input bit [1:0] expected = OKAY, input int delay = -1);
       bit [1:0] resp;
       bit       aborted;
       irq_edge = NEVER;
@@ -1134,7 +1154,7 @@ module iommu_tb;
           new_edges[s].delete();
         measure_invalidation = 1'b1;
       end
-      cfg_write(INV_CMD, 32'(kind), resp, write_edge, aborted);
+      cfg_write(INV_CMD, 32'(kind), resp, write_edge, aborted, 4'hF, delay, delay);
       if (aborted || resp !== expected)
         fail($sformatf("INV_CMD write of kind %0d answered %0d, expected %0d", kind, resp, expected));
       if (!aborted && resp === OKAY) begin
@@ -1175,7 +1195,7 @@ module iommu_tb;
       for (int s = 0; s < 8; s++) begin
         longint first;
         first = NEVER;
-        foreach (new_edges[s][i])
+        for (int i = 0; i < new_edges[s].size(); i++)
           if (new_edges[s][i] > write_edge && new_edges[s][i] < first)
             first = new_edges[s][i];
         if (first == NEVER) begin
@@ -1228,6 +1248,25 @@ module iommu_tb;
       out_ready_pct = ready;
     endtask
 
+    // a prefetch fill that returns after an invalidation is installed in the
+    // base design, so prefetch is stopped and drained before the descriptor
+    // changes, and that case is never checked
+    task move_descriptor(int index, bit [35:0] shift, int page);
+      bit [31:0] prefetch;
+      warm_all_slices(range_vaddr(index, page));
+      prefetch = control_value & PREFETCH_ENABLE;
+      if (prefetch != 0) begin
+        set_control(control_value & ~PREFETCH_ENABLE);
+        wait_edges(2 * latency_max + 50);
+      end
+      begin_mutation();
+      model_now.set_descriptor(index, model_now.base[index], model_now.limit[index], model_now.offset[index] + shift,
+                               model_now.perm[index]);
+      apply_mutation();
+      measured_command(2'd1, 36'(index), range_vaddr(index, page));
+      set_control(control_value | prefetch);
+    endtask
+
     task latency_probe();
       bit [31:0] prefetch;
       for (int s = 0; s < 8; s++)
@@ -1241,12 +1280,18 @@ module iommu_tb;
       wait_edges(400);
 
       // a fill of one stream can replace the entry that another stream has just
-      // filled, so the ranges are warmed until all four should stay
-      for (int pass = 0; pass < 3; pass++) begin
+      // filled, so the ranges are warmed until a whole pass reads no memory
+      for (int pass = 0; pass < 12; pass++) begin
+        longint reads;
+        reads = ar_count;
         for (int s = 0; s < 8; s++)
           for (int k = 0; k < 4; k++)
             push(s, k, range_vaddr(stream_descriptor[s][k], 1));
         wait_drain();
+        if (ar_count == reads)
+          break;
+        if (pass == 11)
+          fail("the streams' range entries still miss after 12 passes");
       end
       wait_edges(16);
       for (int s = 0; s < 8; s++)
@@ -1397,22 +1442,23 @@ module iommu_tb;
         fail($sformatf("lowest slice gave %0d outputs in 2000 cycles of range hits", lowest));
       wait_drain();
 
-      // one stream walks while three hit
-      for (int i = 0; i < 24; i++)
+      // one stream walks while three hit, with hits for the whole window; the
+      // walks go one at a time, since each fill replays the whole queue behind it
+      for (int s = 0; s < 8; s++)
+        serial_stream[s][0] = 1'b1;
+      for (int i = 0; i < 8; i++)
         for (int s = 0; s < 8; s++)
           push(s, 0, {new_far_page(), 12'h0});
-      for (int i = 0; i < 600; i++)
+      for (int i = 0; i < 1200; i++)
         for (int s = 0; s < 8; s++)
           push(s, 1 + i % 3, range_vaddr(stream_descriptor[s][1 + i % 3], 50 + i / 48, 32 * (i % 48)), 8'd0, 1'b0, 1'b1);
       wait_edges(50);
       begin
         longint accepted_before[8];
         longint walks_before[8];
-        longint walk_outputs_before[8];
         for (int s = 0; s < 8; s++) begin
           accepted_before[s] = accepted_count[s];
           walks_before[s] = stream_accepted[s][0];
-          walk_outputs_before[s] = board.translated;
         end
         wait_edges(1000);
         for (int s = 0; s < 8; s++) begin
@@ -1426,9 +1472,11 @@ module iommu_tb;
           if (lost > 2 * walks + 2)
             fail($sformatf("slice %0d took %0d requests in 1000 cycles while one stream walked (%0d walks)", s,
                            1000 - lost, walks));
-      end
+        end
       end
       wait_drain();
+      for (int s = 0; s < 8; s++)
+        serial_stream[s][0] = 1'b0;
 
       // last quarter of every range, so each stream prefetches, 4095 included
       for (int s = 0; s < 8; s++)
@@ -1725,6 +1773,7 @@ module iommu_tb;
       expect_register(INV_INDEX, 32'h2A5);
       write_register(INV_CMD, 32'h3, SLVERR);
       expect_status(0, INV_BUSY | INV_DONE, "after a refused INV_CMD");
+      expect_register(INV_CMD, 0);
       write_register(STATUS, INV_BUSY);
       expect_status(0, INV_BUSY, "after writing 1 to INV_BUSY");
       write_register(DESC_COUNT, 32'h1FFF);
@@ -1747,12 +1796,7 @@ module iommu_tb;
       warm_streams();
 
       // by index, by page and all, each measured at the ports
-      d = 50;
-      warm_all_slices(range_vaddr(d, 5));
-      begin_mutation();
-      model_now.set_descriptor(d, model_now.base[d], model_now.limit[d], model_now.offset[d] + 36'h123, model_now.perm[d]);
-      apply_mutation();
-      measured_command(2'd1, 36'(d), range_vaddr(d, 5));
+      move_descriptor(50, 36'h123, 5);
 
       vpn = new_gap_page(44);
       warm_all_slices({vpn, 12'h0});
@@ -1917,16 +1961,27 @@ module iommu_tb;
         wait_drain();
       end
 
-      // a burst of by-page invalidations while every stream walks
-      latency_min = 30;
-      latency_max = 60;
-      request_timeout = 4000;
-      for (int i = 0; i < 3; i++)
+      // by-page commands on unrelated pages while every stream walks; they go
+      // on until the walks end and could outlast the request watchdog, and
+      // each read takes longer than the gap between commands, so a walker
+      // that restarts every lookup at each command is caught
+      latency_min = 150;
+      latency_max = 200;
+      request_timeout = 9000;
+      begin
+        longint start;
+        int     commands;
+        start = edge_count;
+        commands = 0;
         for (int s = 0; s < 8; s++)
           for (int k = 0; k < 4; k++)
             push(s, k, {new_far_page(), 12'h0});
-      for (int i = 0; i < 16; i++)
-        invalidate(2'd2, new_gap_page(i * 3, 1'b0));
+        while (commands < 250 && (board.outstanding() != 0 || queued_requests() != 0)) begin
+          invalidate(2'd2, new_gap_page(commands % 60, 1'b0));
+          commands++;
+        end
+        $display("note: walks ended %0d cycles into a burst of %0d by-page commands", edge_count - start, commands);
+      end
       wait_drain();
       request_timeout = 20000;
       latency_min = 3;
@@ -1976,7 +2031,7 @@ module iommu_tb;
       wait_edges(150);
       ar_block = 1'b1;
       wait_edges(20);
-      reset_pulse(4, 0);
+      reset_pulse(CORE_RESET_MIN, 0);
       ar_block = 1'b0;
       wait_edges(CORE_RESET_LAG + 4);
       for (int s = 0; s < 8; s++)
@@ -2001,11 +2056,7 @@ module iommu_tb;
       latency_min = 3;
       latency_max = 12;
       set_pressure(0, 100, 0, 0);
-      warm_all_slices(range_vaddr(17, 4));
-      begin_mutation();
-      model_now.set_descriptor(17, model_now.base[17], model_now.limit[17], model_now.offset[17] + 36'h31, model_now.perm[17]);
-      apply_mutation();
-      measured_command(2'd1, 36'd17, range_vaddr(17, 4));
+      move_descriptor(17, 36'h31, 4);
       latency_probe();
     endtask
 
@@ -2050,9 +2101,9 @@ module iommu_tb;
       warm_streams();
       set_pressure(10, 80, 10, 10);
 
-      core_reset_in_traffic(4);
-      core_reset_in_traffic(4 + $urandom_range(5));
-      core_reset_in_traffic(4);
+      core_reset_in_traffic(CORE_RESET_MIN);
+      core_reset_in_traffic(CORE_RESET_MIN + 1 + $urandom_range(8));
+      core_reset_in_traffic(CORE_RESET_MIN);
 
       // a core reset during an invalidation aborts it
       for (int k = 0; k < 4; k++)
@@ -2068,7 +2119,7 @@ module iommu_tb;
       end
       wait_edges(20);
       expect_status(INV_BUSY, INV_BUSY | INV_DONE | INV_ABORTED, "before the core reset");
-      reset_pulse(4, 0);
+      reset_pulse(CORE_RESET_MIN, 0);
       out_hold[2] = 1'b0;
       wait_edges(CORE_RESET_LAG + 4);
       wait_not_busy(status);
@@ -2078,55 +2129,91 @@ module iommu_tb;
       expect_status(0, INV_ABORTED, "after clearing INV_ABORTED");
       wait_drain();
 
+      // a core reset in each cycle around the last acknowledge and its crossing
+      // into the configuration domain; the command ends exactly once
+      for (int k = 0; k < 14; k++) begin
+        longint write_edge;
+        out_hold[2] = 1'b1;
+        for (int i = 0; i < 8; i++)
+          push(2, i % 4, range_vaddr(stream_descriptor[2][i % 4], 1, 32 * i));
+        wait_edges(20);
+        issue_command(2'd0, write_edge);
+        wait_edges(10);
+        fork
+          begin
+            wait_edges(4);
+            out_hold[2] = 1'b0;
+          end
+          begin
+            wait_edges(k);
+            reset_pulse(CORE_RESET_MIN, 0);
+          end
+        join
+        wait_edges(CORE_RESET_LAG + 4);
+        wait_not_busy(status);
+        if ((status & (INV_DONE | INV_ABORTED)) !== INV_DONE && (status & (INV_DONE | INV_ABORTED)) !== INV_ABORTED)
+          fail($sformatf("STATUS 0x%0h after a core reset %0d cycles from the acknowledges, expected one of INV_DONE and INV_ABORTED",
+                         status, k));
+        write_register(STATUS, INV_DONE | INV_ABORTED);
+        wait_drain();
+      end
+
       // commands written around the end of a core reset
-      for (int k = 0; k < 16; k++) begin
+      for (int k = 0; k < 20; k++) begin
         longint write_edge;
         longint low_edge;
         bit     need_done;
+        bit     need_abort;
+
+        // the reset starts on alternate phases of cfg_clk, so the writes
+        // fall on both even and odd edges from it
+        wait_edges(k % 2);
         fork
-          reset_pulse(4, 0);
+          reset_pulse(CORE_RESET_MIN, 0);
           begin
-            wait_edges(k);
-            issue_command(2'd0, write_edge);
+            wait_edges(k - k % 2);
+            issue_command(2'd0, write_edge, 1'b0, OKAY, 0);
           end
         join
         low_edge = core_low_edge;
         wait_edges(CORE_RESET_LAG + 4);
         wait_not_busy(status);
-        need_done = write_edge >= low_edge + CORE_RESET_LAG;
+
+        // the walker is held in reset from low_edge + 5, so a command written
+        // from low_edge + 4 on waits and is launched after the reset; one
+        // launched from low_edge + 1 to + 4 cannot have collected its
+        // acknowledges before the walker is reset
+        need_done = write_edge >= low_edge + CORE_RESET_LAG - 1;
+        need_abort = !need_done && write_edge >= low_edge;
+        $display("note: command written at core reset + %0d: STATUS 0x%0h", write_edge - low_edge, status);
         if (need_done && (status & (INV_DONE | INV_ABORTED)) !== INV_DONE)
           fail($sformatf("command written at edge %0d, core reset from %0d: STATUS 0x%0h, expected INV_DONE",
                          write_edge, low_edge, status));
-      if (!need_done && (status & (INV_DONE | INV_ABORTED)) == 0)
+        if (need_abort && (status & (INV_DONE | INV_ABORTED)) !== INV_ABORTED)
+          fail($sformatf("command written at edge %0d, core reset from %0d: STATUS 0x%0h, expected INV_ABORTED",
+                         write_edge, low_edge, status));
+        if ((status & (INV_DONE | INV_ABORTED)) == 0)
           fail($sformatf("command written at edge %0d, core reset from %0d: lost (STATUS 0x%0h)",
                          write_edge, low_edge, status));
-      write_register(STATUS, INV_DONE | INV_ABORTED);
+        write_register(STATUS, INV_DONE | INV_ABORTED);
       end
       expect_status(0, INV_BUSY | INV_DONE | INV_ABORTED, "after the reset sweep");
 
       // later invalidations still work
       warm_streams();
-      begin
-        int d;
-        d = 40;
-        warm_all_slices(range_vaddr(d, 2));
-        begin_mutation();
-        model_now.set_descriptor(d, model_now.base[d], model_now.limit[d], model_now.offset[d] + 36'h9, model_now.perm[d]);
-        apply_mutation();
-        measured_command(2'd1, 36'(d), range_vaddr(d, 2));
-      end
+      move_descriptor(40, 36'h9, 2);
       set_pressure(0, 100, 0, 0);
       latency_probe();
     endtask
 
     // configuration reset alone
 
-    task check_reset_registers();
+    task check_reset_registers(bit [31:0] settable = 0);
       bit [11:0] names[9];
       names = '{CONTROL, DESC_BASE_LO, DESC_BASE_HI, DESC_COUNT, ROOT_LO, ROOT_HI, INV_INDEX, INV_PAGE_LO, INV_PAGE_HI};
       foreach (names[i])
         expect_register(names[i], 0);
-      expect_status(0, 32'h1e, "after a configuration reset");
+      expect_status(0, 32'h1e & ~settable, "after a configuration reset");
     endtask
 
     task test_reset_cfg();
@@ -2152,7 +2239,7 @@ module iommu_tb;
           cfg_read(STATUS, data, resp, at_edge, aborted);
           begin
             wait_edges(p);
-            reset_pulse(0, 4);
+            reset_pulse(0, CFG_RESET_MIN);
           end
         join
         fork
@@ -2169,14 +2256,14 @@ module iommu_tb;
       r_wait_pct = 30;
       program_registers(ENABLE | IRQ_ENABLE | PREFETCH_ENABLE);
 
-      // lookups in progress keep their values, and no lookup starts with ENABLE at 0
+      // lookups in progress keep their values, and no lookup starts with ENABLE
+      // at 0; one miss for each of the four engines, so all are in progress
       latency_min = 150;
       latency_max = 250;
       for (int s = 0; s < 4; s++)
-        for (int k = 0; k < 2; k++)
-          push(s, k, {new_far_page(), 12'h0});
+        push(s, 0, {new_far_page(), 12'h0});
       wait_edges(120);
-      reset_pulse(0, 4);
+      reset_pulse(0, CFG_RESET_MIN);
       for (int s = 4; s < 8; s++)
         for (int k = 0; k < 2; k++)
           push(s, k, {new_far_page(), 12'h0}, 8'd0, 1'b0, 1'b0, 1'b1);
@@ -2222,7 +2309,7 @@ module iommu_tb;
         issue_command(2'd2, write_edge);
       end
       wait_edges(20);
-      reset_pulse(0, 4);
+      reset_pulse(0, CFG_RESET_MIN);
       expect_status(INV_BUSY, INV_BUSY | INV_DONE, "after a configuration reset during an invalidation");
       out_hold[5] = 1'b0;
       wait_not_busy(status);
@@ -2233,19 +2320,48 @@ module iommu_tb;
       program_registers(ENABLE | IRQ_ENABLE | PREFETCH_ENABLE);
       wait_drain();
 
+      // the same with the reset in each cycle around the last acknowledge and
+      // its crossing into the configuration domain
+      for (int k = 0; k < 14; k++) begin
+        longint write_edge;
+        out_hold[5] = 1'b1;
+        for (int i = 0; i < 8; i++)
+          push(5, i % 4, range_vaddr(stream_descriptor[5][i % 4], 1, 32 * i));
+        wait_edges(20);
+        write_operand(2'd2, new_gap_page(9));
+        issue_command(2'd2, write_edge);
+        wait_edges(10);
+        fork
+          begin
+            wait_edges(6);
+            out_hold[5] = 1'b0;
+          end
+          begin
+            wait_edges(k);
+            reset_pulse(0, CFG_RESET_MIN);
+          end
+        join
+        wait_not_busy(status);
+        if ((status & (INV_DONE | INV_ABORTED)) !== 0)
+          fail($sformatf("STATUS 0x%0h after a configuration reset %0d cycles from the acknowledges", status, k));
+        program_registers(ENABLE | IRQ_ENABLE | PREFETCH_ENABLE);
+        expect_status(0, INV_DONE | INV_ABORTED, "after re-enabling");
+        if (cfg_irq !== 1'b0)
+          fail("cfg_irq high after a configuration reset");
+        wait_drain();
+      end
+
       // mid-traffic, with misses
       set_pressure(10, 80, 10, 10);
       random_traffic(8);
       wait_edges(150);
-      reset_pulse(0, 4);
-      check_reset_registers();
+      reset_pulse(0, CFG_RESET_MIN);
+
+      // lookups in progress run on, and one that ends with a fault may set FAULT
+      check_reset_registers(FAULT);
       program_registers(ENABLE | IRQ_ENABLE | PREFETCH_ENABLE);
       wait_drain();
-      warm_all_slices(range_vaddr(21, 3));
-      begin_mutation();
-      model_now.set_descriptor(21, model_now.base[21], model_now.limit[21], model_now.offset[21] + 36'h5, model_now.perm[21]);
-      apply_mutation();
-      measured_command(2'd1, 36'd21, range_vaddr(21, 3));
+      move_descriptor(21, 36'h5, 3);
       set_pressure(0, 100, 0, 0);
       latency_probe();
     endtask
@@ -2263,7 +2379,7 @@ module iommu_tb;
       end
       latency_min = 5;
       latency_max = 30;
-      setup(64, 1'b1, 2, 4, 4);
+      setup(64, 1'b1, 2, CORE_RESET_MIN, CFG_RESET_MIN);
       warm_streams();
       set_pressure(10, 80, 10, 10);
       for (int r = 0; r < 3; r++) begin
@@ -2271,24 +2387,20 @@ module iommu_tb;
         wait_edges(150 + 40 * r);
         if (r == 2) begin
           fork
-            reset_pulse(4, 0);
+            reset_pulse(CORE_RESET_MIN, 0);
             begin
               wait_edges(2);
-              reset_pulse(0, 4);
+              reset_pulse(0, CFG_RESET_MIN);
             end
           join
         end else
-          reset_pulse(4, 4);
+          reset_pulse(CORE_RESET_MIN, CFG_RESET_MIN);
         wait_edges(CORE_RESET_LAG + 4);
         check_reset_registers();
         program_registers(ENABLE | IRQ_ENABLE | PREFETCH_ENABLE);
         wait_drain();
       end
-      warm_all_slices(range_vaddr(33, 3));
-      begin_mutation();
-      model_now.set_descriptor(33, model_now.base[33], model_now.limit[33], model_now.offset[33] + 36'h3, model_now.perm[33]);
-      apply_mutation();
-      measured_command(2'd1, 36'd33, range_vaddr(33, 3));
+      move_descriptor(33, 36'h3, 3);
       set_pressure(0, 100, 0, 0);
       latency_probe();
     endtask

@@ -1,4 +1,4 @@
-ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/flow/kit.mk
 

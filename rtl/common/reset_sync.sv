@@ -1,7 +1,6 @@
 module reset_sync (
   input  logic clk,
   input  logic reset_n,
-  input  logic test_mode,
   output logic synced_reset_n
 );
 
@@ -11,6 +10,6 @@ module reset_sync (
     stages <= {stages[1:0], reset_n};
   end
 
-  assign synced_reset_n = test_mode ? reset_n : stages[2];
+  assign synced_reset_n = stages[2];
 
 endmodule

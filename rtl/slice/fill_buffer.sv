@@ -25,7 +25,7 @@ module fill_buffer
   output logic [11:0] head_index,
   output logic        range_install,
   output logic        page_install,
-  output logic        block_issue,
+  output logic        fill_claim,
 
   output logic [3:0]  demand_done,
   output logic [3:0]  demand_fault,
@@ -110,7 +110,8 @@ module fill_buffer
     end
   end
 
-  assign block_issue = head_valid && head_page_write && wait_q == 3'(WAIT_LIMIT);
+  // the claim keeps p0 empty two edges later, so a page fill writes after waiting at most 8 cycles
+  assign fill_claim = wait_q == 3'(WAIT_LIMIT);
 
   // queue slots
   always_ff @(posedge clk) begin
@@ -180,7 +181,24 @@ module fill_buffer
   assign dropped_demand = clear ? held_demand : 4'b0000;
   assign dropped_prefetch = clear ? held_prefetch : 4'b0000;
 
-  fill_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // hold the checks off until a reset has acted, because the state before it is random or unknown
+  // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
+  bit reset_applied = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
+  claim_keeps_p0_empty : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    $past(fill_claim, 2) |-> !p0_valid);
+
+  fill_no_overflow : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     push |-> (!slot_valid_q[write_q] || (pop && read_q == write_q)));
+`endif
 
 endmodule

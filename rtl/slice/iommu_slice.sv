@@ -1,7 +1,7 @@
 module iommu_slice
   import iommu_pkg::*;
 #(
-  parameter int RANGE_ENTRIES = 12
+  parameter int RANGE_ENTRIES = 16
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -54,6 +54,7 @@ module iommu_slice
   localparam int GROUPS = (RANGE_ENTRIES + 3) / 4;
 
   logic                        rst_n_q;
+  logic                        gate_test_enable;
   logic                        reset_n;
   logic                        ctl_prefetch_q;
 
@@ -153,7 +154,7 @@ module iommu_slice
   logic [11:0]                 head_index;
   logic                        range_install;
   logic                        page_install;
-  logic                        block_issue;
+  logic                        fill_claim;
   logic [3:0]                  demand_done;
   logic [3:0]                  demand_fault;
   logic [3:0]                  prefetch_done;
@@ -169,12 +170,15 @@ module iommu_slice
   logic [6:0]                  clear_set;
   logic                        epoch;
 
-  // reset register, bypassed in test mode
+  // reset register
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
   end
 
-  assign reset_n = test_mode ? rst_n : rst_n_q;
+  assign reset_n = rst_n_q;
+
+  // clock gates open in scan shift and for the whole test mode
+  assign gate_test_enable = scan_en | test_mode;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -206,9 +210,8 @@ module iommu_slice
     .replay_len    (replay_len),
     .replay_write  (replay_write),
     .replay_take   (replay_take),
-    .block_issue   (block_issue),
-    .egress_write  (egress_write),
-    .egress_stream (p3_stream),
+    .fill_claim    (fill_claim),
+    .queue_empty   (queue_empty),
     .out_pop       (out_pop),
     .p3_drop       (p3_drop),
     .p0_valid      (p0_valid),
@@ -229,7 +232,7 @@ module iommu_slice
   ) u_range_cache (
     .clk            (clk),
     .rst_n          (reset_n),
-    .scan_en        (scan_en),
+    .scan_en        (gate_test_enable),
     .p0_valid       (p0_valid),
     .p0_replay      (p0_replay),
     .p0_slot        (p0_slot),
@@ -314,7 +317,7 @@ module iommu_slice
   page_tlb u_page_tlb (
     .clk             (clk),
     .rst_n           (reset_n),
-    .scan_en         (scan_en),
+    .scan_en         (gate_test_enable),
     .p0_valid        (p0_valid),
     .p0_set          (p0_set),
     .p1_tag          (p1_vaddr[47:19]),
@@ -379,7 +382,7 @@ module iommu_slice
   egress_queue u_egress (
     .clk          (clk),
     .rst_n        (reset_n),
-    .scan_en      (scan_en),
+    .scan_en      (gate_test_enable),
     .write        (egress_write),
     .write_paddr  (egress_paddr),
     .write_len    (p3_len),
@@ -402,7 +405,7 @@ module iommu_slice
   miss_unit u_miss (
     .clk            (clk),
     .rst_n          (reset_n),
-    .scan_en        (scan_en),
+    .scan_en        (gate_test_enable),
     .p3_valid       (p3_valid),
     .p3_replay      (p3_replay),
     .p3_stream      (p3_stream),
@@ -461,7 +464,7 @@ module iommu_slice
   fill_buffer u_fill (
     .clk              (clk),
     .rst_n            (reset_n),
-    .scan_en          (scan_en),
+    .scan_en          (gate_test_enable),
     .fill_valid       (fill_valid),
     .fill_kind        (fill_kind),
     .fill_stream      (fill_stream),
@@ -480,7 +483,7 @@ module iommu_slice
     .head_index       (head_index),
     .range_install    (range_install),
     .page_install     (page_install),
-    .block_issue      (block_issue),
+    .fill_claim       (fill_claim),
     .demand_done      (demand_done),
     .demand_fault     (demand_fault),
     .prefetch_done    (prefetch_done),

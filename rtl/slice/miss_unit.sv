@@ -132,9 +132,6 @@ module miss_unit
                                && !outstanding_q[s]
                                && !replay_wanted_q[s]
                                && inflight_q[s] == 3'd0;
-
-    one_demand_per_stream : assert property (@(posedge clk) disable iff (!rst_n)
-      (send_demand && demand_grant == 2'(s)) |-> !outstanding_q[s]);
   end
 
   // replay issue, one stream at a time
@@ -232,10 +229,29 @@ module miss_unit
     end
   end
 
-  credits_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // hold the checks off until a reset has acted, because the state before it is random or unknown
+  // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
+  bit reset_applied = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_check
+    one_demand_per_stream : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      (send_demand && demand_grant == 2'(s)) |-> !outstanding_q[s]);
+  end
+
+  credits_bounded : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     credits_q <= 2'd2);
 
-  credits_not_exceeded : assert property (@(posedge clk) disable iff (!rst_n)
+  credits_not_exceeded : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(credits_q == 2'd2 && credit_pin_q && !(send_demand || send_prefetch)));
+`endif
 
 endmodule

@@ -143,7 +143,21 @@ module page_tlb
     p2_tlb_perm <= perm;
   end
 
-  tlb_write_idle : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // hold the checks off until a reset has acted, because the state before it is random or unknown
+  // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
+  bit reset_applied = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
+  tlb_write_idle : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     fill_fire |-> !p0_valid);
+`endif
 
 endmodule

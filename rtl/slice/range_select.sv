@@ -115,7 +115,21 @@ module range_select #(
     p2_range_limit <= limit;
   end
 
-  range_grant_onehot : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // hold the checks off until a reset has acted, because the state before it is random or unknown
+  // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
+  bit reset_applied = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
+  range_grant_onehot : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $onehot0(grant));
+`endif
 
 endmodule

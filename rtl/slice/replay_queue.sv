@@ -87,10 +87,24 @@ module replay_queue (
     end
   end
 
-  replay_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // hold the checks off until a reset has acted, because the state before it is random or unknown
+  // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
+  bit reset_applied = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
+  replay_no_overflow : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     push |-> (count_q != 4'(DEPTH) || retire));
 
-  replay_no_underflow : assert property (@(posedge clk) disable iff (!rst_n)
+  replay_no_underflow : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     retire |-> count_q != 4'd0);
+`endif
 
 endmodule

@@ -1,6 +1,5 @@
 module slice_ingress #(
   parameter int GROUPS = 3,
-  parameter int REPLAY_DEPTH = 8,
   parameter int EGRESS_CAPACITY = 9
 ) (
   input  logic                   clk,
@@ -22,10 +21,9 @@ module slice_ingress #(
   input  logic                   replay_write,
   output logic                   replay_take,
 
-  input  logic                   block_issue,
+  input  logic                   fill_claim,
+  input  logic [3:0]             queue_empty,
 
-  input  logic                   egress_write,
-  input  logic [1:0]             egress_stream,
   input  logic                   out_pop,
   input  logic                   p3_drop,
 
@@ -41,82 +39,74 @@ module slice_ingress #(
   output logic [6:0]             p0_set
 );
 
-  logic        ready_q [4];
-  logic [3:0]  stream_load_q [4];
+  logic [3:0]  ready_q;
   logic [3:0]  egress_load_q;
+  logic [3:0]  egress_base;
+  logic [3:0]  egress_accepted;
 
-  logic        skid_valid_q;
-  logic [47:0] skid_vaddr_q;
-  logic [7:0]  skid_len_q;
-  logic        skid_write_q;
-  logic [1:0]  skid_stream_q;
+  logic        staged_valid_q;
+  logic [47:0] staged_vaddr_q;
+  logic [7:0]  staged_len_q;
+  logic        staged_write_q;
+  logic [1:0]  staged_stream_q;
+  logic [2:0]  staged_slot_q;
+  logic        staged_forced_q;
 
   logic        accept;
-  logic        skid_take;
-  logic        input_take;
-  logic        skid_load;
-  logic        skid_valid_next;
   logic        egress_room;
+  logic        input_open;
   logic        load_p0;
 
   logic [47:0] issue_vaddr;
   logic [7:0]  issue_len;
   logic        issue_write;
   logic [1:0]  issue_stream;
-  logic        issue_replay;
   logic [2:0]  issue_slot;
   logic        issue_forced;
 
-  // slot selection
-  // a request taken while a replay or a page fill holds p0 waits in the skid buffer, so ready needs no look-ahead
+  // slot planning
+  // each p0 slot is planned a cycle ahead, so that ready is already low at an edge that a replay or a
+  // page fill's idle cycle takes, and no request waits between the pins and p0
   assign accept = req_valid && ready_q[req_stream];
   assign egress_room = egress_load_q <= 4'(EGRESS_CAPACITY - 2);
-  assign replay_take = replay_valid && !block_issue && egress_room;
-  assign skid_take = skid_valid_q && !replay_take && !block_issue;
-  assign input_take = accept && !skid_valid_q && !replay_take && !block_issue;
-  assign skid_load = accept && !input_take;
-  assign skid_valid_next = skid_load || (skid_valid_q && !skid_take);
-  assign load_p0 = replay_take || skid_take || input_take;
+  assign replay_take = replay_valid && egress_room && !fill_claim;
+  assign input_open = !replay_take && !fill_claim && egress_room;
+  assign load_p0 = staged_valid_q || accept;
+
+  // staged replay
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid_q <= 1'b0;
+    end else begin
+      staged_valid_q <= replay_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_take) begin
+      staged_vaddr_q <= replay_vaddr;
+      staged_len_q <= replay_len;
+      staged_write_q <= replay_write;
+      staged_stream_q <= replay_stream;
+      staged_slot_q <= replay_slot;
+      staged_forced_q <= replay_forced;
+    end
+  end
 
   always_comb begin
     issue_vaddr = req_vaddr;
     issue_len = req_len;
     issue_write = req_write;
     issue_stream = req_stream;
-    issue_replay = 1'b0;
     issue_slot = 3'd0;
     issue_forced = 1'b0;
-    if (replay_take) begin
-      issue_vaddr = replay_vaddr;
-      issue_len = replay_len;
-      issue_write = replay_write;
-      issue_stream = replay_stream;
-      issue_replay = 1'b1;
-      issue_slot = replay_slot;
-      issue_forced = replay_forced;
-    end else if (skid_valid_q) begin
-      issue_vaddr = skid_vaddr_q;
-      issue_len = skid_len_q;
-      issue_write = skid_write_q;
-      issue_stream = skid_stream_q;
-    end
-  end
-
-  // skid buffer
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_valid_q <= 1'b0;
-    end else begin
-      skid_valid_q <= skid_valid_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_vaddr_q <= req_vaddr;
-      skid_len_q <= req_len;
-      skid_write_q <= req_write;
-      skid_stream_q <= req_stream;
+    if (staged_valid_q) begin
+      issue_vaddr = staged_vaddr_q;
+      issue_len = staged_len_q;
+      issue_write = staged_write_q;
+      issue_stream = staged_stream_q;
+      issue_slot = staged_slot_q;
+      issue_forced = staged_forced_q;
     end
   end
 
@@ -131,7 +121,7 @@ module slice_ingress #(
 
   always_ff @(posedge clk) begin
     if (load_p0) begin
-      p0_replay <= issue_replay;
+      p0_replay <= staged_valid_q;
       p0_slot <= issue_slot;
       p0_forced <= issue_forced;
       p0_stream <= issue_stream;
@@ -151,51 +141,50 @@ module slice_ingress #(
     end
   end
 
-  // occupancy counters
+  // results that p0 to p3 and the egress queue hold
+  // accept arrives late from the request pins, so it selects between two sums made without it
+  assign egress_base = egress_load_q + 4'(staged_valid_q) - 4'(out_pop) - 4'(p3_drop);
+  assign egress_accepted = egress_base + 4'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       egress_load_q <= 4'd0;
     end else begin
-      egress_load_q <= egress_load_q + 4'(accept) + 4'(replay_take) - 4'(out_pop) - 4'(p3_drop);
+      egress_load_q <= accept ? egress_accepted : egress_base;
     end
   end
 
-  for (genvar s = 0; s < 4; s++) begin : g_stream
-    logic accepted;
-    logic finished;
-
-    assign accepted = accept && req_stream == 2'(s);
-    assign finished = egress_write && egress_stream == 2'(s);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stream_load_q[s] <= 4'd0;
-      end else begin
-        stream_load_q[s] <= stream_load_q[s] + 4'(accepted) - 4'(finished);
-      end
+  // ready
+  // a stream's ready stays low while its replay queue holds requests, so that each request is
+  // replayed once and the queue never holds more than the six taken up to the first miss
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 4'b0000;
+    end else begin
+      ready_q <= {4{input_open}} & queue_empty;
     end
-
-    // ready assumes one more request at this edge and one at the next
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        ready_q[s] <= 1'b0;
-      end else begin
-        ready_q[s] <= !skid_valid_next
-                      && stream_load_q[s] <= 4'(REPLAY_DEPTH - 2)
-                      && egress_load_q <= 4'(EGRESS_CAPACITY - 4);
-      end
-    end
-
-    assign req_ready[s] = ready_q[s];
-
-    stream_load_bound : assert property (@(posedge clk) disable iff (!rst_n)
-      stream_load_q[s] <= 4'(REPLAY_DEPTH));
   end
 
-  skid_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    !(accept && skid_valid_q && !skid_take));
+  assign req_ready = ready_q;
 
-  egress_load_bound : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // hold the checks off until a reset has acted, because the state before it is random or unknown
+  // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
+  bit reset_applied = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
+  one_load_per_edge : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !(staged_valid_q && accept));
+
+  egress_load_bound : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     egress_load_q <= 4'(EGRESS_CAPACITY));
+`endif
 
 endmodule

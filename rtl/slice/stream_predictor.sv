@@ -78,7 +78,21 @@ module stream_predictor (
     end
   end
 
-  one_prefetch_outstanding : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // hold the checks off until a reset has acted, because the state before it is random or unknown
+  // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
+  bit reset_applied = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
+  one_prefetch_outstanding : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     sent |-> !outstanding_q);
+`endif
 
 endmodule

@@ -120,7 +120,21 @@ module translate
   assign predict_entry = p3_range_entry;
   assign predict_past = reach >= {1'b0, p3_width};
 
-  forced_only_on_replay : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // hold the checks off until a reset has acted, because the state before it is random or unknown
+  // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
+  bit reset_applied = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
+  forced_only_on_replay : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (p2_valid && p2_forced) |-> p2_replay);
+`endif
 
 endmodule

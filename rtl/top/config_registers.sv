@@ -315,8 +315,27 @@ module config_registers
     end
   end
 
-  assert property (@(posedge cfg_clk) disable iff (reset_n !== 1'b1) !(inv_pending && inv_launched));
-  assert property (@(posedge cfg_clk) disable iff (reset_n !== 1'b1) cfg_bvalid && !cfg_bready |=> cfg_bvalid && $stable(cfg_bresp));
-  assert property (@(posedge cfg_clk) disable iff (reset_n !== 1'b1) cfg_rvalid && !cfg_rready |=> cfg_rvalid && $stable(cfg_rdata));
+`ifndef SYNTHESIS
+  // hold the checks off until a reset has acted, because the state before it is random or unknown
+  // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
+  bit reset_applied = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    if (reset_n === 1'b0) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
+  one_command_state : assert property (@(posedge cfg_clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    !(inv_pending && inv_launched));
+
+  write_response_held : assert property (@(posedge cfg_clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    cfg_bvalid && !cfg_bready |=> cfg_bvalid && $stable(cfg_bresp));
+
+  read_response_held : assert property (@(posedge cfg_clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    cfg_rvalid && !cfg_rready |=> cfg_rvalid && $stable(cfg_rdata));
+`endif
 
 endmodule

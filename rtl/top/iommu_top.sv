@@ -65,6 +65,7 @@ module iommu_top
   logic                      spine_reset_n;
   logic                      walker_reset_register_n;
   logic                      walker_reset_n;
+  logic                      gate_test_enable;
 
   logic [SLICES-1:0]         miss_valid;
   miss_t                     miss [SLICES];
@@ -105,14 +106,12 @@ module iommu_top
   reset_sync u_core_reset_sync (
     .clk            (clk),
     .reset_n        (rst_n),
-    .test_mode      (test_mode),
     .synced_reset_n (core_reset_n)
   );
 
   reset_sync u_config_reset_sync (
     .clk            (cfg_clk),
     .reset_n        (cfg_rst_n),
-    .test_mode      (test_mode),
     .synced_reset_n (config_reset_n)
   );
 
@@ -123,7 +122,10 @@ module iommu_top
     walker_reset_register_n <= spine_reset_n;
   end
 
-  assign walker_reset_n = test_mode ? spine_reset_n : walker_reset_register_n;
+  assign walker_reset_n = walker_reset_register_n;
+
+  // clock gates open in scan shift and for the whole test mode
+  assign gate_test_enable = scan_en | test_mode;
 
   // top chains are stitched after placement
   assign scan_out[TOP_SCAN_CHAINS-1:SLICES*SCAN_CHAINS] = '0;
@@ -478,7 +480,7 @@ module iommu_top
   iommu_walker u_walker (
     .clk             (clk),
     .reset_n         (walker_reset_n),
-    .scan_en         (scan_en),
+    .scan_en         (gate_test_enable),
     .miss_valid      (miss_valid),
     .miss            (miss),
     .miss_credit     (miss_credit),

@@ -93,10 +93,33 @@ module walker_invalidation
     .load    (done_load)
   );
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) take |-> !active);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ack != '0 |-> active);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (ack & acknowledged) == '0);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) take |-> taken_load);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) done |-> done_load);
+`ifndef SYNTHESIS
+  // hold the checks off until a reset has acted, because the state before it is random or unknown
+  // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
+  bit reset_applied = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
+  take_when_idle : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    take |-> !active);
+
+  ack_when_active : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    ack != '0 |-> active);
+
+  one_ack_per_slice : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    (ack & acknowledged) == '0);
+
+  take_reaches_configuration : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    take |-> taken_load);
+
+  done_reaches_configuration : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    done |-> done_load);
+`endif
 
 endmodule

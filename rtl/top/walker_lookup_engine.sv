@@ -380,6 +380,21 @@ module walker_lookup_engine
   assign walk_insert_level = level;
   assign walk_insert_table = entry_table;
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) search_beat |-> step < 4'(SEARCH_STEPS));
+`ifndef SYNTHESIS
+  // hold the checks off until a reset has acted, because the state before it is random or unknown
+  // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
+  bit reset_applied = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
+  search_steps_bounded : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    search_beat |-> step < 4'(SEARCH_STEPS));
+`endif
 
 endmodule

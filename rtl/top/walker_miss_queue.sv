@@ -82,7 +82,24 @@ module walker_miss_queue
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) arrived |-> count < 2'(QUEUE_SLOTS));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) pop |-> head_valid);
+`ifndef SYNTHESIS
+  // hold the checks off until a reset has acted, because the state before it is random or unknown
+  // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
+  bit reset_applied = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
+  queue_no_overflow : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    arrived |-> count < 2'(QUEUE_SLOTS));
+
+  pop_when_valid : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    pop |-> head_valid);
+`endif
 
 endmodule

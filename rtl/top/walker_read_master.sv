@@ -207,6 +207,21 @@ module walker_read_master
   assign error_response = beat_response;
   assign error_id = beat_id;
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) mem_arvalid && !mem_arready |=> mem_arvalid && $stable(mem_araddr) && $stable(mem_arid));
+`ifndef SYNTHESIS
+  // hold the checks off until a reset has acted, because the state before it is random or unknown
+  // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
+  bit reset_applied = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_applied <= 1'b1;
+    end
+    reset_seen <= reset_applied;
+  end
+
+  address_held_until_ready : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    mem_arvalid && !mem_arready |=> mem_arvalid && $stable(mem_araddr) && $stable(mem_arid));
+`endif
 
 endmodule
