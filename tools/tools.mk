@@ -19,6 +19,10 @@ SIM_RUN = $(SIM) sim $(1)
 # equivalence
 EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config $(1)
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET ?= 270
+EQUIV_SCRIPT := $(ROOT)/tools/equiv.tcl
+EQUIV_JOB = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) tclsh $(EQUIV_SCRIPT) $(1)
 
 # versions for the tools' readme
 tool-versions:
