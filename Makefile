@@ -1,0 +1,42 @@
+# every result is rebuilt from committed files; stages are redone when their inputs' content changes
+SHELL := /bin/bash
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+JOBS ?= 8
+
+# layout stages of each level
+slice-%:
+	$(MAKE) -f flow/slice.mk $@
+
+top-%:
+	$(MAKE) -f flow/top/top.mk $@
+
+# continuous integration
+ci:
+	bash scripts/ci.sh
+
+# testbench on both levels
+bench:
+	signoff run signoff/iommu_slice.toml --only lock,design,bench --out build/signoff/iommu_slice.bench
+	signoff run signoff/iommu_top.toml --only lock,design,bench --out build/signoff/iommu_top.bench
+
+# protocol models, outside continuous integration
+model:
+	bash model/run.sh
+
+# design files from the RTL folders
+designs:
+	python3 scripts/design_json.py
+
+# floorplan and scan rules
+check-floorplan: slice-place
+	python3 scripts/check_floorplan.py scripts/floorplan/iommu_slice.toml
+	python3 scripts/check_floorplan.py scripts/floorplan/iommu_top.toml
+
+test-check-floorplan:
+	bash scripts/test_check_floorplan.sh
+
+# every level to GDS, then sign-off and the project's own checks
+signoff:
+	bash scripts/signoff_all.sh
+
+.PHONY: ci bench model designs check-floorplan test-check-floorplan signoff
