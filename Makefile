@@ -35,8 +35,12 @@ check-floorplan: slice-place
 test-check-floorplan:
 	bash scripts/test_check_floorplan.sh
 
+# scan shift through every chain, and the four-state start
+scan-shift xcheck:
+	$(MAKE) -f flow/dft.mk $@
+
 # every level to GDS, then sign-off and the project's own checks
 signoff:
 	bash scripts/signoff_all.sh
 
-.PHONY: ci bench model designs check-floorplan test-check-floorplan signoff
+.PHONY: ci bench model designs check-floorplan test-check-floorplan scan-shift xcheck signoff
