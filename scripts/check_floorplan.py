@@ -525,6 +525,8 @@ def check_macros(layout, macros, rules):
                   key=lambda component: component.name)
     if len(rams) != rule["count"]:
         return [f"{len(rams)} instances of {rule['master']}, expected {rule['count']}"], ""
+    settings_path = section(rules, "settings")
+    gap = setting_number(read_settings(settings_path), rule["stack_gap"], settings_path)
     cx0, cy0, cx1, cy1 = layout.core_box()
     centre = (cx0 + cx1) / 2
     stacks = {"west": [], "east": []}
@@ -549,8 +551,8 @@ def check_macros(layout, macros, rules):
                 failures.append(f"{ram.name} is {abs(outer - edge):.3f} um off the {side} core edge")
             if abs(ram.box[1] - bottom) > TOLERANCE:
                 failures.append(f"{ram.name} starts at y {ram.box[1]:.3f} um, the {side} stack needs "
-                                f"{bottom:.3f} um (south-{side} corner, abutted)")
-            bottom = ram.box[3]
+                                f"{bottom:.3f} um (south-{side} corner, {gap:.3f} um apart)")
+            bottom = ram.box[3] + gap
             if ram.orientation != expected:
                 failures.append(f"{ram.name} is {ram.orientation}, the {side} stack is {expected}")
             pins = pin_side(ram, macro)
@@ -911,10 +913,16 @@ def check_layers(layout, macros, rules):
     low, high = range_of(rule["signal"], "rules")
     failures = []
     found = 0
+    settings_path = section(rules, "settings")
+    settings = read_settings(settings_path)
     for path in script_files(rules, "layers"):
         for number, line in enumerate(Path(path).read_text().splitlines(), 1):
             text = line.split("#", 1)[0]
             where = f"{os.path.relpath(path, ROOT)}:{number}"
+            for name in re.findall(r"\$(\w+\(\w+\))", text):
+                if name not in settings:
+                    raise Unreadable(f"{where}: ${name} is not in the settings {settings_path}")
+                text = text.replace(f"${name}", settings[name])
             if "set_routing_layers" in text:
                 options = dict(re.findall(r"-(signal|clock)\s+(\S+)", text))
                 if not options or len(re.findall(r"(?<!\S)-[a-z_]+", text)) != len(options):

@@ -70,11 +70,14 @@ set ram_width [expr {double([$ram_master getWidth]) / $units}]
 set ram_height [expr {double([$ram_master getHeight]) / $units}]
 set west $margin
 set east [expr {$margin + $core_width - $ram_width}]
+# the upper macro's lowest pin sits too close to the lower one's obstruction when they abut,
+# so the stacks keep a gap of whole rows and M4 tracks between them
+set upper [expr {$margin + $ram_height + $floorplan(stack_gap)}]
 set places [list \
     [list $west $margin MY] \
-    [list $west [expr {$margin + $ram_height}] MY] \
+    [list $west $upper MY] \
     [list $east $margin R0] \
-    [list $east [expr {$margin + $ram_height}] R0]]
+    [list $east $upper R0]]
 foreach ram $rams spot $places {
     lassign $spot x y orientation
     place_macro -macro_name $ram -location [list $x $y] -orientation $orientation -exact

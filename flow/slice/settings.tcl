@@ -2,10 +2,11 @@
 # growth is the routed over the synthesized standard-cell area, 1.21 as placed and 12% more for the clock tree and hold repair
 # a margin of 2.16 um, a whole number of rows and of m4 tracks, puts the sram pins on their tracks
 set floorplan(utilization) 0.54
-set floorplan(growth) 1.36
+set floorplan(growth) 1.33
 set floorplan(aspect) 2.0
 set floorplan(margin) 2.16
 set floorplan(sram) fakeram7_128x64
+set floorplan(stack_gap) 2.16
 set floorplan(pin_layer) M3
 set floorplan(spine_pitch) 0.288
 
@@ -38,3 +39,23 @@ set spares(tie) TIELOx1_ASAP7_75t_R
 # placement
 set place(density) 0.62
 set place(setup_margin) 20
+
+# clock tree
+# clock wires are estimated on m5, which has about a third of the platform's default clock resistance
+set cts(wire_layer) M5
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(root) BUFx12_ASAP7_75t_L
+set cts(max_skew) 25
+set cts(max_slew) 45
+set cts(enable_fanout) 64
+set cts(port_buffer) BUFx4_ASAP7_75t_R
+set cts(sram_buffer) BUFx4_ASAP7_75t_L
+set cts(setup_margin) 15
+# flat timing at the top reads hold 4 to 6 ps worse inside the slice
+set cts(hold_margin) 10
+
+# routing
+set route(signal_layers) M2-M6
+set route(clock_layers) M4-M6
+set route(setup_margin) 10
+set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -43,3 +43,30 @@ set power(bump_pad) 16.0
 # placement
 set place(density) 0.65
 set place(setup_margin) 20
+
+# port buffers
+set ports(buffer) BUFx4_ASAP7_75t_R
+
+# clock tree
+# clock wires are estimated on m5, which has about a third of the platform's default clock resistance
+set cts(wire_layer) M5
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(root) BUFx12_ASAP7_75t_L
+set cts(max_skew) 25
+set cts(max_slew) 45
+set cts(slice_buffers) {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts(slice_root) BUFx16f_ASAP7_75t_L
+# the slices' insertion delay is read from their views at this slew on their clock pins
+set cts(slice_slew) 20
+set cts(delay_buffer) BUFx12_ASAP7_75t_L
+set cts(delay_hop) 120
+set cts(delay_trim) BUFx2_ASAP7_75t_L
+set cts(delay_limit) 40
+set cts(setup_margin) 20
+set cts(hold_margin) 10
+
+# routing
+set route(signal_layers) M2-M7
+set route(clock_layers) M4-M7
+set route(setup_margin) 10
+set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -117,3 +117,43 @@ top-report: $(TOP_BUILD)/reports/placed_summary.txt
 top-sources: $(TOP_FLOW)/power_sources.toml
 top-picture: $(TOP_BUILD)/$(TOP)_placed.png
 .PHONY: top-synth top-floorplan top-taps top-power top-global top-place top-report top-sources top-picture
+
+# clock tree and routing, timed at the slow and the fast corner
+SLICE_LIB_FAST ?= $(SLICE_VIEWS)/iommu_slice_fast.lib
+TOP_LIBS_FAST = $(call kit_libs,FF,$(VT)) $(SLICE_LIB_FAST)
+TOP_LATE_ENV = $(TOP_ENV) LIBS_FAST='$(TOP_LIBS_FAST)' THREADS=6
+top_late_stage = $(TOP_LATE_ENV) $(call PNR_RUN,$(TOP_FLOW)/$(1).tcl,$(TOP_BUILD)/logs/$(1).log)
+
+$(eval $(call top_values,$(TOP_BUILD)/late.vars,'$(TOP_LIBS_FAST)'))
+
+$(eval $(call top_stamp,$(TOP_BUILD)/cts.inputs,$(TOP_BUILD)/6_placed.odb $(SLICE_LIB_FAST) $(TOP_FLOW)/cts.tcl $(TOP_COMMON) $(TOP_BUILD)/late.vars))
+$(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/cts.inputs
+	@echo 'top clock tree'
+	@$(call top_late_stage,cts)
+	@cat $(TOP_BUILD)/reports/cts_summary.txt
+
+$(eval $(call top_stamp,$(TOP_BUILD)/route.inputs,$(TOP_BUILD)/7_cts.odb $(TOP_FLOW)/route.tcl $(TOP_COMMON) $(TOP_BUILD)/late.vars))
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/route.inputs
+	@echo 'top route'
+	@$(call top_late_stage,route)
+	@cat $(TOP_BUILD)/reports/routed_summary.txt
+$(TOP_BUILD)/final/$(TOP).def: $(TOP_BUILD)/8_route.odb ;
+
+# gds, the routed def merged with the cells' and the slice's layout
+# the kit ships no layout for the slice's sram, which stays an empty cell there
+SLICE_GDS ?= $(ROOT)/build/slice/final/iommu_slice.gds
+TOP_CELL_GDS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_suffix,$(vt))_220121a.gds) $(SLICE_GDS)
+TOP_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
+$(eval $(call top_stamp,$(TOP_BUILD)/gds.inputs,$(TOP_BUILD)/final/$(TOP).def $(TOP_FLOW)/gds.py $(TOP_CELL_GDS) $(SLICE_LEF) $(TOP_LAYER_MAP) $(TOP_BUILD)/layout.vars))
+$(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/gds.inputs
+	@echo 'top gds'
+	@$(PYTHON_EXE) $(TOP_FLOW)/gds.py --def $(TOP_BUILD)/final/$(TOP).def --technology $(TOP_LAYER_MAP) \
+	  --lef $(TECH_LEF) $(TOP_CELL_LEFS) --cells $(TOP_CELL_GDS) --empty fakeram7_128x64 \
+	  --output $@ > $(TOP_BUILD)/logs/gds.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/gds.log; false)
+	@tail -1 $(TOP_BUILD)/logs/gds.log
+
+top-cts: $(TOP_BUILD)/7_cts.odb
+top-route: $(TOP_BUILD)/8_route.odb
+top-gds: $(TOP_BUILD)/final/$(TOP).gds
+.PHONY: top-cts top-route top-gds

@@ -1,0 +1,128 @@
+source $::env(FLOW_DIR)/session.tcl
+
+read_db $build/7_cts.odb
+
+foreach library $::env(LIBS_FAST) {
+    if {$library ni $::env(LIBS_SLOW)} {
+        read_liberty $library
+    }
+}
+define_scene slow -liberty $::env(LIBS_SLOW)
+define_scene fast -liberty $::env(LIBS_FAST)
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/constrain.tcl
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+
+# the platform gives m8 and m9 no resistance, which stops the grid analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set reports $build/reports
+file mkdir $reports
+
+# feedthrough pins, slice pins wired straight to ports
+# a buffer on one of these can only stand in the spine band, so repair leaves them alone
+set block [ord::get_db_block]
+set feedthrough {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+        lappend feedthrough $net
+    }
+}
+set feedthrough_nets [get_nets [lmap net $feedthrough { string map {[ \\[ ] \\]} [$net getName] }]]
+
+# pins on their tracks
+# the floorplan leaves the notch pins between tracks, where the router reaches them only with markers,
+# so each pin moves across to its nearest track
+set moved 0
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            set grid [$block findTrackGrid $layer]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                lassign [$grid getGridPatternY 0] origin count step
+                set centre [expr {($y0 + $y1) / 2}]
+            } else {
+                lassign [$grid getGridPatternX 0] origin count step
+                set centre [expr {($x0 + $x1) / 2}]
+            }
+            set shift [expr {$origin + round(double($centre - $origin) / $step) * $step - $centre}]
+            if {$shift == 0} continue
+            odb::dbBox_destroy $box
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                odb::dbBox_create $bpin $layer $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]
+            } else {
+                odb::dbBox_create $bpin $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1
+            }
+            incr moved
+        }
+    }
+}
+puts "pins moved onto tracks $moved"
+
+# global route
+# without -allow_congestion the stage stops here on overflow
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+set_dont_touch $feedthrough_nets
+repair_timing -setup -setup_margin $route(setup_margin)
+unset_case_analysis [get_ports $scan(test_ports)]
+repair_timing -hold -hold_margin $cts(hold_margin)
+unset_dont_touch $feedthrough_nets
+detailed_placement
+global_route -end_incremental
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# antennas
+# the kit's lef has neither antenna rules nor a diode cell, so this only confirms that nothing is found
+check_antennas -report_file $reports/route_antennas.txt
+
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# fill
+filler_placement $route(fillers)
+global_connect
+check_placement -verbose
+
+hook checks placement power_grid routed antennas clocked
+
+write_db $build/8_route.odb
+write_def $build/8_route.def
+file mkdir $build/final
+write_def $build/final/$design.def
+
+# routed timing in the functional mode
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final/$design.spef
+read_spef $build/final/$design.spef
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded > $reports/routed_setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded > $reports/routed_hold_fast.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/routed_electrical.txt
+report_clock_skew > $reports/routed_skew.txt
+report_clock_latency > $reports/routed_latency.txt
+report_design_area
+
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+    set markers [llength [regexp -all -inline {violation type} [exec cat $reports/route_drc.rpt]]]
+}
+set summary [open $reports/routed_summary.txt w]
+puts $summary "router markers $markers"
+foreach scene {slow fast} {
+    puts $summary [format "%-5s setup %7.1f ps  tns %8.1f ps  hold %6.1f ps" $scene \
+        [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
+close $summary
+puts [exec cat $reports/routed_summary.txt $reports/routed_skew.txt]

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# every level from a clean checkout to GDS, then sign-off and the project's own checks
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_all
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/signoff_all/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s)"
+    tail -15 "$log" | sed 's/^/      /'
+  fi
+}
+
+# layouts
+step slice_gds make -f flow/slice.mk slice-gds slice-views
+step top_gds make -f flow/top/top.mk top-gds
+
+# sign-off of each level, the slice first, since the top's levels check reads its run
+step slice_signoff signoff run signoff/iommu_slice.toml --out build/signoff/iommu_slice -j 8
+step top_signoff signoff run signoff/iommu_top.toml --out build/signoff/iommu_top -j 8
+
+# the project's own checks
+step scan_shift make -f flow/dft.mk scan-shift
+step xcheck make -f flow/dft.mk xcheck
+step floorplan_slice python3 scripts/check_floorplan.py scripts/floorplan/iommu_slice.toml --stage routed --def build/slice/final/iommu_slice.def
+step floorplan_top python3 scripts/check_floorplan.py scripts/floorplan/iommu_top.toml --def build/top/final/iommu_top.def
+step utilization python3 scripts/measure_utilization.py scripts/floorplan/iommu_slice.toml --stage routed
+step channels python3 scripts/measure_channels.py scripts/floorplan/iommu_top.toml
+step slvt_slice python3 scripts/measure_slvt.py scripts/floorplan/iommu_slice.toml
+step slvt_top python3 scripts/measure_slvt.py scripts/floorplan/iommu_top.toml
+
+echo
+[ $failed -eq 0 ] || echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
