@@ -1,8 +1,8 @@
 # floorplan
-# growth is the routed over the synthesized standard-cell area, 1.21 as placed and 12% more for the clock tree and hold repair
+# growth is the routed over the synthesized standard-cell area, as measured on the routed slice (1.29)
 # a margin of 2.16 um, a whole number of rows and of m4 tracks, puts the sram pins on their tracks
 set floorplan(utilization) 0.54
-set floorplan(growth) 1.33
+set floorplan(growth) 1.29
 set floorplan(aspect) 2.0
 set floorplan(margin) 2.16
 set floorplan(sram) fakeram7_128x64
