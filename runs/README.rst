@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the layout flow or of sign-off that decided something. Slack is at the slow corner in the functional mode (setup) and at the fast corner (hold), from the run's own report unless the stage column names sign-off. Overflow is that of global routing, and DRC counts the router's markers. Area is the die. Figures at placement rest on ideal clocks, and the top's rest on the slice's abstract and timing views, so they are estimates.
+
+====================== ======================================= ============== ========= ======== ========= ========= ======================== ============================
+run                    stage reached                           WNS (ps)       TNS (ps)  hold     overflow  DRC       area                     record
+====================== ======================================= ============== ========= ======== ========= ========= ======================== ============================
+slice-place-1          detailed placement, 12 entries          +37.1          0         -8.0 (1) 0 (2)     \-        150.12 x 75.06 um        slice_place_1.rst
+top-place-1            detailed placement, stand-in slice      +56.1          0         \-       0 (2)     \-        1394.3 x 112.6 um        top_place_1.rst
+top-place-2            detailed placement, placed slice views  +65.6          0         \-       0 (2)     \-        1411.2 x 113.4 um        top_place_1.rst
+slice-route-1          sign-off, 16 entries                    +42.3          0         +10.6    0         2         154.44 x 77.22 um        slice_route_1.rst
+slice-route-2          sign-off layout and timing checks       +35.3          0         +10.4    0         0         152.82 x 76.41 um        slice_route_1.rst
+slice-route-3          routing, growth 1.29                    +24.7          0         +11.5    0         0         151.20 x 75.60 um        slice_route_1.rst
+====================== ======================================= ============== ========= ======== ========= ========= ======================== ============================
+
+(1) Ideal clocks, before hold repair. (2) Trial global route at placement.
+
+The testbench's first runs are recorded in bench_first_runs.rst.
