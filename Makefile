@@ -39,8 +39,12 @@ test-check-floorplan:
 scan-shift xcheck:
 	$(MAKE) -f flow/dft.mk $@
 
+# flat timing across both levels, clock skew and insertion, the sum of the IR drops
+flat-timing clock-report ir-sum:
+	$(MAKE) -f flow/flat.mk $@
+
 # every level to GDS, then sign-off and the project's own checks
 signoff:
 	bash scripts/signoff_all.sh
 
-.PHONY: ci bench model designs check-floorplan test-check-floorplan scan-shift xcheck signoff
+.PHONY: ci bench model designs check-floorplan test-check-floorplan scan-shift xcheck flat-timing clock-report ir-sum signoff

@@ -33,6 +33,9 @@ step top_signoff signoff run signoff/iommu_top.toml --out build/signoff/iommu_to
 
 # the project's own checks
 step scan_shift make -f flow/dft.mk scan-shift
+step flat_timing make -f flow/flat.mk flat-timing
+step clock_report make -f flow/flat.mk clock-report
+step ir_sum make -f flow/flat.mk ir-sum
 step xcheck make -f flow/dft.mk xcheck
 step floorplan_slice python3 scripts/check_floorplan.py scripts/floorplan/iommu_slice.toml --stage routed --def build/slice/final/iommu_slice.def
 step floorplan_top python3 scripts/check_floorplan.py scripts/floorplan/iommu_top.toml --def build/top/final/iommu_top.def
