@@ -420,6 +420,7 @@ module iommu_tb;
   logic        stalled_write[8];
   logic [1:0]  stalled_stream[8];
   logic        stalled_fault[8];
+  longint valid_since[8];
   longint flush_edge;
 
   initial begin
@@ -430,6 +431,7 @@ module iommu_tb;
       accepted_count[s] = 0;
       output_count[s] = 0;
       out_was_stalled[s] = 1'b0;
+      valid_since[s] = NEVER;
       for (int k = 0; k < 4; k++)
         stream_accepted[s][k] = 0;
     end
@@ -483,11 +485,18 @@ module iommu_tb;
           fail($sformatf("slice %0d changed out_* while stalled", s));
       end
       out_was_stalled[s] = checking && out_valid[s] === 1'b1 && out_ready[s] !== 1'b1 && !core_reset_near(edge_count);
+      if (out_valid[s] !== 1'b1)
+        valid_since[s] = NEVER;
+      else if (valid_since[s] == NEVER)
+        valid_since[s] = edge_count;
       stalled_paddr[s] = out_paddr[44 * s +: 44];
       stalled_len[s] = out_len[8 * s +: 8];
       stalled_write[s] = out_write[s];
       stalled_stream[s] = out_stream[2 * s +: 2];
       stalled_fault[s] = out_fault[s];
+
+      if (out_valid[s] === 1'b1 && out_ready[s] === 1'b1)
+        valid_since[s] = NEVER;
 
       if (checking && out_valid[s] === 1'b1 && out_ready[s] === 1'b1) begin
         expected_t head;
@@ -552,6 +561,8 @@ module iommu_tb;
   bit [1:0]  first_error_resp;
   bit [3:0]  first_error_id;
   longint read_bound_count;
+  int     beat_reads[bit [39:0]];
+  int     prefetch_reads_of[int];
 
   initial begin
     latency_min = 2;
@@ -629,8 +640,19 @@ module iommu_tb;
         check_read(mem_araddr, mem_arid);
         ar_count++;
         ar_count_by_id[mem_arid]++;
-        if (mem_arid == 4'd4)
+        if (beat_reads.exists(mem_araddr[43:4]))
+          beat_reads[mem_araddr[43:4]]++;
+        else
+          beat_reads[mem_araddr[43:4]] = 1;
+        if (mem_arid == 4'd4) begin
+          int index;
           prefetch_reads++;
+          index = int'((mem_araddr - model_now.desc_base) >> 4);
+          if (prefetch_reads_of.exists(index))
+            prefetch_reads_of[index]++;
+          else
+            prefetch_reads_of[index] = 1;
+        end
         read.addr = mem_araddr;
         read.id = mem_arid;
         read.data = model_now.image.read_beat(mem_araddr);
@@ -727,8 +749,10 @@ module iommu_tb;
   logic [31:0] waiting_rdata;
   logic [1:0]  waiting_rresp;
   longint irq_edge;
+  longint command_edge;
 
   initial begin
+    command_edge = -1;
     b_stall_pct = 30;
     r_wait_pct = 30;
     b_was_waiting = 1'b0;
@@ -879,8 +903,15 @@ module iommu_tb;
   // the master is reset with cfg_rst_n, and a transfer it cuts is reported aborted
   always @(negedge clk) begin
     if (cfg_clk === 1'b0) begin
-      if (cfg_irq === 1'b1 && irq_edge == NEVER)
+      if (cfg_irq === 1'b1 && irq_edge == NEVER) begin
         irq_edge = edge_count;
+
+        // an output held since the write edge was translated under the old state
+        for (int s = 0; s < 8; s++)
+          if (checking && out_valid[s] === 1'b1 && valid_since[s] <= command_edge && !core_reset_near(edge_count))
+            fail($sformatf("INV_DONE for the command written at edge %0d while slice %0d still holds an output valid since edge %0d",
+                           command_edge, s, valid_since[s]));
+      end
       if (cfg_rst_n !== 1'b1) begin
         cfg_awvalid = 1'b0;
         cfg_wvalid = 1'b0;
@@ -1149,6 +1180,7 @@ module iommu_tb;
       bit [1:0] resp;
       bit       aborted;
       irq_edge = NEVER;
+      command_edge = -1;
       if (measure) begin
         for (int s = 0; s < 8; s++)
           new_edges[s].delete();
@@ -1158,6 +1190,7 @@ module iommu_tb;
       if (aborted || resp !== expected)
         fail($sformatf("INV_CMD write of kind %0d answered %0d, expected %0d", kind, resp, expected));
       if (!aborted && resp === OKAY) begin
+        command_edge = write_edge;
         invalidation_count++;
         if (window_open)
           window_end = write_edge + 3;
@@ -1498,7 +1531,107 @@ module iommu_tb;
       wait_drain();
       if (prefetch_reads == 0)
         fail("no prefetch read was seen");
+      prefetch_rules();
       latency_probe();
+    endtask
+
+    // prefetch rules
+
+    task expect_prefetch_reads(int first[8], int second[8], int first_count, int second_count, string when);
+      int expected[int];
+      for (int s = 0; s < 8; s++) begin
+        expected[first[s] + 1] = first_count;
+        expected[second[s] + 1] = second_count;
+      end
+      foreach (expected[index]) begin
+        int seen;
+        seen = prefetch_reads_of.exists(index) ? prefetch_reads_of[index] : 0;
+        if (seen != expected[index])
+          fail($sformatf("%0d prefetch reads of descriptor %0d %s, expected %0d", seen, index, when, expected[index]));
+      end
+      foreach (prefetch_reads_of[index])
+        if (!expected.exists(index))
+          fail($sformatf("prefetch read of descriptor %0d %s, which no stream predicts", index, when));
+    endtask
+
+    // one stream at a time on every slice
+    task prefetch_rules();
+      int saved_min;
+      int saved_max;
+      saved_min = latency_min;
+      saved_max = latency_max;
+      latency_min = 2;
+      latency_max = 8;
+      for (int k = 0; k < 4; k++) begin
+        int first[8];
+        int second[8];
+        for (int s = 0; s < 8; s++) begin
+          first[s] = 128 * (4 * s + k) + 40;
+          while (!readable(first[s]))
+            first[s]++;
+          second[s] = first[s] + 60;
+          while (!readable(second[s]))
+            second[s]++;
+          push(s, k, range_vaddr(first[s], 0));
+          push(s, k, range_vaddr(second[s], 0));
+        end
+        wait_drain();
+        wait_memory_quiet(100);
+        prefetch_reads_of.delete();
+
+        // the first entry's read is held, so its prefetch stays outstanding
+        r_block = 1'b1;
+        for (int s = 0; s < 8; s++)
+          push(s, k, range_vaddr(first[s], range_pages(first[s]) - 1));
+        wait_drain();
+        for (int s = 0; s < 8; s++) begin
+          push(s, k, range_vaddr(second[s], range_pages(second[s]) - 1));
+          push(s, k, range_vaddr(second[s], range_pages(second[s]) - 2));
+        end
+        wait_drain();
+        wait_edges(20);
+        r_block = 1'b0;
+        wait_memory_quiet(100);
+        expect_prefetch_reads(first, second, 1, 0, $sformatf("for stream %0d while a prefetch was outstanding", k));
+
+        for (int s = 0; s < 8; s++)
+          push(s, k, range_vaddr(second[s], range_pages(second[s]) - 1));
+        wait_drain();
+        wait_memory_quiet(100);
+        expect_prefetch_reads(first, second, 1, 1, $sformatf("for stream %0d after the first prefetch returned", k));
+
+        for (int s = 0; s < 8; s++)
+          push(s, k, range_vaddr(second[s], range_pages(second[s]) - 3));
+        wait_drain();
+        wait_memory_quiet(100);
+        expect_prefetch_reads(first, second, 1, 1, $sformatf("for stream %0d on an entry already prefetched", k));
+      end
+      latency_min = saved_min;
+      latency_max = saved_max;
+    endtask
+
+    // tlb across a core reset
+    task tlb_reset_sweep();
+      bit [35:0] pages[8][$];
+      for (int s = 0; s < 8; s++)
+        for (int set = 0; set < 128; set++)
+          if (s == 0 || set / 8 == s || set / 8 == s + 8) begin
+            pages[s].push_back(table_page(s, 3, {2'($urandom), 7'(set)}));
+            model_now.map_page(pages[s][$], $urandom, 2'b11);
+          end
+      for (int s = 0; s < 8; s++)
+        foreach (pages[s][i])
+          push(s, i % 4, {pages[s][i], 12'h0});
+      wait_drain();
+      reset_pulse(CORE_RESET_MIN, 0);
+      for (int s = 0; s < 8; s++)
+        foreach (pages[s][i])
+          model_now.map_page(pages[s][i], $urandom, 2'b11);
+      wait_edges(CORE_RESET_LAG + 4);
+      for (int s = 0; s < 8; s++)
+        foreach (pages[s][i])
+          push(s, i % 4, {pages[s][i], 12'h80});
+      wait_drain();
     endtask
 
     // random traffic with back-pressure everywhere
@@ -1784,6 +1917,200 @@ module iommu_tb;
       latency_probe();
     endtask
 
+
+    // pages of one slice under one last-level table, clear of every range
+    function bit [35:0] table_page(int slice, int part, bit [8:0] entry);
+      return {2'b01, 7'(part), 3'(slice), 15'h0, entry};
+    endfunction
+
+    task wait_memory_quiet(int cycles, int limit = 20000);
+      longint start;
+      longint last;
+      int     quiet;
+      start = edge_count;
+      last = ar_count;
+      quiet = 0;
+      while (quiet < cycles && edge_count - start < limit) begin
+        @(posedge clk);
+        if (ar_count != last || reads_outstanding() != 0) begin
+          last = ar_count;
+          quiet = 0;
+        end else
+          quiet++;
+      end
+      if (quiet < cycles)
+        fail($sformatf("memory port still busy after %0d cycles", limit));
+    endtask
+
+    // tlb ways
+
+    // odd rounds complement the tags and page numbers of even rounds, so each
+    // bit of the fill path takes both values
+    task tlb_way_sweep(int rounds);
+      bit [35:0] pages[8][8];
+      bit [26:0] tags[8][8];
+      bit [31:0] numbers[8][8];
+      int        set_of[8];
+      for (int r = 0; r < rounds; r++) begin
+        for (int s = 0; s < 8; s++) begin
+          if (r % 2 == 0)
+            set_of[s] = $urandom_range(127);
+          for (int i = 0; i < 8; i++) begin
+            if (r % 2 == 0) begin
+              tags[s][i] = 27'($urandom);
+              numbers[s][i] = $urandom;
+            end else begin
+              tags[s][i] = ~tags[s][i];
+              numbers[s][i] = ~numbers[s][i];
+            end
+            pages[s][i] = {2'b01, tags[s][i], 7'(set_of[s])};
+            model_now.map_page(pages[s][i], numbers[s][i], 2'b11);
+          end
+        end
+
+        // an invalidation of every entry also restarts the fill queue at its first slot
+        invalidate(2'd0);
+        beat_reads.delete();
+        for (int half = 0; half < 2; half++) begin
+          longint reads;
+          for (int i = 4 * half; i < 4 * half + 4; i++) begin
+            for (int s = 0; s < 8; s++)
+              push(s, 0, {pages[s][i], 12'h0});
+            wait_drain();
+            for (int s = 0; s < 8; s++) begin
+              bit [39:0] leaf;
+              leaf = 40'(model_now.leaf_addr(pages[s][i]) >> 4);
+              if (beat_reads.exists(leaf) && beat_reads[leaf] > 1)
+                fail($sformatf("slice %0d: one miss on page 0x%0h read its last-level entry %0d times", s,
+                               pages[s][i], beat_reads[leaf]));
+            end
+          end
+          wait_edges(16);
+          reads = ar_count;
+          for (int s = 0; s < 8; s++)
+            for (int i = 4 * half; i < 4 * half + 4; i++)
+              push(s, i % 4, {pages[s][i], 12'(32 * i)}, 8'd0, 1'b0, 1'b1);
+          wait_drain();
+          if (ar_count != reads)
+            fail($sformatf("%0d reads while the last four pages filled into one set were read again", ar_count - reads));
+        end
+      end
+    endtask
+
+    // an invalidation leaves the old words in the ways, so the remapped pages
+    // show a cleared way that a fill into a neighbouring set makes valid again
+    task tlb_revive_round(int filled, bit [7:0] checked);
+      bit [35:0] pages[8][$];
+      invalidate(2'd0);
+      for (int s = 0; s < 8; s++)
+        for (int set = 0; set < 128; set++)
+          if ((s == 0 || set / 8 == s || set / 8 == s + 8) && checked[set % 8]) begin
+            pages[s].push_back(table_page(s, 1 + filled, {2'b00, 7'(set)}));
+            model_now.map_page(pages[s][$], $urandom, 2'b11);
+          end
+      for (int s = 0; s < 8; s++)
+        foreach (pages[s][i])
+          push(s, i % 4, {pages[s][i], 12'h0});
+      wait_drain();
+      for (int s = 0; s < 8; s++)
+        foreach (pages[s][i])
+          model_now.map_page(pages[s][i], $urandom, 2'b11);
+      invalidate(2'd0);
+      for (int s = 0; s < 8; s++)
+        for (int group = 0; group < 16; group++)
+          if (s == 0 || group == s || group == s + 8) begin
+            bit [35:0] other;
+            other = table_page(s, 1 + filled, {2'b01, 7'(8 * group + filled)});
+            model_now.map_page(other, $urandom, 2'b11);
+            push(s, group % 4, {other, 12'h0});
+          end
+      wait_drain();
+      for (int s = 0; s < 8; s++)
+        foreach (pages[s][i])
+          push(s, i % 4, {pages[s][i], 12'h40});
+      wait_drain();
+    endtask
+
+    // the read is released 6 to 8 cycles after a cfg_clk edge and the command
+    // write starts 8 cycles after it, which puts the prefetch fill in its slot
+    // or the pin register at the clearing edge
+    task held_prefetch_sweep();
+      int first;
+      int second;
+      set_control(control_value | PREFETCH_ENABLE);
+      first = stream_descriptor[0][0];
+      second = stream_descriptor[0][1];
+      invalidate(2'd0);
+      push(0, 0, range_vaddr(first, 1));
+      push(0, 0, range_vaddr(second, 0));
+      wait_drain();
+      wait_memory_quiet(40);
+      for (int slot = 0; slot < 8; slot++)
+        for (int lag = 6; lag <= 8; lag++) begin
+          longint write_edge;
+          int     sent_earlier;
+          int     sent_later;
+          invalidate(2'd2, new_gap_page(60, 1'b0));
+          for (int i = 0; i < slot; i++)
+            push(0, 1 + i % 3, range_vaddr(20 + i, 0));
+          wait_drain();
+          r_block = 1'b1;
+          push(0, 0, range_vaddr(first, range_pages(first) - 1));
+          wait_drain();
+          wait_edges(20);
+          @(posedge cfg_clk);
+          fork
+            begin
+              wait_edges(8);
+              issue_command(2'd0, write_edge, 1'b0, OKAY, 0);
+            end
+            begin
+              wait_edges(lag);
+              r_block = 1'b0;
+            end
+          join
+          finish_invalidation(write_edge);
+          wait_memory_quiet(40);
+          sent_earlier = prefetch_reads_of.exists(first + 1) ? prefetch_reads_of[first + 1] : 0;
+          push(0, 0, range_vaddr(first, 1));
+          push(0, 0, range_vaddr(first, range_pages(first) - 1));
+          push(0, 0, range_vaddr(second, 0));
+          wait_drain();
+          wait_memory_quiet(40);
+          sent_later = prefetch_reads_of.exists(first + 1) ? prefetch_reads_of[first + 1] : 0;
+          if (sent_later - sent_earlier != 1)
+            fail($sformatf("slice 0 stream 0 sent %0d prefetches for descriptor %0d after a command that met its prefetch fill (slot %0d, lag %0d)",
+                           sent_later - sent_earlier, first, slot, lag));
+        end
+      set_control(control_value & ~PREFETCH_ENABLE);
+      wait_memory_quiet(40);
+    endtask
+
+    // one held result at a time
+    task held_result_commands();
+      for (int s = 0; s < 8; s++) begin
+        longint    write_edge;
+        bit [47:0] vaddr;
+        vaddr = range_vaddr(stream_descriptor[s][1], 2);
+        push(s, 1, vaddr);
+        wait_drain();
+        out_hold[s] = 1'b1;
+        push(s, 1, vaddr + 48'h20);
+        wait_edges(20);
+        if (out_valid[s] !== 1'b1)
+          fail($sformatf("slice %0d: no output held before the command", s));
+        write_operand(2'd2, new_gap_page(40 + s, 1'b0));
+        issue_command(2'd2, write_edge);
+        wait_edges(60);
+        expect_status(INV_BUSY, INV_BUSY | INV_DONE, $sformatf("while slice %0d holds one result", s));
+        if (cfg_irq !== 1'b0)
+          fail($sformatf("cfg_irq high while slice %0d holds one result", s));
+        out_hold[s] = 1'b0;
+        finish_invalidation(write_edge);
+        wait_drain();
+      end
+    endtask
+
     // invalidations
 
     task test_invalidate();
@@ -1960,6 +2287,13 @@ module iommu_tb;
         expect_status(0, INV_BUSY | INV_DONE, "after the only command completed");
         wait_drain();
       end
+      held_result_commands();
+
+      // tlb way choice and stale ways
+      tlb_way_sweep(2);
+      tlb_revive_round(0, 8'hFE);
+      tlb_revive_round(1, 8'h01);
+      held_prefetch_sweep();
 
       // by-page commands on unrelated pages while every stream walks; they go
       // on until the walks end and could outlast the request watchdog, and
@@ -2099,6 +2433,7 @@ module iommu_tb;
       latency_max = 40;
       setup(64, 1'b1, 2);
       warm_streams();
+      tlb_reset_sweep();
       set_pressure(10, 80, 10, 10);
 
       core_reset_in_traffic(CORE_RESET_MIN);
