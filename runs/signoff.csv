@@ -1,0 +1,16 @@
+name,figure,value
+iommu_slice,bench_hit_latency_cycles,4
+iommu_slice,bench_invalidation_cycles,3
+iommu_slice,bench_translations_per_kcycle,1000
+iommu_slice,cell_area_um2,4202.66
+iommu_slice,core_area_um2,10469.6
+iommu_slice,die_area_um2,11430.7
+iommu_slice,excepted_endpoints,0
+iommu_slice,exceptions,4
+iommu_slice,hold_slack_ns,0.010911
+iommu_slice,period_ns,1
+iommu_slice,power_mw,26.2061
+iommu_slice,setup_slack_ns,0.034677
+iommu_slice,synth_cells,17474
+iommu_slice,timed_endpoints,28772
+iommu_slice,wire_length_um,173959
