@@ -660,6 +660,11 @@ module iommu_tb;
         if (model_now.image.error_resp.exists(mem_araddr[43:4]))
           read.resp = model_now.image.error_resp[mem_araddr[43:4]];
         read.last = !model_now.image.no_last.exists(mem_araddr[43:4]);
+
+        // data with an error response has no meaning, so it is returned as a
+        // descriptor over every page, which shows if it is ever installed
+        if (read.resp != OKAY || !read.last)
+          read.data = {18'h0, 2'b11, 36'(mem_araddr), 36'hF_FFFF_FFFF, 36'h0};
         due = edge_count + random_range(latency_min, latency_max);
         if (read_queue[mem_arid].size() != 0 && read_queue[mem_arid][$].due > due)
           due = read_queue[mem_arid][$].due;
@@ -1344,6 +1349,14 @@ module iommu_tb;
       return model_now.perm[index][0];
     endfunction
 
+    function bit streamed(int index);
+      for (int s = 0; s < 8; s++)
+        for (int k = 0; k < 4; k++)
+          if (stream_descriptor[s][k] == index)
+            return 1'b1;
+      return 1'b0;
+    endfunction
+
     // common set-up
 
     task setup(int count, bit prefetch, int spacing, int core_cycles = 10, int cfg_cycles = 10);
@@ -1554,19 +1567,24 @@ module iommu_tb;
           fail($sformatf("prefetch read of descriptor %0d %s, which no stream predicts", index, when));
     endtask
 
-    // one stream at a time on every slice
+    // one stream at a time on every slice; the last three rounds skip a stream
+    // or go back, so a stream is not always the next after the last one served
     task prefetch_rules();
       int saved_min;
       int saved_max;
+      int order[7];
       saved_min = latency_min;
       saved_max = latency_max;
       latency_min = 2;
       latency_max = 8;
-      for (int k = 0; k < 4; k++) begin
+      order = '{0, 1, 2, 3, 1, 0, 2};
+      for (int round = 0; round < 7; round++) begin
         int first[8];
         int second[8];
+        int k;
+        k = order[round];
         for (int s = 0; s < 8; s++) begin
-          first[s] = 128 * (4 * s + k) + 40;
+          first[s] = 128 * (4 * s + k) + (round < 4 ? 40 : 10);
           while (!readable(first[s]))
             first[s]++;
           second[s] = first[s] + 60;
@@ -1767,6 +1785,55 @@ module iommu_tb;
       error_seen = 1'b0;
     endtask
 
+    // pages in the last 128 of a range whose gap above is cached, each asked
+    // for by a slice that does not hold the range
+    task gap_edge_pages();
+      int        e;
+      bit [35:0] below[$];
+      e = 3;
+      while (!readable(e) || range_pages(e) < 257 || streamed(e))
+        e += 2;
+      push(0, 3, {new_gap_page(e), 12'h0});
+      wait_drain();
+      for (int p = range_pages(e) - 128; p < range_pages(e); p++) begin
+        bit [35:0] vpn;
+        vpn = model_now.base[e] + 36'(p);
+        if (!vpn[7])
+          below.push_back(vpn);
+      end
+      for (int s = 1; s < 8; s++) begin
+        push(s, 1, {below[(s - 1) * below.size() / 7], 12'h0});
+        push(s, 1, {below[below.size() - 1 - (s - 1) * below.size() / 14], 12'h0});
+      end
+      wait_drain();
+    endtask
+
+    // a search in the upper half holds engine 0, so the next lookup takes
+    // engine 1; its second read fails in one round and its third in the
+    // other, so the two errors sit in different slots of its read queue
+    task error_slots(int busy_first, int busy_second);
+      int low;
+      low = 1;
+      while (streamed(low))
+        low += 2;
+      for (int round = 0; round < 2; round++) begin
+        bit [43:0] failing;
+        failing = model_now.descriptor_addr(round == 0 ? 16 : 8);
+        model_now.image.error_resp[failing >> 4] = DECERR;
+        model_now.descriptor_errors = 1;
+        push(2, 0, range_vaddr(round == 0 ? busy_first : busy_second, 2));
+        wait_edges(3);
+        push(3, 0, range_vaddr(low, 2));
+        wait_drain();
+        check_error_record(1'b1);
+        if (first_error_addr != failing || first_error_id != 1)
+          $display("note: the error read went to 0x%0h with ID %0d", first_error_addr, first_error_id);
+        model_now.image.error_resp.delete(failing >> 4);
+        model_now.descriptor_errors = 0;
+        clear_records();
+      end
+    endtask
+
     task test_errors();
       int        d;
       bit [35:0] vpn;
@@ -1775,6 +1842,7 @@ module iommu_tb;
       latency_max = 10;
       setup(64, 1'b0, 2);
       warm_streams();
+      gap_edge_pages();
       d = stream_descriptor[0][0];
 
       // bursts across a 4 KB boundary
@@ -1823,6 +1891,13 @@ module iommu_tb;
       check_fault_record(vpn, 3, 2, 0);
       clear_records();
 
+      // a page under level-0 entry 0
+      vpn = page_at(9'h0, 9'h5, 9'h6, 9'h7);
+      model_now.map_page(vpn, 32'h0123_4567, 2'b11);
+      push(2, 0, {vpn, 12'h0});
+      push(6, 1, {vpn, 12'h40});
+      wait_drain();
+
       // error responses on page-table reads
       pages[0] = page_at(9'h1E0, 9'h3, 9'h3, 9'h3);
       pages[1] = page_at(9'h1E1, 9'h3, 9'h3, 9'h3);
@@ -1860,6 +1935,8 @@ module iommu_tb;
       check_error_record(1'b0);
       clear_records();
 
+      error_slots(45, 53);
+
       // error response on a descriptor read
       model_now.image.error_resp[model_now.descriptor_addr(41) >> 4] = SLVERR;
       model_now.descriptor_errors = 1;
@@ -1890,8 +1967,16 @@ module iommu_tb;
       model_now.image.error_resp.delete(model_now.descriptor_addr(d + 1) >> 4);
       model_now.descriptor_errors = 0;
       clear_records();
-      push(5, 1, range_vaddr(d + 1, 1));
-      wait_drain();
+      begin
+        bit [39:0] beat;
+        int        earlier;
+        beat = 40'(model_now.descriptor_addr(d + 1) >> 4);
+        earlier = beat_reads.exists(beat) ? beat_reads[beat] : 0;
+        push(5, 1, range_vaddr(d + 1, 1));
+        wait_drain();
+        if (!beat_reads.exists(beat) || beat_reads[beat] == earlier)
+          fail($sformatf("descriptor %0d hit without a read after its prefetch read failed", d + 1));
+      end
 
       // register errors
       write_register(INV_INDEX, 32'h2A5);
@@ -2084,6 +2169,115 @@ module iommu_tb;
         end
       set_control(control_value & ~PREFETCH_ENABLE);
       wait_memory_quiet(40);
+    endtask
+
+    // the first read of every search is the middle descriptor, and all four
+    // lookup engines hold it in flight with its old value at the command
+    task stale_search_engines();
+      int     d;
+      longint write_edge;
+      d = model_now.desc_count / 2;
+      invalidate(2'd0);
+      write_operand(2'd1, 36'(d));
+      r_block = 1'b1;
+      for (int s = 0; s < 4; s++)
+        push(s, 1, range_vaddr(d, 5 + s));
+      wait_edges(40);
+      begin_mutation();
+      model_now.set_descriptor(d, model_now.base[d], model_now.limit[d], model_now.offset[d] + 36'h2000, model_now.perm[d]);
+      apply_mutation();
+      issue_command(2'd1, write_edge);
+      wait_edges(8);
+      r_block = 1'b0;
+      finish_invalidation(write_edge);
+      wait_drain();
+      for (int s = 0; s < 8; s++)
+        push(s, 1, range_vaddr(d, 5 + s % 4, 32));
+      wait_drain();
+    endtask
+
+    task expect_no_reads(int indices[$], string when);
+      longint reads;
+      wait_edges(16);
+      reads = ar_count;
+      for (int s = 0; s < 8; s++)
+        foreach (indices[i])
+          push(s, i % 4, range_vaddr(indices[i], 2), 8'd0, 1'b0, 1'b1);
+      wait_drain();
+      if (ar_count != reads)
+        fail($sformatf("%0d reads for cached ranges %s", ar_count - reads, when));
+    endtask
+
+    // sixteen ranges fill every entry of each slice; commands of other kinds
+    // keep them, and a fill after a by-index command takes the freed entry
+    task range_entries_kept();
+      int indices[$];
+      int spare;
+      invalidate(2'd0);
+      for (int i = 0; i < 16; i++)
+        indices.push_back(1 + 2 * i);
+      spare = 1 + 2 * 16;
+      for (int s = 0; s < 8; s++)
+        push(s, 0, range_vaddr(indices[0], 1));
+      wait_drain();
+      for (int s = 0; s < 8; s++)
+        for (int i = 1; i < 16; i++)
+          push(s, i % 4, range_vaddr(indices[i], 1));
+      wait_drain();
+      expect_no_reads(indices, "after they were filled");
+      invalidate(2'd2, new_gap_page(indices[3], 1'b0));
+      expect_no_reads(indices, "after a by-page command");
+      invalidate(2'd1, 36'(spare + 2));
+      expect_no_reads(indices, "after a by-index command on another descriptor");
+      invalidate(2'd1, 36'(indices[5]));
+      indices[5] = spare;
+      for (int s = 0; s < 8; s++)
+        push(s, 1, range_vaddr(spare, 1));
+      wait_drain();
+      expect_no_reads(indices, "after one entry was freed and filled again");
+    endtask
+
+    // streams 0 to 2 of slice 7 replay a page hit and then meet a second miss,
+    // while the walk of stream 3 returns; every page is walked once, and no
+    // descriptor is read, so a stream whose replay is lost shows an extra lookup
+    task replay_during_rewind(int rounds);
+      for (int k = 0; k < 4; k++) begin
+        push(7, k, {new_gap_page(stream_descriptor[7][k]), 12'h0});
+        push(7, k, range_vaddr(stream_descriptor[7][k], 4));
+      end
+      wait_drain();
+      for (int r = 0; r < rounds; r++) begin
+        bit [35:0] pages[$];
+        int        expected[bit [39:0]];
+        wait_memory_quiet(20);
+        beat_reads.delete();
+        for (int k = 0; k < 3; k++) begin
+          pages.push_back(new_gap_page(stream_descriptor[7][k]));
+          push(7, k, {pages[$], 12'h0});
+          for (int i = 0; i < r % 3; i++)
+            push(7, k, range_vaddr(stream_descriptor[7][k], 4 + i));
+          pages.push_back(new_gap_page(stream_descriptor[7][k]));
+          push(7, k, {pages[$], 12'h0});
+        end
+        pages.push_back(new_gap_page(stream_descriptor[7][3]));
+        push(7, 3, {pages[$], 12'h0});
+        for (int i = 0; i < 4; i++)
+          push(7, 3, range_vaddr(stream_descriptor[7][3], 4 + i));
+        wait_drain();
+        wait_memory_quiet(20);
+        foreach (pages[i]) begin
+          bit [39:0] leaf;
+          leaf = 40'(model_now.leaf_addr(pages[i]) >> 4);
+          expected[leaf] = expected.exists(leaf) ? expected[leaf] + 1 : 1;
+        end
+        foreach (expected[leaf])
+          if (!beat_reads.exists(leaf) || beat_reads[leaf] != expected[leaf])
+            fail($sformatf("slice 7: %0d misses read the last-level beat 0x%0h %0d times (round %0d)", expected[leaf],
+                           leaf, beat_reads.exists(leaf) ? beat_reads[leaf] : 0, r));
+        for (int i = 0; i < model_now.desc_count; i++)
+          if (beat_reads.exists(40'(model_now.descriptor_addr(i) >> 4)))
+            fail($sformatf("slice 7: descriptor %0d read while every range was cached (round %0d)", i, r));
+      end
     endtask
 
     // one held result at a time
@@ -2294,6 +2488,9 @@ module iommu_tb;
       tlb_revive_round(0, 8'hFE);
       tlb_revive_round(1, 8'h01);
       held_prefetch_sweep();
+      stale_search_engines();
+      range_entries_kept();
+      replay_during_rewind(12);
 
       // by-page commands on unrelated pages while every stream walks; they go
       // on until the walks end and could outlast the request watchdog, and
