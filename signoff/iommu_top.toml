@@ -37,3 +37,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_arlen", "mem_arsize", "mem_arburst"]
+reason = "every read is one 16-byte INCR beat, so the burst fields of the read address channel are fixed by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["mem_rdata[110]", "mem_rdata[111]", "mem_rdata[112]", "mem_rdata[113]", "mem_rdata[114]", "mem_rdata[115]", "mem_rdata[116]", "mem_rdata[117]", "mem_rdata[118]", "mem_rdata[119]", "mem_rdata[120]", "mem_rdata[121]", "mem_rdata[122]", "mem_rdata[123]", "mem_rdata[124]", "mem_rdata[125]", "mem_rdata[126]", "mem_rdata[127]"]
+reason = "bits 127 to 110 are ignored in a range descriptor, and in the upper page-table entry of a beat they fall in its ignored bits 63 to 46"

@@ -41,11 +41,32 @@ foreach bterm [$block getBTerms] {
     incr buffered
 }
 puts "port buffers $buffered"
+
+# test ports to the slices
+# the port buffers drive scan_en and test_mode across the die, and repair passes over nets held by case
+# analysis, so the slice pins get a net of their own and are repaired with the test ports free
+foreach port $scan(test_ports) {
+    set nets {}
+    foreach slice $slices {
+        dict lappend nets [[$slice findITerm $port] getNet] "[$slice getName]/$port"
+    }
+    dict for {net pins} $nets {
+        if {[llength $pins] > 1} {
+            insert_buffer -buffer_cell $ports(buffer) -load_pins [get_pins $pins] -buffer_name ${port}_slices \
+                -net_name ${port}_slices
+        }
+    }
+}
+unset_case_analysis [get_ports $scan(test_ports)]
+estimate_parasitics -placement
+repair_design
+read_sdc $::env(SDC)
 detailed_placement
 
 # register trees
-# the tree builder would hang the slices on a macro tree and delay the registers to their views' insertion
-# delay, which more than doubled the latency, so the slices come off the tree and get a trunk of their own
+# the tree builder would hang the slices on a macro tree of their own and delay the registers to meet
+# their insertion delay, near 700 ps at the slow corner, so the slices come off the tree for a trunk of
+# their own
 foreach slice $slices {
     [$slice findITerm clk] disconnect
 }
@@ -131,7 +152,7 @@ proc feedthrough_slack {pins} {
         set setup [expr {min($setup, [get_property $pin slack_max])}]
         set hold [expr {min($hold, [get_property $pin slack_min])}]
     }
-    expr {min($setup, $hold)}
+    list $setup $hold
 }
 
 # the delay buffers stand a hop apart on either side of the port, so that wire makes up as much of the
@@ -164,11 +185,11 @@ proc remove_delay {buffer} {
 set delays {}
 set chain {}
 set head "[[dict get $roots clk] getName]/A"
-set best [feedthrough_slack $feedthrough]
+set best [tcl::mathfunc::min {*}[feedthrough_slack $feedthrough]]
 foreach {cell hop} [list $cts(delay_buffer) $cts(delay_hop) $cts(delay_trim) 0] {
     while {[llength $chain] < $cts(delay_limit)} {
         set buffer [add_delay $head clk $cell $hop]
-        set slack [feedthrough_slack $feedthrough]
+        set slack [tcl::mathfunc::min {*}[feedthrough_slack $feedthrough]]
         if {$slack <= $best} {
             remove_delay $buffer
             break
@@ -242,13 +263,7 @@ foreach scene {slow fast} {
         $scene [mean_clock_arrival clk $scene] [mean_clock_arrival cfg_clk $scene] \
         [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $latency]
 }
-set setup inf
-set hold inf
-foreach pin $feedthrough {
-    set setup [expr {min($setup, [get_property $pin slack_max])}]
-    set hold [expr {min($hold, [get_property $pin slack_min])}]
-}
-puts $summary [format "feedthroughs %d pins, setup %6.1f ps  hold %6.1f ps" [llength $feedthrough] $setup $hold]
+puts $summary [format "feedthroughs %d pins, setup %6.1f ps  hold %6.1f ps" [llength $feedthrough] {*}[feedthrough_slack $feedthrough]]
 puts $summary "port buffers $buffered, delay buffers [dict get $delays clk] on clk and [dict get $delays cfg_clk] on cfg_clk"
 close $summary
 puts [exec cat $reports/cts_summary.txt $reports/cts_skew.txt]

@@ -124,5 +124,9 @@ foreach scene {slow fast} {
     puts $summary [format "%-5s setup %7.1f ps  tns %8.1f ps  hold %6.1f ps" $scene \
         [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
 }
+foreach scene {slow fast} {
+    puts $summary [format "%-5s registers clk %6.1f ps  cfg_clk %6.1f ps" $scene \
+        [mean_clock_arrival clk $scene] [mean_clock_arrival cfg_clk $scene]]
+}
 close $summary
 puts [exec cat $reports/routed_summary.txt $reports/routed_skew.txt]
