@@ -43,8 +43,12 @@ scan-shift xcheck:
 flat-timing clock-report ir-sum:
 	$(MAKE) -f flow/flat.mk $@
 
+# the README's picture, from the routed top
+readme-picture: top-routed-picture
+	convert build/top/iommu_top_routed.png -resize 1400x doc/images/iommu_top.png
+
 # every level to GDS, then sign-off and the project's own checks
 signoff:
 	bash scripts/signoff_all.sh
 
-.PHONY: ci bench model designs check-floorplan test-check-floorplan scan-shift xcheck flat-timing clock-report ir-sum signoff
+.PHONY: ci bench model designs check-floorplan test-check-floorplan scan-shift xcheck flat-timing clock-report ir-sum readme-picture signoff

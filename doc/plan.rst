@@ -174,7 +174,7 @@ outline, 2:1                       width sqrt(2 x 10,900) = 148 um, height 74 um
 
 The first placement measures the growth and corrects the outline. The outline then joins the limits at RTL freeze. The margin between the slice's core and its outline is kept as small as the rows allow, because the eight slices' margins add to the width of the top.
 
-North is the outer long edge and south the inner one, along the spine. The four SRAMs stand in two stacks of two (16.72 x 43.2 um each) in the south-west and south-east corners, flush with the core edges, with their pin edges facing the centre. The macro's pins are on its west edge, so the south-east stack is placed R0 and the south-west stack mirrored. The tag compares sit at the stacks' pin edges. The range cache and its comparators fill the centre band between P0 in the north and the miss and fill logic in the south. The south edge has 148 - 2 x 16.72 = 114.6 um between the stacks for the spine pins.
+North is the outer long edge and south the inner one, along the spine. The four SRAMs stand in two stacks of two (16.72 x 45.36 um each, with a gap of 2.16 um) in the south-west and south-east corners, flush with the core edges, with their pin edges facing the centre. The macro's pins are on its west edge, so the south-east stack is placed R0 and the south-west stack mirrored. The tag compares sit at the stacks' pin edges. The range cache and its comparators fill the centre band between P0 in the north and the miss and fill logic in the south. The south edge has 148 - 2 x 16.72 = 114.6 um between the stacks for the spine pins.
 
 =============================== ==================================================================== ======
 edge                            pins                                                                 count
@@ -314,4 +314,13 @@ channels between slices         project                               at most 12
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The freeze will be declared later, together with each level's outline, which then joins the level's limits.
+The RTL is frozen at commit 148cea6, with ``RANGE_ENTRIES`` = 16. A change to the RTL after the freeze needs a reason from a report, a review or a failing test. The outlines at the freeze:
+
+================ ============================== ============ ============
+level            die                            die area     core area
+================ ============================== ============ ============
+``iommu_slice``  151.20 x 75.60 um              11,431 um2   10,470 um2
+``iommu_top``    1419.88 x 113.94 um, notched   161,781 um2  51,293 um2
+================ ============================== ============ ============
+
+The slice's outline follows from its routed growth of 1.29 over the synthesized cell area and the 54% target, and the top's from the slices' width, the 10 um channels, the 140 um notch with its 4 um gaps to the walls and the 36 um spine band. The stacked SRAMs of each corner stand 2.16 um apart, since abutted they leave the upper macro's lowest pin too close to the lower one's obstruction.

@@ -107,6 +107,12 @@ $(TOP_BUILD)/$(TOP)_placed.png: $(TOP_BUILD)/6_placed.odb $(TOP_FLOW)/picture.tc
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_splash -threads 4 $(TOP_FLOW)/picture.tcl \
 	  > $(TOP_BUILD)/logs/picture.log 2>&1
 
+$(TOP_BUILD)/$(TOP)_routed.png: $(TOP_BUILD)/final/$(TOP).def $(TOP_FLOW)/picture.tcl
+	@echo 'top routed picture'
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(TOP_CELL_LEFS)' PICTURE_DEF=$(TOP_BUILD)/final/$(TOP).def PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_splash -threads 4 $(TOP_FLOW)/picture.tcl \
+	  > $(TOP_BUILD)/logs/picture_routed.log 2>&1
+
 top-synth: $(TOP_BUILD)/synth/$(TOP).v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-taps: $(TOP_BUILD)/3_taps.odb
@@ -116,7 +122,8 @@ top-place: $(TOP_BUILD)/6_placed.odb
 top-report: $(TOP_BUILD)/reports/placed_summary.txt
 top-sources: $(TOP_FLOW)/power_sources.toml
 top-picture: $(TOP_BUILD)/$(TOP)_placed.png
-.PHONY: top-synth top-floorplan top-taps top-power top-global top-place top-report top-sources top-picture
+top-routed-picture: $(TOP_BUILD)/$(TOP)_routed.png
+.PHONY: top-synth top-floorplan top-taps top-power top-global top-place top-report top-sources top-picture top-routed-picture
 
 # clock tree and routing, timed at the slow and the fast corner
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/iommu_slice_fast.lib
