@@ -167,7 +167,8 @@ def edit_def(case, lines, layout, macros, rules):
         netlist = Netlist(layout, macros)
         flop = chained_flop(layout, netlist)
         pattern = f" ( {flop} SI )"
-        index = next(index for index, line in enumerate(lines) if pattern in line and line.lstrip().startswith("- "))
+        nets = next(index for index, line in enumerate(lines) if line.startswith("NETS "))
+        index = next(index for index, line in enumerate(lines) if index > nets and pattern in line)
         lines[index] = lines[index].replace(pattern, "")
     elif edit == "rename_ports":
         for old, new in case["names"].items():
