@@ -34,4 +34,6 @@ sum of both levels' IR drops        2.66% VDD, 2.65% VSS (limit 3%)
 channels                            10.008 um at most
 =================================== ==============
 
-Not checked: a recorded whole run, and IR drop with the new feed points.
+With the feed points written again for the routed die, the ir check read 2.49% on VDD and 2.27% on VSS, worst at the slices' north M6 pins (u_slice_7 at 1343.13, 75.06 um), and the structure check passed with the two allowed lists.
+
+Not checked: a recorded whole run.
