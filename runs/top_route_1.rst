@@ -36,4 +36,6 @@ channels                            10.008 um at most
 
 With the feed points written again for the routed die, the ir check read 2.49% on VDD and 2.27% on VSS, worst at the slices' north M6 pins (u_slice_7 at 1343.13, 75.06 um), and the structure check passed with the two allowed lists.
 
+A trial with the bumps 37 um apart on each rail (489 feed points a rail, in place of about 306), on the same layout, read 2.32% on VDD at the same place. Denser bumps gain little, so most of the drop lies in the grid between the M9 straps and the slices' M6 pins, and the fix belongs in the top's M7 and M8 straps over the slices. The bumps stay at 50 um.
+
 Not checked: a recorded whole run.
