@@ -14,6 +14,7 @@ slice-route-2          sign-off layout and timing checks       +35.3          0 
 slice-route-3          routing, growth 1.29                    +24.7          0         +11.5    0         0         151.20 x 75.60 um        slice_route_1.rst
 slice-signoff-1        sign-off, SIGNOFF PASS                  +34.7          0         +10.9    0         0         151.20 x 75.60 um        slice_signoff_1.rst
 top-route-1            sign-off, SIGNOFF FAIL                  -4.9           -6.6      -89.8    0         0         1419.88 x 113.94 um      top_route_1.rst
+signoff-all-1          make signoff, top SIGNOFF OPEN          -4.9           -6.6      -89.8    0         0         1419.88 x 113.94 um      signoff_all_1.rst
 ====================== ======================================= ============== ========= ======== ========= ========= ======================== ============================
 
 (1) Ideal clocks, before hold repair. (2) Trial global route at placement.
