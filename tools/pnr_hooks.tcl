@@ -5,3 +5,13 @@ proc hook_report {reports corner} {
 proc hook_checks {args} {
     check_run $args
 }
+
+# the router's tree builder spends skew on timing unless bounded
+proc hook_tree_options {max_skew max_slew} {
+    return [list -max_skew $max_skew -max_slew $max_slew]
+}
+
+# the router builds trees for ports under case analysis only when asked
+proc hook_repair_options {} {
+    return [list -case_ports]
+}
