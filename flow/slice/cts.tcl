@@ -108,7 +108,7 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root) \
-    -max_skew $cts(max_skew) -max_slew $cts(max_slew)
+    {*}[hook tree_options $cts(max_skew) $cts(max_slew)]
 
 # srams on the nearest ungated leaf, each behind a buffer of its own so that the leaf keeps its slew
 set leaves {}

@@ -70,7 +70,8 @@ detailed_placement
 foreach slice $slices {
     [$slice findITerm clk] disconnect
 }
-clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root) -max_skew $cts(max_skew) -max_slew $cts(max_slew)
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root) \
+    {*}[hook tree_options $cts(max_skew) $cts(max_slew)]
 set roots {}
 foreach clock {clk cfg_clk} {
     dict set roots $clock [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]

@@ -6,7 +6,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # scan_en and test_mode are held by case analysis here but switch in test, so their trees are built too
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[hook repair_options]
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place(setup_margin)
