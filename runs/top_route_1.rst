@@ -38,4 +38,4 @@ With the feed points written again for the routed die, the ir check read 2.49% o
 
 A trial with the bumps 37 um apart on each rail (489 feed points a rail, in place of about 306), on the same layout, read 2.32% on VDD at the same place. Denser bumps gain little, so most of the drop lies in the grid between the M9 straps and the slices' M6 pins, and the fix belongs in the top's M7 and M8 straps over the slices. The bumps stay at 50 um.
 
-Not checked: a recorded whole run.
+A whole run with ``--record`` on the same layout and the extended testbench then passed 26 checks, mutants among them (28 of 30), left ir, slack and electrical open on their pending rows, and wrote the top's figures to the run record.
