@@ -31,3 +31,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 7
+
+# outline at RTL freeze: 151.20 x 75.60 um, sized for 54% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11431

@@ -92,3 +92,9 @@ max = 7
 [[goal]]
 figure = "bench_max_invalidation_cycles"
 max = 4
+
+# outline at RTL freeze: 1419.88 x 113.94 um (bounding box of the notched die), plus at most
+# 16 rows (4.32 um) along the north edge for the port buffers above the slices
+[[goal]]
+figure = "die_area_um2"
+max = 168000
