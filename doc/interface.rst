@@ -125,7 +125,7 @@ Miss credits. After reset a slice holds two credits. Each miss, demand or prefet
 
 Demand misses. A slice keeps at most one demand miss outstanding for each stream, for the oldest request in the stream's replay queue. Each demand miss gets exactly one fill of kind 0 or 1 (with or without ``fill_fault``), unless an invalidation drops it in the slice (below).
 
-Prefetch. Each stream remembers the range entry of its last range hit. When a range hit of that stream has (VPN - base) >= (limit - base) - ((limit - base) >> 2), and ``ctl_prefetch`` is 1, and the stream has no prefetch outstanding and has sent none for this entry, the slice sends a prefetch miss with ``miss_index`` = the entry's descriptor index. The walker reads descriptor ``miss_index`` + 1 when that is below ``DESC_COUNT``, and answers with a fill of kind 2. Otherwise it reads nothing and answers with a fill of kind 2 and ``fill_fault``, so no index past the array (and no wrap of 4,095 + 1 to 0) is ever installed. The stream sends no other prefetch while one is outstanding. A prefetch fill with ``fill_fault`` is discarded. The stream forgets its entry when that entry is replaced or invalidated.
+Prefetch. Each stream remembers the range entry of its last range hit. When a range hit of that stream has (VPN - base) >= (limit - base) - ((limit - base) >> 2), and ``ctl_prefetch`` is 1, and the stream has no prefetch outstanding and has sent none for this entry, the slice sends a prefetch miss with ``miss_index`` = the entry's descriptor index. The walker reads descriptor ``miss_index`` + 1 when that is below ``DESC_COUNT``, and answers with a fill of kind 2. Otherwise it reads nothing and answers with a fill of kind 2 and ``fill_fault``, so no index past the array (and no wrap of 4,095 + 1 to 0) is ever installed. The stream sends no other prefetch while one is outstanding. A prefetch fill with ``fill_fault`` is discarded, and so is a late one (Prefetch fills after an invalidation). The stream forgets its entry when that entry is replaced or invalidated.
 
 Fills. Fills are installed in arrival order, one a cycle. A range fill (kind 0 or 2) is installed in the range cache unless a valid entry already holds its descriptor index. The victim is the lowest invalid entry, else the entry that a round-robin pointer gives. A page fill writes one TLB way, in a cycle in which no request reads the TLB. It waits for such a cycle for at most 8 cycles, and then takes one input cycle from every stream. The way is the lowest invalid one of the set, else the one that a round-robin pointer gives. Where two ways of a set hold one page, the lowest way is used. A demand fill with ``fill_fault`` retires the head of its stream's replay queue with ``out_fault``. After a demand fill the stream's replay queue is replayed ahead of new input.
 
@@ -146,6 +146,30 @@ by page (2)     every way of the TLB set ``inv_set``
 =============== =========================================================================================
 
 A by-index command clears every TLB entry because a changed range can cover pages that the TLB translates. The same clearing edge drops every fill that is held in the slice, including one registered at the pin at the edge before, and clears the outstanding flags (demand and prefetch) of the streams that those fills answer. Such a stream's replay queue then misses again. A fill and a clear at one edge: the clear wins. Requests that matched before the clearing edge were translated under the old entries. ``inv_ack`` pulses once no result translated before the clearing edge is left in the slice, that is, once each of them has been taken at ``out_*``.
+
+Prefetch fills after an invalidation (engineering change)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The walker does not mark prefetch lookups stale, so a prefetch fill can reach a slice after a clearing edge with a descriptor read before the command. The frozen slice installs such a fill. The engineering change replaces this behaviour, and the slice drops it. The walker, the pins and the fill bus are unchanged.
+
+A prefetch is late when its miss was sent (``miss_valid`` rising with ``miss_kind`` = 1) at an edge before the clearing edge of a command, and its fill is registered at the pin at the clearing edge or later. Every command makes the prefetches then outstanding late: kind all, by index whatever ``inv_index`` is, and by page although it clears no range entry. The slice does not hold the index that each prefetch reads, and it cannot tell when the walker took the command, so it drops them all. A dropped prefetch costs one demand miss later.
+
+With the clearing edge at edge *c*, a prefetch fill is handled as follows:
+
+======================================================================= ==========================================================================
+prefetch fill                                                           outcome
+======================================================================= ==========================================================================
+installed at an edge before *c*                                         stays installed, unless the command clears its entry at edge *c*
+registered at the pin at edge *c* - 1 or earlier, and not yet installed dropped at edge *c* as a held fill (Invalidation), and the stream's prefetch outstanding flag clears at edge *c*
+registered at the pin at edge *c* or later, for a miss sent before *c*  late: dropped when its turn comes
+for a miss sent at edge *c* or later                                    installed as usual
+======================================================================= ==========================================================================
+
+A fill registered at the pin at the same edge as the command (edge *c* - 1) is therefore a held fill, and one registered at the clearing edge itself is late. A late fill takes its turn in arrival order like any other fill. At that edge it is discarded as a prefetch fill with ``fill_fault`` is, and the stream's prefetch outstanding flag clears. Until then the stream sends no prefetch. A later command changes nothing for a prefetch that is already late, and a late fill that is held in the slice at a later clearing edge is dropped there as a held fill. A core reset clears the late state with the rest of the predictor.
+
+After the drop the stream follows the rules of Prefetch. After a command of kind all, or by index of the stream's remembered entry, the stream has forgotten its entry, so a range hit in the last quarter of a range after the drop sends a new prefetch. After any other command the stream keeps its entry, for which it has already sent a prefetch, and sends none again. A request of the stream in the next range then misses, unless another fill has installed that range, and its demand fill reads the descriptor after the command.
+
+Demand fills, every other effect of the clearing edge, the invalidation bound and the ``inv_ack`` rule are unchanged. ``inv_ack`` does not wait for a late fill, which can arrive after INV_DONE is set.
 
 Test and clock
 ~~~~~~~~~~~~~~
@@ -276,7 +300,7 @@ by index *i*    gap cache                                               searches
 by page *V*     walk-cache entries of V's level-0 entry (VPN[35:27])    walks of VPNs that share V's level-0 entry; their reads issued before edge 1 write no walk-cache entry
 =============== ======================================================= ==================================================================
 
-A stale lookup's reads still return, and the engine discards their data by count. Prefetch lookups are not marked stale; a prefetch fill that returns after an invalidation is installed.
+A stale lookup's reads still return, and the engine discards their data by count. Prefetch lookups are not marked stale. In the frozen slice a prefetch fill that returns after an invalidation is therefore installed. The engineering change replaces this, and the slice drops such a fill (Prefetch fills after an invalidation).
 
 Faults. FAULT and its record are set by the first demand lookup that ends with a fault fill while FAULT is 0. Permission faults and 4 KB crossings are decided in the slices and are not recorded. MEM_ERROR and its record are set by the first read with an error response while MEM_ERROR is 0, for any lookup, prefetch included.
 
@@ -303,6 +327,7 @@ two streams of one slice miss on one page or one descriptor     each gets its ow
 two slices miss on one page or one descriptor                   independent lookups and fills, in any order
 a prefetch and a demand miss for one descriptor                 both are served; whichever fill arrives second finds the index cached and is not installed
 an invalidation and a fill for one entry                        a fill installed before the clearing edge is cleared by it; a fill held in the slice at the clearing edge is dropped and its stream misses again; a demand lookup that the command makes stale starts again in the walker
+an invalidation and an outstanding prefetch                     the prefetch's fill is dropped, whether it is held in the slice at the clearing edge or arrives later (Prefetch fills after an invalidation)
 an invalidation and a request on one entry                      a request accepted at or after edge 3 uses the new state; one accepted before may use the old one, and is drained before ``inv_ack``
 two invalidation commands                                       the second is refused with SLVERR while the first is busy
 a configuration write and a read of one register                a read whose address handshake is at the write edge or earlier returns the old value, and a later one the new value

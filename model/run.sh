@@ -17,6 +17,7 @@ messages_spine      messages        SPINE_IN_ORDER=false                        
 messages_discard    messages        DISCARD_BY_COUNT=false                      demand_data_current
 pipeline            slice_pipeline  -                                           pass
 pipeline_prefetch   slice_pipeline  CHECK_PREFETCH_DATA=true                    prefetch_fill_installed_after_inv_ack
+pipeline_eco        slice_pipeline  CHECK_PREFETCH_DATA=true,DROP_LATE_PREFETCH=true pass
 pipeline_match      slice_pipeline  FILL_CLEARS_MATCH=false                     output_translated_under_another_entry
 pipeline_ready      slice_pipeline  READY_COUNTS_QUEUES=false                   stream_accepted_past_its_depth
 "

@@ -12,6 +12,7 @@ const
   FILL_CLEARS_MATCH: true;
   READY_COUNTS_QUEUES: true;
   CHECK_PREFETCH_DATA: false;
+  DROP_LATE_PREFETCH: false;
 
 type
   stream_t: 0..STREAMS-1;
@@ -62,6 +63,7 @@ type
     predict_valid: boolean;
     predict_sent: boolean;
     prefetch_out: boolean;
+    prefetch_late: boolean;
     demand_pending: boolean;
     demand_target: target_t;
     demand_floor: version_t;
@@ -312,6 +314,15 @@ begin
   held_count := 0;
   fill_wait := 0;
 
+  -- a prefetch still at the walker answers with data read before the command
+  if DROP_LATE_PREFETCH then
+    for s: stream_t do
+      if stream[s].prefetch_out then
+        stream[s].prefetch_late := true;
+      end;
+    end;
+  end;
+
   epoch := !epoch;
   ack_pending := true;
 end;
@@ -345,6 +356,7 @@ begin
     stream[s].demand_out := false;
     forget_prediction(s);
     stream[s].prefetch_out := false;
+    stream[s].prefetch_late := false;
     stream[s].demand_pending := false;
     stream[s].prefetch_pending := false;
   end;
@@ -482,10 +494,11 @@ ruleset request: 0..4; out_ready: boolean; fill: 0..3; fill_version: version_t; 
         switch f.kind
           case FILL_PREFETCH:
             stream[f.stream].prefetch_out := false;
-            if !f.fault then
+            if !f.fault & !stream[f.stream].prefetch_late then
               install_range(f);
               range_written := true;
             end;
+            stream[f.stream].prefetch_late := false;
           case FILL_RANGE:
             stream[f.stream].demand_out := false;
             if f.fault then
