@@ -190,19 +190,23 @@ The pins are on M3. The spine pins are spaced 0.288 um apart, so the 238 of them
 Top outline
 ~~~~~~~~~~~
 
-The top is a rectangle of about 1,394 x 113 um with a notch of about 140 x 75 um cut into the centre of its north edge for the NoC router and HBM controller. Slices 0 to 3 stand in a row west of the notch and slices 4 to 7 east of it, all R0 and north-aligned, with 10 um channels (at most 12 um). A spine band of about 36 um runs along the south edge under both rows and holds the spine registers, their repeaters and the clock trunks. The walker fills the region south of the notch. Its ports stand on the notch floor, facing the router, with ``mem_*`` at the west end, ``cfg_*`` at the east end and both clocks and both resets between them. The ``req_*`` and ``out_*`` top ports of each slice, and the top ports of its four scan chains, stand on the north edge straight above its pins. ``scan_en``, ``test_mode`` and top chains 32 to 35 are on the notch floor as well. The top's ports are on M5.
+The top is a rectangle of 1,419.88 x 118.26 um with a notch of 140 x 79.92 um cut into the centre of its north edge for the NoC router and HBM controller. Slices 0 to 3 stand in a row west of the notch and slices 4 to 7 east of it, all R0 and at one height, with 10 um channels (at most 12 um). A spine band of 36.18 um runs along the south edge under both rows and holds the spine registers, their repeaters and the clock trunks. The walker fills the region south of the notch. Its ports stand on the notch floor, facing the router, with ``mem_*`` at the west end, ``cfg_*`` on the walls and both clocks and both resets between them. ``scan_en``, ``test_mode`` and top chains 32 to 35 are on the notch floor as well. The top's ports are on M5.
+
+A port strip of 16 rows (4.32 um) runs along the north edge above both rows of slices. The ``req_*`` and ``out_*`` top ports of each slice, and the top ports of its four scan chains, stand on the north edge straight above its pins, and each has its port buffer in the strip right under it, so that the wire from a port to its buffer and on to the slice pin is a few microns long. Any hold delay on these paths stands in the strip too, never in the spine band, where it would cost the wire twice across the slice's height. The four lowest rows are the slices' keep-out (1.08 um) and hold no cells above a slice, so 12 rows over each slice, about 3.8 um2 for each of its 130 north ports, are left for the buffers and delays.
 
 ================= ======================================================= ==========
 dimension         arithmetic                                              figure
 ================= ======================================================= ==========
-row width         4 x 148 um + 3 x 10 um                                  622 um
-width             2 x 622 um + 140 um notch + 10 um of margins            1,394 um
-height            74 um slice + 36 um spine band + 3 um of margins        113 um
-notch depth       74 um slice + 1 um margin at the north edge             75 um
-walker region     140 um x (113 - 75) um                                  140 x 38 um
+row width         4 x 151.20 um + 3 x 10 um                               634.80 um
+width             2 x 634.80 um + 140 um notch + 10.28 um of margins      1,419.88 um
+height            75.60 um slice + 36.18 um spine band + 4.32 um strip    118.26 um
+                  + 2.16 um of margins
+notch depth       75.60 um slice + 4.32 um strip                          79.92 um
+walker region     140 um x 38.34 um                                       140 x 38 um
+die area          bounding box 1,419.88 x 118.26 um                       167,915 um2
 ================= ======================================================= ==========
 
-The 10 um of width margins are 1.08 um at each end of the die and a gap of 4 um at each notch wall (2 x 1.08 + 2 x 4 = 10.16 um). The top's cells are estimated at 15,000 x 0.155 um2 x 1.25 = 2,910 um2, which would fill 55% of the walker region of 5,320 um2 if all of them stood there. The spine registers and repeaters stand in the spine band beside it. The spine height and the notch width are set at the first top placement from the congestion map.
+The width margins are 1.08 um at each end of the die, a gap of 4 um at each notch wall and two sites taken by the slices' snapping to the tracks. The die area stays within its limit of 168,000 um2, which is the frozen outline with at most 16 rows added along the north edge. The top's cells are estimated at 15,000 x 0.155 um2 x 1.25 = 2,910 um2, which would fill 55% of the walker region of 5,320 um2 if all of them stood there. The spine registers and repeaters stand in the spine band beside it.
 
 The widest convergence is at the walker's two side edges, each about 38 um high, where the buses of four slices enter.
 
@@ -223,6 +227,26 @@ Routing layers
 
 The slices route signals on M1 to M6. The top routes signals on M1 to M7, and only on M7 over the slices. M8 and M9 carry power.
 
+Clock structure
+---------------
+
+Both clocks enter on the notch floor. The slices' clock pins stand at the middle of their south edges, at x = 76.68 um + 161.2 um x k in the west row and 859.54 um + 161.2 um x k in the east row, 2 um above the trunk. The trunk of ``clk`` to the slices is an H-tree along the top rows of the spine band: a root buffer under the notch drives an arm to the middle of each row (391 um), each arm splits to the middle of each pair of slices (161 um), and each pair ends in a leaf buffer under each slice's pin (81 um). Repeaters stand at most 120 um apart, so every slice pin is reached through eight BUFx16f buffers and the same wire length, and the pins' arrivals lie within 4 ps of one another.
+
+The top's own registers, on ``clk`` and on ``cfg_clk``, get balanced trees from the tree builder, and the slices' pins are taken off the clock net while those are built. Each tree's root is then delayed to the mean arrival at the slices' registers, which is the arrival at each slice pin plus the slice's own insertion delay, taken from its timing view at the pin's slew (midway between its shortest and its longest clock path). The delay is a chain between the port and the root: a buffer at the port, so that the port's net does not change as the chain grows, large buffers with a hop of 160 um of wire between them, and small ones at the root. The large buffers' mix of wire and cell delay follows the trunk's, so that the delay tracks the slices' from SS to FF, and the counts of both kinds come from what one of each adds at both corners, chosen for the least miss at the worse one. Both clocks' registers therefore meet the slices' at one mean arrival.
+
+=================================== ============= ============= ===============================
+arrival (placed, estimated wires)   SS            FF            source
+=================================== ============= ============= ===============================
+slice clock pins                    353 to 356 ps 232 to 235 ps H-tree, eight buffers
+slice registers, mean               503 ps        317 ps        pin arrival and view
+``clk`` registers at the top, mean  507 ps        312 ps        tree and delay chain
+``cfg_clk`` registers, mean         504 ps        331 ps        tree and delay chain
+=================================== ============= ============= ===============================
+
+The trunk and the top's trees part at the port, so about 500 ps at SS and 320 ps at FF of each clock path is not common to a path that crosses the slice boundary, and its on-chip variation (5% each way) is taken from setup on the spine and from hold at the north ports. The spine has the cycle's wire share for it (Port budgets), and the north ports get hold delay in the strip.
+
+The slices' SRAM clocks are the slice's own concern. In shift mode both clocks run at 100 MHz in phase through the same trees, so the balance holds there too.
+
 Power grid and IR drop
 ----------------------
 
@@ -237,7 +261,7 @@ SLVT cells are at most 28% of the cells at each level.
 Port budgets
 ------------
 
-The slice is closed alone against budgets at its ports. Two features of the floorplan make one set of budgets hold at all eight positions. The slices are all placed R0 and north-aligned, so the DMA ports of each slice lie the same short distance below their top ports on the north edge. The spine ports are registered at both ends, so their budget is set by the farthest slice and a nearer slice has more margin. Delays count from the mean clock arrival at the registers, and all minimum delays are 0.
+The slice is closed alone against budgets at its ports. Three features of the floorplan and the clock structure make one set of budgets hold at all eight positions. The slices are all placed R0 at one height under one port strip, so the DMA ports of each slice lie the same 4.3 um of strip below their top ports on the north edge, with the same port buffer between. The clock trunk reaches every slice's clock pin through the same buffers and wire length, and the top's own registers are delayed to the slices' mean register arrival, so a delay counted from the mean arrival at the top is counted from the same instant inside every slice. The spine ports are registered at both ends, so their budget is set by the farthest slice and a nearer slice has more margin. Delays count from the mean clock arrival at the registers, and all minimum delays are 0.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +274,7 @@ The slice is closed alone against budgets at its ports. Two features of the floo
    * - ``req_valid``, ``req_vaddr``, ``req_len``, ``req_write``, ``req_stream``
      - in
      - 450 ps
-     - top budget 400 ps, plus at most 50 ps of top route and buffer from the top port straight above the pin
+     - top budget 400 ps, plus at most 50 ps for the port buffer in the strip and its wire
    * - ``req_ready``
      - out
      - 450 ps
@@ -276,7 +300,9 @@ The slice is closed alone against budgets at its ports. Two features of the floo
      - 20% of the period
      - 2.0 ns
 
-Each input is taken as driven by a BUFx4_ASAP7_75t_R and each output as loaded with 4 fF. Of the 1,000 ps period less the 30 ps uncertainty, the slice keeps 1,000 - 30 - 450 = 520 ps behind ``req_*`` for the input buffer, the P0 slot select and the setup of P0, and 1,000 - 30 - 500 = 470 ps for ``out_ready`` and for the clock-to-output and output buffer of the egress flops.
+Each input is taken as driven by a BUFx4_ASAP7_75t_R and each output as loaded with 4 fF, which is the port buffer of the strip and its few microns of wire.
+
+The zero minimum delays hold at the slice because of the balanced clocks. A request that leaves the top port at the top's mean arrival reaches the slice pin one port buffer later (about 10 ps at FF), and the slice's registers are clocked at that same mean arrival, so the slice sees a minimum delay above 0. The on-chip variation between the two clock paths (5% of about 320 ps each at FF) and the 8 ps uncertainty are not covered by that buffer, so the top adds hold delay in the strip where the top's own timing asks for it. Of the 1,000 ps period less the 30 ps uncertainty, the slice keeps 1,000 - 30 - 450 = 520 ps behind ``req_*`` for the input buffer, the P0 slot select and the setup of P0, and 1,000 - 30 - 500 = 470 ps for ``out_ready`` and for the clock-to-output and output buffer of the egress flops.
 
 A spine crossing is one path from a flop at the walker to a flop at the slice pin, or back. Its 1,000 ps are shared as 650 ps for the walker's flop and the wire, and 350 ps for the slice. The slice's timing run takes the 30 ps uncertainty out of its share, which leaves 320 ps for an input buffer and setup, or for a clock-to-output and an output buffer.
 

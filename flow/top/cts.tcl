@@ -23,24 +23,45 @@ proc escaped {name} {
 }
 
 # port buffers
-# the ports that meet only slice pins stand on the north edge above the slices, where no row is left
+# every switching port gets a buffer; the north ports' buffers stand in the port strip right under
+# their pins, so that the wire from a buffer to its slice pin is a few microns long
+set die_top [[$block getDieArea] yMax]
+set strip_rows [lmap row [$block getRows] {
+    expr {[[$row getBBox] yMin] >= [[[lindex $slices 0] getBBox] yMax] ? [$row getBBox] : [continue]}
+}]
+set strip_bottom [tcl::mathfunc::min {*}[lmap box $strip_rows { $box yMin }]]
+set strip_top [tcl::mathfunc::max {*}[lmap box $strip_rows { $box yMax }]]
+set strip_y [ord::dbu_to_microns [expr {($strip_bottom + $strip_top) / 2}]]
 set buffered 0
+set strip_buffers {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set net [$bterm getNet]
     if {$net eq "NULL" || $name in {clk cfg_clk}} continue
-    set cells [lmap iterm [$net getITerms] { expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm} }]
-    if {![llength $cells]} continue
+    if {![llength [$net getITerms]]} continue
+    set location {}
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMax] >= $die_top} {
+        set location [list -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $strip_y]]
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        insert_buffer -buffer_cell $ports(buffer) -net [get_nets [escaped [$net getName]]] \
-            -buffer_name port_buffer -net_name port_net
+        set buffer [insert_buffer -buffer_cell $ports(buffer) -net [get_nets [escaped [$net getName]]] \
+            -buffer_name port_buffer -net_name port_net {*}$location]
     } else {
-        insert_buffer -buffer_cell $ports(buffer) -load_pins [get_ports [escaped $name]] \
-            -buffer_name port_buffer -net_name port_net
+        set buffer [insert_buffer -buffer_cell $ports(buffer) -load_pins [get_ports [escaped $name]] \
+            -buffer_name port_buffer -net_name port_net {*}$location]
+    }
+    if {[llength $location]} {
+        lappend strip_buffers [get_full_name $buffer]
     }
     incr buffered
 }
-puts "port buffers $buffered"
+puts "port buffers $buffered, [llength $strip_buffers] of them in the port strip"
+
+# the north ports' nets, on both sides of their buffers
+# with the clocks balanced, a north port meets the slice's hold arc with its buffer alone and has little
+# setup to spare for more, so hold repair leaves these nets alone
+set strip_nets [get_nets -of_objects [get_pins [lmap buffer $strip_buffers { escaped $buffer/* }] -filter "direction != internal"]]
 
 # test ports to the slices
 # the port buffers drive scan_en and test_mode across the die, and repair passes over nets held by case
@@ -65,8 +86,7 @@ detailed_placement
 
 # register trees
 # the tree builder would hang the slices on a macro tree of their own and delay the registers to meet
-# their insertion delay, near 700 ps at the slow corner, so the slices come off the tree for a trunk of
-# their own
+# their insertion delay, so the slices come off the tree for a trunk of their own
 foreach slice $slices {
     [$slice findITerm clk] disconnect
 }
@@ -77,20 +97,58 @@ foreach clock {clk cfg_clk} {
     dict set roots $clock [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
 }
 
-# slice trunk from the clock port
-set clock_port [$block findBTerm clk]
-set clock_net [$clock_port getNet]
+# slice trunk
+# an H-tree along the top rows of the spine band: the root under the notch drives an arm to the middle
+# of each row of four slices, each arm splits to the middle of each pair, and each pair ends in a leaf
+# buffer under each slice's clock pin, so every pin is the same wire length and buffer count from the port
+set clock_net [[$block findBTerm clk] getNet]
+set pins {}
 foreach slice $slices {
-    [$slice findITerm clk] connect $clock_net
+    set iterm [$slice findITerm clk]
+    $iterm connect $clock_net
+    set box [$iterm getBBox]
+    lappend pins [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] "[$slice getName]/clk"]
 }
-set port_box [$clock_port getBBox]
-set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-set port_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-set slice_pins [get_pins [lmap slice $slices { expr {"[$slice getName]/clk"} }]]
-set trunk [insert_buffer -buffer_cell $cts(slice_root) -load_pins $slice_pins -location [list $port_x $port_y] \
-    -buffer_name slice_clock -net_name slice_clock]
-set trunk_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $trunk]/Y]]]
-clock_tree_synthesis -clk_nets $trunk_net -buf_list $cts(slice_buffers) -root_buf $cts(slice_root) -no_insertion_delay
+set pins [lsort -real -index 0 $pins]
+set slice_pins [get_pins [lmap pin $pins { lindex $pin 1 }]]
+set trunk_y [expr {[ord::dbu_to_microns [[[lindex $slices 0] getBBox] yMin]] - $cts(trunk_drop)}]
+set trunk_cells {}
+
+proc middle {pins} {
+    expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2}
+}
+
+# repeaters from one node to the next, at most a hop apart, the last one standing at the next node
+proc branch {pins from to} {
+    global cts trunk_y trunk_cells
+    set hops [expr {max(1, int(ceil(abs($to - $from) / $cts(trunk_hop) - 1e-6)))}]
+    set loads [get_pins [lmap pin $pins { lindex $pin 1 }]]
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+        set x [expr {$from + ($to - $from) * $hop / $hops}]
+        set buffer [insert_buffer -buffer_cell $cts(trunk_buffer) -load_pins $loads -location [list $x $trunk_y] \
+            -buffer_name slice_clock -net_name slice_clock]
+        lappend trunk_cells [get_full_name $buffer]
+    }
+}
+
+set centre [middle $pins]
+branch $pins $centre $centre
+foreach row [list [lrange $pins 0 3] [lrange $pins 4 7]] {
+    branch $row $centre [middle $row]
+    foreach pair [list [lrange $row 0 1] [lrange $row 2 3]] {
+        branch $pair [middle $row] [middle $pair]
+        foreach pin $pair {
+            branch [list $pin] [middle $pair] [lindex $pin 0]
+        }
+    }
+}
+set_dont_touch [get_cells [lmap cell $trunk_cells { escaped $cell }]]
+puts "slice trunk [llength $trunk_cells] buffers"
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/constrain.tcl
+set_wire_rc -clock -layer $cts(wire_layer)
+estimate_parasitics -placement
 
 # clock arrival midway between early and late
 proc arrival {pin scene clock} {
@@ -99,6 +157,15 @@ proc arrival {pin scene clock} {
         error "no rising arrival of $clock at [get_full_name $pin]"
     }
     expr {($early + $late) / 2}
+}
+
+# rising slew at a pin, the larger of early and late
+proc rising_slew {pin scene} {
+    with_output_to_variable text { report_slews -scenes $scene $pin }
+    if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising slew at [get_full_name $pin]"
+    }
+    expr {max($early, $late)}
 }
 
 # insertion delay of a slice view at the given clock slew, midway between its shortest and longest path
@@ -129,41 +196,28 @@ proc view_latency {view slew} {
 }
 set views [dict create slow [lsearch -inline $::env(LIBS_SLOW) *iommu_slice*] fast [lsearch -inline $::env(LIBS_FAST) *iommu_slice*]]
 
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/constrain.tcl
-set_wire_rc -clock -layer $cts(wire_layer)
-estimate_parasitics -placement
-
-# registers delayed to the slices' own registers
-# the slice pins wired straight to ports can get no cell at the top, so the clk registers are delayed
-# for the best of setup at slow and hold at fast on these pins, and cfg_clk then meets the same mean
-set feedthrough {}
-foreach slice $slices {
-    foreach iterm [$slice getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
-        lappend feedthrough [get_pins [escaped "[$slice getName]/[[$iterm getMTerm] getName]"]]
+# mean arrival at the slices' registers: the arrival at each slice pin and the view's insertion delay
+# at that pin's slew
+proc slice_registers {scene} {
+    global slice_pins views
+    set total 0.0
+    foreach pin $slice_pins {
+        set inside [view_latency [dict get $views $scene] [rising_slew $pin $scene]]
+        set total [expr {$total + [arrival $pin $scene clk] + $inside}]
     }
+    expr {$total / [llength $slice_pins]}
 }
 
-proc feedthrough_slack {pins} {
-    set setup inf
-    set hold inf
-    foreach pin $pins {
-        set setup [expr {min($setup, [get_property $pin slack_max])}]
-        set hold [expr {min($hold, [get_property $pin slack_min])}]
-    }
-    list $setup $hold
-}
-
-# the delay buffers stand a hop apart on either side of the port, so that wire makes up as much of the
-# delay as on the slice trunk and the two keep in step from the slow to the fast corner; small buffers
-# at the port then trim what is left
-proc add_delay {pin clock cell hop} {
-    global port_x port_y
-    set side [expr {[llength [get_cells -quiet ${clock}_delay*]] % 2 ? 0.5 : -0.5}]
-    set location [list [expr {$port_x + $side * $hop}] $port_y]
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [escaped $pin]] \
+# delay ahead of the top's own trees
+# each tree gets a chain between its port and its root: a buffer at the port, so that the port's own net
+# stays the same while the chain grows, then large buffers a hop apart on alternate sides of the root, so
+# that wire makes up as much of the delay as on the slice trunk, and small ones beside the root; the
+# counts come from what the first two large ones and a small one add at the slow and the fast corner,
+# measured and taken out again, and are chosen for the least miss at the worse corner
+proc add_delay {clock cell location} {
+    global roots
+    set root [dict get $roots $clock]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [escaped "[$root getName]/A"]] \
         -location $location -buffer_name ${clock}_delay -net_name ${clock}_delay]
     estimate_parasitics -placement
     get_full_name $buffer
@@ -183,45 +237,75 @@ proc remove_delay {buffer} {
     estimate_parasitics -placement
 }
 
-set delays {}
-set chain {}
-set head "[[dict get $roots clk] getName]/A"
-set best [tcl::mathfunc::min {*}[feedthrough_slack $feedthrough]]
-foreach {cell hop} [list $cts(delay_buffer) $cts(delay_hop) $cts(delay_trim) 0] {
-    while {[llength $chain] < $cts(delay_limit)} {
-        set buffer [add_delay $head clk $cell $hop]
-        set slack [tcl::mathfunc::min {*}[feedthrough_slack $feedthrough]]
-        if {$slack <= $best} {
-            remove_delay $buffer
-            break
-        }
-        set best $slack
-        lappend chain $buffer
-        set head $buffer/A
-    }
+proc arrivals {clock} {
+    lmap scene {slow fast} { mean_clock_arrival $clock $scene }
 }
-dict set delays clk [llength $chain]
 
-set aim [mean_clock_arrival clk slow]
-set head "[[dict get $roots cfg_clk] getName]/A"
-set mean [mean_clock_arrival cfg_clk slow]
-set count 0
-foreach {cell hop} [list $cts(delay_buffer) $cts(delay_hop) $cts(delay_trim) 0] {
-    while {$count < $cts(delay_limit)} {
-        set buffer [add_delay $head cfg_clk $cell $hop]
-        set later [mean_clock_arrival cfg_clk slow]
-        if {abs($aim - $later) >= abs($aim - $mean)} {
-            remove_delay $buffer
-            break
-        }
-        lappend chain $buffer
-        set head $buffer/A
-        set mean $later
-        incr count
-    }
+proc location_of {inst} {
+    lassign [$inst getLocation] x y
+    list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
-dict set delays cfg_clk $count
-set_dont_touch [get_cells [lmap buffer $chain { escaped $buffer }]]
+
+set delays {}
+foreach clock {clk cfg_clk} {
+    set box [[$block findBTerm $clock] getBBox]
+    set port [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $trunk_y]
+    dict lappend delays $clock [add_delay $clock $cts(delay_buffer) $port]
+}
+set aim [lmap scene {slow fast} { slice_registers $scene }]
+
+proc delay_location {clock cell index} {
+    global cts roots
+    lassign [location_of [dict get $roots $clock]] x y
+    if {$cell ne $cts(delay_buffer)} {
+        return [list $x $y]
+    }
+    set side [expr {$index % 2 ? 0.5 : -0.5}]
+    list [expr {$x + $side * $cts(delay_hop)}] $y
+}
+
+proc add_step {clock cell index} {
+    global delays
+    set before [arrivals $clock]
+    set buffer [add_delay $clock $cell [delay_location $clock $cell $index]]
+    list $buffer [lmap now [arrivals $clock] old $before { expr {$now - $old} }]
+}
+
+foreach clock {clk cfg_clk} {
+    set start [arrivals $clock]
+
+    # the first large buffer, the second, which is the first with a whole hop of wire, and a small one
+    lassign [add_step $clock $cts(delay_buffer) 0] first_buffer first
+    lassign [add_step $clock $cts(delay_buffer) 1] second_buffer large
+    lassign [add_step $clock $cts(delay_trim) 1] small_buffer small
+    foreach buffer [list $small_buffer $second_buffer $first_buffer] {
+        remove_delay $buffer
+    }
+
+    set gap [lmap want $aim now $start { expr {$want - $now} }]
+    set best {}
+    for {set n 0} {$n <= $cts(delay_limit)} {incr n} {
+        for {set m 0} {$m <= 8} {incr m} {
+            set miss [tcl::mathfunc::max {*}[lmap want $gap f $first l $large s $small {
+                expr {abs($want - ($n ? $f + ($n - 1) * $l : 0) - $m * $s)}
+            }]]
+            if {![llength $best] || $miss < [lindex $best 0]} {
+                set best [list $miss $n $m]
+            }
+        }
+    }
+    lassign $best miss large_count small_count
+    for {set i 0} {$i < $large_count} {incr i} {
+        dict lappend delays $clock [lindex [add_step $clock $cts(delay_buffer) $i] 0]
+    }
+    for {set i 0} {$i < $small_count} {incr i} {
+        dict lappend delays $clock [lindex [add_step $clock $cts(delay_trim) 0] 0]
+    }
+    puts [format "%s delay: %d large and %d small, steps %s, %s and %s ps, aim %s ps, start %s ps, now %s ps" $clock \
+        $large_count $small_count [lmap v $first { format %.1f $v }] [lmap v $large { format %.1f $v }] [lmap v $small { format %.1f $v }] \
+        [lmap v $aim { format %.1f $v }] [lmap v $start { format %.1f $v }] [lmap v [arrivals $clock] { format %.1f $v }]]
+}
+set_dont_touch [get_cells [lmap buffer [concat {*}[dict values $delays]] { escaped $buffer }]]
 detailed_placement
 
 # port budgets against the built tree
@@ -231,11 +315,10 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts(setup_margin)
 
 # hold with the test ports free, so that the scan paths are repaired too
-# a hold buffer on a feedthrough would stand in the spine band and cost its setup twice the slice height
-set_dont_touch [get_nets -of_objects $feedthrough]
 unset_case_analysis [get_ports $scan(test_ports)]
+set_dont_touch $strip_nets
 repair_timing -hold -hold_margin $cts(hold_margin)
-unset_dont_touch [get_nets -of_objects $feedthrough]
+unset_dont_touch $strip_nets
 
 detailed_placement
 global_connect
@@ -258,14 +341,13 @@ foreach scene {slow fast} {
         [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
 }
 foreach scene {slow fast} {
-    set pins [lmap pin $slice_pins { arrival $pin $scene clk }]
-    set latency [view_latency [dict get $views $scene] $cts(slice_slew)]
-    puts $summary [format "%-5s registers clk %6.1f ps  cfg_clk %6.1f ps  slices %6.1f to %6.1f ps at the pin, %6.1f ps inside" \
+    set arrivals [lmap pin $slice_pins { arrival $pin $scene clk }]
+    puts $summary [format "%-5s registers clk %6.1f ps  cfg_clk %6.1f ps  slices %6.1f to %6.1f ps at the pin, %6.1f ps at their registers" \
         $scene [mean_clock_arrival clk $scene] [mean_clock_arrival cfg_clk $scene] \
-        [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $latency]
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [slice_registers $scene]]
 }
-puts $summary [format "feedthroughs %d pins, setup %6.1f ps  hold %6.1f ps" [llength $feedthrough] {*}[feedthrough_slack $feedthrough]]
-puts $summary "port buffers $buffered, delay buffers [dict get $delays clk] on clk and [dict get $delays cfg_clk] on cfg_clk"
+puts $summary "port buffers $buffered, [llength $strip_buffers] in the port strip, slice trunk [llength $trunk_cells] buffers"
+puts $summary "delay buffers [llength [dict get $delays clk]] on clk and [llength [dict get $delays cfg_clk]] on cfg_clk"
 close $summary
 puts [exec cat $reports/cts_summary.txt $reports/cts_skew.txt]
 

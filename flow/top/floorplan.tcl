@@ -30,7 +30,9 @@ set row_length [expr {4 * $slice_width + 3 * $channel}]
 # two sites of slack take up the slices' snapping to the tracks
 set die_width [snap [expr {2 * ($edge + $row_length + $wall) + $notch_width + 0.108}] 0.054]
 set slice_y [expr {$edge + $spine}]
-set die_height [expr {2 * $edge + [snap [expr {$spine + $slice_height}] 0.27]}]
+set slice_top [expr {$slice_y + $slice_height}]
+set strip [expr {$floorplan(strip_rows) * $floorplan(row_height)}]
+set die_height [expr {2 * $edge + [snap [expr {$spine + $slice_height}] $floorplan(row_height)] + $strip}]
 set notch_west [snap [expr {$edge + $row_length + $wall}] 0.054]
 set notch_east [snap [expr {$notch_west + $notch_width}] 0.054]
 set notch_floor [expr {$slice_y + $edge}]
@@ -46,9 +48,10 @@ source $platform/openRoad/make_tracks.tcl
 
 # rows
 # the slices fill the band above the spine, and the channels between them are too narrow for taps,
-# so only the spine band keeps its rows
+# so only the spine band and the port strip above the slices keep their rows
 foreach row [$block getRows] {
-    if {[ord::dbu_to_microns [[$row getBBox] yMax]] > $slice_y} {
+    set box [$row getBBox]
+    if {[ord::dbu_to_microns [$box yMax]] > $slice_y + 1e-3 && [ord::dbu_to_microns [$box yMin]] < $slice_top - 1e-3} {
         odb::dbRow_destroy $row
     }
 }

@@ -21,19 +21,23 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set reports $build/reports
 file mkdir $reports
 
-# feedthrough pins, slice pins wired straight to ports
-# a buffer on one of these can only stand in the spine band, so repair leaves them alone
 set block [ord::get_db_block]
-set feedthrough {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
-        lappend feedthrough $net
+
+# the north ports' nets, on both sides of their buffers in the port strip, which hold repair leaves alone
+set strip_top [[$block getDieArea] yMax]
+set strip_nets {}
+foreach bterm [$block getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMax] < $strip_top || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin isInputSignal] || [$pin isOutputSignal]} {
+                lappend strip_nets [string map {[ \\[ ] \\]} [[$pin getNet] getName]]
+            }
+        }
     }
 }
-set feedthrough_nets [get_nets [lmap net $feedthrough { string map {[ \\[ ] \\]} [$net getName] }]]
+set strip_nets [get_nets [lsort -unique $strip_nets]]
 
 # pins on their tracks
 # the floorplan leaves the notch pins between tracks, where the router reaches them only with markers,
@@ -73,11 +77,76 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 # repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-set_dont_touch $feedthrough_nets
 repair_timing -setup -setup_margin $route(setup_margin)
 unset_case_analysis [get_ports $scan(test_ports)]
+set_dont_touch $strip_nets
 repair_timing -hold -hold_margin $cts(hold_margin)
-unset_dont_touch $feedthrough_nets
+unset_dont_touch $strip_nets
+repair_timing -hold -hold_margin $route(strip_hold_margin)
+
+# hold delay on the north ports
+# a north port has little setup to spare beyond its port buffer, so a hold buffer comes out again where
+# the port misses setup and its hold slack at the fast corner covers the buffer's delay
+proc pin_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no arrival at [get_full_name $pin]"
+    }
+    return $early
+}
+
+proc strip_path {bterm} {
+    set cells {}
+    set net [$bterm getNet]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    while 1 {
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+                set next $iterm
+            }
+        }
+        if {$next eq "" || [[[$next getInst] getMaster] isBlock]} {
+            return [list $cells $next]
+        }
+        set inst [$next getInst]
+        lappend cells $inst
+        set net [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+    }
+}
+
+# both are judged in the functional mode, whose hold is that of shift too, since the trees are the same
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
+set removed 0
+foreach bterm [$block getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMax] < $strip_top || [$bterm getNet] eq "NULL"} continue
+    while 1 {
+        lassign [strip_path $bterm] cells end
+        if {$end eq ""} break
+        set pin [get_pins [string map {[ \\[ ] \\]} "[[$end getInst] getName]/[[$end getMTerm] getName]"]]
+        set check [expr {[$bterm getIoType] eq "INPUT" ? $pin : [get_ports [string map {[ \\[ ] \\]} [$bterm getName]]]}]
+        if {[get_property $check slack_max] >= $route(strip_setup_margin)} break
+        set hold [get_property $check slack_min]
+        set taken 0
+        foreach inst $cells {
+            if {![string match hold* [$inst getName]]} continue
+            set name [string map {[ \\[ ] \\]} [$inst getName]]
+            set delay [expr {[pin_arrival [get_pins $name/Y] fast] - [pin_arrival [get_pins $name/A] fast]}]
+            if {$hold - $delay < $cts(hold_margin)} continue
+            remove_buffers $name
+            incr removed
+            set taken 1
+            break
+        }
+        if {!$taken} break
+    }
+}
+puts "hold buffers taken off north ports $removed"
+
+# the functional mode wins back what hold repair took from setup elsewhere
+repair_timing -setup -setup_margin 0
 detailed_placement
 global_route -end_incremental
 read_sdc $::env(SDC)

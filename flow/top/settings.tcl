@@ -7,6 +7,9 @@ set floorplan(channel) 10.0
 set floorplan(wall) 4.0
 set floorplan(notch_width) 140.0
 set floorplan(spine) 36.18
+# the port strip above the slices holds every north port's buffer and hold delay
+set floorplan(strip_rows) 16
+set floorplan(row_height) 0.27
 set floorplan(floor_layer) M5
 set floorplan(floor_pitch) 0.576
 set floorplan(wall_layer) M4
@@ -35,14 +38,19 @@ set power(m6_width) 0.288
 set power(m6_pitch) 5.4
 set power(m7_width) 0.544
 set power(m7_pitch) 10.8
-set power(mesh_width) 1.6
-set power(mesh_pitch) 10.0
+set power(m7_gap) 0.072
+# straps of 1 um and more on m8 and m9 need a gap of 1 um, and the deck allows them at most 2 um wide
+set power(m8_width) 1.16
+set power(m9_width) 2.0
+set power(m9_pitch) 6.0
 set power(bump_pitch) 50.0
 set power(bump_pad) 16.0
 
 # placement
 set place(density) 0.65
 set place(setup_margin) 20
+set place(repeater) BUFx4f_ASAP7_75t_L
+set place(repeater_hop) 100
 
 # port buffers
 set ports(buffer) BUFx4_ASAP7_75t_R
@@ -54,19 +62,26 @@ set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root) BUFx12_ASAP7_75t_L
 set cts(max_skew) 25
 set cts(max_slew) 45
-set cts(slice_buffers) {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set cts(slice_root) BUFx16f_ASAP7_75t_L
-# the slices' insertion delay is read from their views at this slew on their clock pins
-set cts(slice_slew) 20
-set cts(delay_buffer) BUFx12_ASAP7_75t_L
-set cts(delay_hop) 120
+# the slice trunk's repeaters stand at most a hop apart, a little under the slices' south edge
+set cts(trunk_buffer) BUFx16f_ASAP7_75t_L
+set cts(trunk_hop) 120
+set cts(trunk_drop) 2.0
+set cts(delay_buffer) BUFx16f_ASAP7_75t_L
+set cts(delay_hop) 160
 set cts(delay_trim) BUFx2_ASAP7_75t_L
 set cts(delay_limit) 40
 set cts(setup_margin) 20
-set cts(hold_margin) 10
+# with the clocks balanced a north port has little setup beyond its port buffer, so hold is kept close
+set cts(hold_margin) 2
 
 # routing
 set route(signal_layers) M2-M7
 set route(clock_layers) M4-M7
 set route(setup_margin) 10
+# global routes read the north ports' setup about 70 ps better than the extracted wires, since the
+# slice trunk is estimated slower than it routes, so a north port's hold buffers are judged with that room
+set route(strip_setup_margin) 110
+# for the same reason their hold reads about 30 ps worse on global routes, so the north ports alone are
+# repaired to a margin below zero
+set route(strip_hold_margin) -25
 set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
