@@ -771,6 +771,160 @@ def check_slices(layout, macros, rules):
     return failures, f"{len(instances)} slices in two rows, widest channel {widest:.3f} um"
 
 
+def uncovered(segments, low, high):
+    gaps = []
+    at = low
+    for start, end in sorted(segments):
+        if start > at + TOLERANCE:
+            gaps.append((at, min(start, high)))
+        at = max(at, end)
+        if at >= high - TOLERANCE:
+            return gaps
+    return gaps + [(at, high)]
+
+
+def north_ports(layout):
+    names = []
+    for name in sorted(layout.pins):
+        pin = layout.pins[name]
+        if pin["use"] in ("POWER", "GROUND") or not pin["rects"]:
+            continue
+        edge, (x, _) = pin_edge(layout, pin["rects"])
+        if edge == "north":
+            names.append((name, x))
+    return names
+
+
+def strip_path(netlist, net, master):
+    layout = netlist.layout
+    first = netlist.sinks.get(net, []) + netlist.drivers.get(net, [])
+    cells, ends, others = [], [], []
+    frontier = [net]
+    seen = set()
+    while frontier:
+        current = frontier.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        for instance, pin in netlist.sinks.get(current, []) + netlist.drivers.get(current, []):
+            if layout.components[instance].master == master:
+                ends.append(f"{instance}/{pin}")
+            elif instance in cells or instance in others:
+                continue
+            elif netlist.is_repeater(instance):
+                cells.append(instance)
+                frontier += [netlist.net_of.get((instance, other["name"]))
+                             for other in netlist.master(instance).signal_pins()]
+            else:
+                others.append(instance)
+    return first, cells, ends, others
+
+
+def check_strip(layout, macros, rules, stage):
+    rule = section(rules, "strip")
+    settings_path = section(rules, "settings")
+    settings = read_settings(settings_path)
+    count = setting_number(settings, rule["rows"], settings_path)
+    height = setting_number(settings, rule["row_height"], settings_path)
+    keep_out = setting_number(settings, section(rules, "halo", "y"), settings_path)
+    if count != int(count) or count < 1:
+        raise Unreadable(f"settings {settings_path}: {rule['rows']} = {count:g} is not a row count")
+    count = int(count)
+    slice_rule, notch, rows = slice_rows(layout, macros, rules)
+    west, _, east = notch
+    slices = [component for row in rows for component in row]
+    south = min(component.box[1] for component in slices)
+    north = max(component.box[3] for component in slices)
+    top = north + count * height
+    failures = []
+
+    # rows by band
+    levels = {}
+    for row in layout.rows:
+        x0, y0, x1, y1 = row
+        if y1 <= south + TOLERANCE:
+            continue
+        if y0 < north - TOLERANCE:
+            failures.append(f"a row stands in the slice band at y {y0:.3f} um, from x {x0:.3f} to {x1:.3f} um")
+            continue
+        levels.setdefault(round(y0, 3), []).append(row)
+    expected = [round(north + index * height, 3) for index in range(count)]
+    for y in sorted(set(levels) - set(expected)):
+        failures.append(f"a row at y {y:.3f} um is off the {count} strip rows of {height:g} um from {north:.3f} um")
+
+    # strip rows
+    # the tap step cuts the rows inside the slices' keep-out, so the lowest rows of the strip only need
+    # to stand on both sides of the notch, and the rows above them must cover every slice
+    clear = 0
+    for index, y in enumerate(expected):
+        found = levels.get(y, [])
+        if not found:
+            failures.append(f"strip row {index} at y {y:.3f} um is missing")
+            continue
+        for x0, y0, x1, y1 in found:
+            if abs(y1 - y0 - height) > TOLERANCE:
+                failures.append(f"the row at y {y:.3f} um from x {x0:.3f} um is {y1 - y0:.3f} um tall, "
+                                f"not {height:g} um")
+        for side, present in (("west", any(row[2] <= west + TOLERANCE for row in found)),
+                              ("east", any(row[0] >= east - TOLERANCE for row in found))):
+            if not present:
+                failures.append(f"strip row {index} at y {y:.3f} um has no row on the {side} side of the notch")
+        if y < north + keep_out - TOLERANCE:
+            continue
+        clear += 1
+        segments = [(row[0], row[2]) for row in found]
+        for component in slices:
+            for low, high in uncovered(segments, component.box[0], component.box[2]):
+                failures.append(f"strip row {index} at y {y:.3f} um leaves x {low:.3f} to {high:.3f} um "
+                                f"over {component.name} without a row")
+    if not clear:
+        failures.append(f"no strip row clears the slices' keep-out of {keep_out:g} um")
+
+    # north port paths
+    ports = north_ports(layout)
+    if not ports:
+        failures.append("no port stands on the north edge")
+    netlist = Netlist(layout, macros)
+    paths = {name: strip_path(netlist, layout.pins[name]["net"], slice_rule["master"]) for name, _ in ports}
+    buffered = sum(1 for first, *_ in paths.values()
+                   if any(layout.components[instance].master != slice_rule["master"] for instance, _ in first))
+    if stage != "routed" and not buffered:
+        note = (f"{count} rows from {north:.3f} to {top:.3f} um, {clear} clear of the keep-out, "
+                f"{len(ports)} north ports without port buffers at the {stage} stage")
+        return shorten(failures), note
+    for name, x in ports:
+        first, cells, ends, others = paths[name]
+        straight = [f"{instance}/{pin}" for instance, pin in first if layout.components[instance].master ==
+                    slice_rule["master"]]
+        if straight:
+            failures.append(f"{name} is wired straight to {straight[0]}, with no port buffer")
+        elif len(first) != 1:
+            failures.append(f"the net of {name} meets {len(first)} cells at the port, not one port buffer")
+        elif first[0][0] in cells:
+            buffer = layout.components[first[0][0]]
+            if buffer.box is not None and abs((buffer.box[0] + buffer.box[2]) / 2 - x) > rule["buffer_tolerance_um"]:
+                failures.append(f"port buffer {buffer.name} of {name} stands "
+                                f"{abs((buffer.box[0] + buffer.box[2]) / 2 - x):.3f} um from its pin in x, "
+                                f"more than {rule['buffer_tolerance_um']:g} um")
+        if len(ends) != 1:
+            failures.append(f"{name} reaches {len(ends) or 'no'} slice pins{': ' + ', '.join(ends[:4]) if ends else ''}")
+        for instance in others:
+            failures.append(f"{name} reaches {instance} ({layout.components[instance].master}), which is not a buffer")
+        for instance in cells:
+            box = layout.components[instance].box
+            if box is None:
+                failures.append(f"{instance} on the path of {name} is not placed")
+            elif box[1] < south - TOLERANCE:
+                failures.append(f"{instance} on the path of {name} stands in the spine band at y {box[1]:.3f} um")
+            elif box[1] < north - TOLERANCE or box[3] > top + TOLERANCE:
+                failures.append(f"{instance} on the path of {name} stands at y {box[1]:.3f} um, outside the strip "
+                                f"({north:.3f} to {top:.3f} um)")
+    cells = sum(len(path[1]) for path in paths.values())
+    note = (f"{count} rows from {north:.3f} to {top:.3f} um, {clear} clear of the keep-out, "
+            f"{buffered} of {len(ports)} north ports through a port buffer, {cells} cells on their paths")
+    return shorten(failures), note
+
+
 def spans(numbers):
     parts = []
     for number in numbers:
@@ -1016,7 +1170,7 @@ def check_threads(layout, macros, rules):
 
 CHECKS = {
     "partition": ["outline", "utilization", "macros", "halo", "pins", "scan", "layers", "threads"],
-    "top": ["slices", "halo", "pins", "scan", "layers", "threads"],
+    "top": ["slices", "strip", "halo", "pins", "scan", "layers", "threads"],
 }
 
 
@@ -1029,6 +1183,7 @@ def run(rules, layout, macros, stage):
         "outline": check_outline, "macros": check_macros, "halo": check_halo, "pins": check_pins,
         "slices": check_slices, "scan": check_scan, "layers": check_layers, "threads": check_threads,
         "utilization": lambda layout, macros, rules: check_utilization(layout, macros, rules, stage),
+        "strip": lambda layout, macros, rules: check_strip(layout, macros, rules, stage),
     }
     failed = 0
     for name in CHECKS[kind]:
@@ -1068,7 +1223,8 @@ def parser(description):
 
 def main():
     options = parser("Holds a placed DEF and the flow's settings to the floorplan and scan rules of its level.")
-    options.add_argument("--stage", choices=["placed", "routed"], default="placed")
+    options.add_argument("--stage", choices=["placed", "routed"], default="placed",
+                         help="layout stage, routed also requiring a port buffer on every north-edge port")
     arguments = options.parse_args()
     try:
         rules, layout, macros = open_level(arguments)

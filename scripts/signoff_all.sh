@@ -38,7 +38,7 @@ step clock_report make -f flow/flat.mk clock-report
 step ir_sum make -f flow/flat.mk ir-sum
 step xcheck make -f flow/dft.mk xcheck
 step floorplan_slice python3 scripts/check_floorplan.py scripts/floorplan/iommu_slice.toml --stage routed --def build/slice/final/iommu_slice.def
-step floorplan_top python3 scripts/check_floorplan.py scripts/floorplan/iommu_top.toml --def build/top/final/iommu_top.def
+step floorplan_top python3 scripts/check_floorplan.py scripts/floorplan/iommu_top.toml --stage routed --def build/top/final/iommu_top.def
 step utilization python3 scripts/measure_utilization.py scripts/floorplan/iommu_slice.toml --stage routed --def build/slice/final/iommu_slice.def
 step channels python3 scripts/measure_channels.py scripts/floorplan/iommu_top.toml
 step slvt_slice python3 scripts/measure_slvt.py scripts/floorplan/iommu_slice.toml

@@ -12,7 +12,7 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 sys.path.insert(0, str(ROOT / "scripts"))
 
-from check_floorplan import Netlist, load_rules, read_def, read_lefs, resolve, utilization
+from check_floorplan import Netlist, load_rules, north_ports, read_def, read_lefs, resolve, utilization
 
 RULES = {"slice": "scripts/floorplan/iommu_slice.toml", "top": "scripts/floorplan/iommu_top.toml"}
 
@@ -140,6 +140,20 @@ def edit_def(case, lines, layout, macros, rules):
         x0, y0, x1, y1 = layout.die_box()
         index = next(index for index, line in enumerate(lines) if line.startswith("DIEAREA"))
         lines[index] = f"DIEAREA ( {dbu(x0 - case['by'])} {dbu(y0)} ) ( {dbu(x1 + case['by'])} {dbu(y1)} ) ;\n"
+    elif edit == "drop_row":
+        origin = [dbu(value) for value in case["at"]]
+        kept = [line for line in lines if not (line.startswith("ROW ") and line.split()[3:5] == origin)]
+        if len(kept) != len(lines) - 1:
+            raise SystemExit(f"no single row at {case['at']}")
+        lines[:] = kept
+    elif edit == "copy_row":
+        origin = [dbu(value) for value in case["row"]]
+        index = next(index for index, line in enumerate(lines)
+                     if line.startswith("ROW ") and line.split()[3:5] == origin)
+        words = lines[index].split()
+        words[1] += "_copy"
+        words[4] = dbu(case["y"])
+        lines.insert(index + 1, " ".join(words) + "\n")
     elif edit == "drop_rows_above":
         lines[:] = [line for line in lines
                     if not (line.startswith("ROW ") and int(line.split()[4]) / 1000 >= case["y"])]
@@ -194,6 +208,67 @@ def edit_def(case, lines, layout, macros, rules):
         raise SystemExit(f"unknown edit {edit}")
 
 
+# port buffers
+
+def row_orientation(lines, y):
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["ROW"] and int(words[4]) == round(y * 1000):
+            return words[5]
+    raise SystemExit(f"no row at y {y}")
+
+
+def net_statements(lines):
+    start = next(index for index, line in enumerate(lines) if line.startswith("NETS "))
+    spans = {}
+    index = start + 1
+    while not lines[index].startswith("END NETS"):
+        first = index
+        while not lines[index].rstrip().endswith(";"):
+            index += 1
+        spans[lines[first].split()[1]] = (first, index)
+        index += 1
+    return spans
+
+
+def add_port_buffers(lines, layout, macros, spec, skip):
+    x0 = layout.core_box()[0]
+    site = macros[spec["site"]].width
+    width = macros[spec["cell"]].width
+    orientation = {y: row_orientation(lines, y) for y in (spec["y"], spec["hold_y"])}
+    spans = net_statements(lines)
+    components = []
+    replaced = []
+    for name, x in north_ports(layout):
+        if name in skip:
+            continue
+        net = layout.pins[name]["net"]
+        stem = re.sub(r"\[(\d+)\]", r"_\1", name)
+        chain = [(f"{stem}_port_buffer", spec["cell"], spec["y"])]
+        if name in spec["hold_ports"]:
+            chain.append((f"{stem}_hold_buffer", spec["hold_cell"], spec["hold_y"]))
+        left = x0 + round((x - width / 2 - x0) / site) * site
+        for cell, master, y in chain:
+            components.append(f"    - {cell} {master} + PLACED ( {dbu(left)} {dbu(y)} ) {orientation[y]} ;\n")
+        port_side, slice_side = ("A", "Y") if layout.pins[name]["direction"] == "INPUT" else ("Y", "A")
+        others = " ".join(f"( {owner} {pin} )" for owner, pin in layout.nets[net] if owner != "PIN")
+        statements = [f"    - {net} ( PIN {name} ) ( {chain[0][0]} {port_side} ) + USE SIGNAL ;\n"]
+        for index in range(1, len(chain)):
+            statements.append(f"    - {stem}_strip_{index} ( {chain[index - 1][0]} {slice_side} ) "
+                              f"( {chain[index][0]} {port_side} ) + USE SIGNAL ;\n")
+        statements.append(f"    - {stem}_strip_{len(chain)} ( {chain[-1][0]} {slice_side} ) {others} + USE SIGNAL ;\n")
+        replaced.append((spans[net], statements))
+    for (first, last), statements in sorted(replaced, reverse=True):
+        lines[first:last + 1] = statements
+    end = next(index for index, line in enumerate(lines) if line.startswith("END COMPONENTS"))
+    lines[end:end] = components
+    added = {"COMPONENTS": len(components), "NETS": sum(len(statements) - 1 for _, statements in replaced)}
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:1] in (["COMPONENTS"], ["NETS"]) and len(words) == 3:
+            lines[index] = f"{words[0]} {int(words[1]) + added[words[0]]} ;\n"
+
+
 def main():
     options = argparse.ArgumentParser(description="Writes the bad floorplan inputs from placed DEFs.")
     options.add_argument("--slice-def", required=True)
@@ -218,11 +293,18 @@ def main():
         levels[level] = (rules, layout, macros, lines)
 
     with open(HERE / "cases.toml", "rb") as handle:
-        cases = tomllib.load(handle)["case"]
+        listing = tomllib.load(handle)
+    buffered = {}
     manifest = []
-    for case in cases:
+    for case in listing["case"]:
         rules, layout, macros, lines = levels[case["level"]]
         rules = copy.deepcopy(rules)
+        if case.get("buffered"):
+            key = (case["level"], tuple(case.get("unbuffered", [])))
+            if key not in buffered:
+                buffered[key] = list(lines)
+                add_port_buffers(buffered[key], layout, macros, listing["buffers"], key[1])
+            lines = buffered[key]
         edit = case.get("edit")
         if edit == "rules":
             for key, value in case.get("set", {}).items():
@@ -231,9 +313,10 @@ def main():
             for key, value in case.get("append", {}).items():
                 table, last = dotted(rules, key)
                 table[last] = table[last] + value
-        elif edit:
+        elif edit or case.get("buffered"):
             edited = list(lines)
-            edit_def(case, edited, layout, macros, rules)
+            if edit:
+                edit_def(case, edited, layout, macros, rules)
             path = out / f"{case['name']}.def"
             path.write_text("".join(edited))
             rules["def"] = str(path)
