@@ -14,6 +14,21 @@ iommu_slice,setup_slack_ns,0.034677
 iommu_slice,synth_cells,17474
 iommu_slice,timed_endpoints,28772
 iommu_slice,wire_length_um,173959
+iommu_slice_eco,bench_hit_latency_cycles,4
+iommu_slice_eco,bench_invalidation_cycles,3
+iommu_slice_eco,bench_translations_per_kcycle,1000
+iommu_slice_eco,cell_area_um2,4208.75
+iommu_slice_eco,core_area_um2,10469.6
+iommu_slice_eco,die_area_um2,11430.7
+iommu_slice_eco,excepted_endpoints,0
+iommu_slice_eco,exceptions,4
+iommu_slice_eco,hold_slack_ns,0.011045
+iommu_slice_eco,period_ns,1
+iommu_slice_eco,power_mw,26.1778
+iommu_slice_eco,setup_slack_ns,0.034703
+iommu_slice_eco,synth_cells,17543
+iommu_slice_eco,timed_endpoints,28788
+iommu_slice_eco,wire_length_um,174927
 iommu_top,bench_hit_latency_cycles,4
 iommu_top,bench_invalidation_cycles,3
 iommu_top,bench_translations_per_kcycle,1000
