@@ -75,7 +75,8 @@
       "+test=reorder +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_cfg +seed=7",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=late_prefetch +seed=8"
     ],
     "seconds": 40
   },

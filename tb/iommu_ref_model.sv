@@ -15,6 +15,13 @@ package iommu_ref_pkg;
   } request_t;
 
   typedef struct {
+    bit [35:0] base;
+    bit [35:0] limit;
+    bit [35:0] offset;
+    bit [1:0]  perm;
+  } range_t;
+
+  typedef struct {
     request_t request;
     longint   accept_edge;
     result_t  now_result;
@@ -82,6 +89,7 @@ package iommu_ref_pkg;
     bit [1:0]    perm[4096];
     int          descriptor_errors;
     bit [43:0]   next_table;
+    range_t      held[8][int];
 
     function new();
       image = new();
@@ -105,6 +113,7 @@ package iommu_ref_pkg;
       other.perm = perm;
       other.descriptor_errors = descriptor_errors;
       other.next_table = next_table;
+      other.held = held;
       return other;
     endfunction
 
@@ -152,6 +161,41 @@ package iommu_ref_pkg;
           return middle;
       end
       return -1;
+    endfunction
+
+    function range_t entry(int index);
+      range_t value;
+      value.base = base[index];
+      value.limit = limit[index];
+      value.offset = offset[index];
+      value.perm = perm[index];
+      return value;
+    endfunction
+
+    // range entries that a slice keeps with older values than the array's
+
+    function void hold_entry(int slice, int index, range_t value);
+      held[slice][index] = value;
+    endfunction
+
+    function void clear_held(bit [1:0] kind, int index);
+      for (int s = 0; s < 8; s++)
+        if (kind == 2'd0)
+          held[s].delete();
+        else if (kind == 2'd1 && held[s].exists(index))
+          held[s].delete(index);
+    endfunction
+
+    // whether the slice holds a prefetch fill's entry after a command; pin is
+    // the edge at which the fill is registered at the slice pin less the
+    // clearing edge, and a fill spends held_edges edges in the slice from its
+    // pin register to its install
+    function bit prefetch_fill_kept(bit [1:0] kind, bit same_index, int pin, int held_edges);
+      if (pin < -held_edges)
+        return kind == 2'd2 || (kind == 2'd1 && !same_index);
+      if (pin < 0)
+        return 1'b0;
+      return 1'b1;
     endfunction
 
     // page tables
@@ -225,12 +269,14 @@ package iommu_ref_pkg;
       return result;
     endfunction
 
-    function result_t translate(bit [47:0] vaddr, bit [7:0] len, bit write);
+    function result_t translate(bit [47:0] vaddr, bit [7:0] len, bit write, int slice = -1);
       result_t result;
       bit [35:0] vpn;
       bit [35:0] sum;
       bit [1:0]  rights;
       int        index;
+      range_t    kept;
+      bit        from_kept;
       result.fault = 1'b0;
       result.paddr = '0;
       result.maybe_fault = 1'b0;
@@ -240,6 +286,25 @@ package iommu_ref_pkg;
       end
       vpn = vaddr[47:12];
       index = find_descriptor(vpn);
+
+      // a kept entry matches in the range cache ahead of the array
+      from_kept = 1'b0;
+      if (slice >= 0)
+        foreach (held[slice][i])
+          if (held[slice][i].base <= vpn && vpn <= held[slice][i].limit) begin
+            kept = held[slice][i];
+            from_kept = 1'b1;
+          end
+      if (from_kept) begin
+        sum = vpn + kept.offset;
+        result.paddr = {sum[31:0], vaddr[11:0]};
+        rights = kept.perm;
+        if ((write && !rights[1]) || (!write && !rights[0])) begin
+          result.fault = 1'b1;
+          result.paddr = '0;
+        end
+        return result;
+      end
 
       // a bad descriptor beat read on the way to another entry may or may not fault
       if (descriptor_errors != 0)

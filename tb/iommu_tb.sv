@@ -403,7 +403,7 @@ module iommu_tb;
           end
           board.pending[s][k][i].now_result = model_now.translate(board.pending[s][k][i].request.vaddr,
                                                                   board.pending[s][k][i].request.len,
-                                                                  board.pending[s][k][i].request.write);
+                                                                  board.pending[s][k][i].request.write, s);
         end
   endfunction
 
@@ -454,14 +454,14 @@ module iommu_tb;
           fail("requester state lost");
         entry.request = request_queue[s][k][0];
         entry.accept_edge = edge_count;
-        entry.now_result = model_now.translate(entry.request.vaddr, entry.request.len, entry.request.write);
+        entry.now_result = model_now.translate(entry.request.vaddr, entry.request.len, entry.request.write, s);
         entry.has_old = window_open && edge_count < window_end;
         entry.mutation = mutation_id;
 
         // the old result is kept past the window too, so the delay measurement
         // can tell a request served under the new state
         if (entry.has_old || (measure_invalidation && model_old != null))
-          entry.old_result = model_old.translate(entry.request.vaddr, entry.request.len, entry.request.write);
+          entry.old_result = model_old.translate(entry.request.vaddr, entry.request.len, entry.request.write, s);
         else
           entry.old_result = entry.now_result;
         entry.deadline = entry.request.wait_enable ? NEVER : edge_count + request_timeout;
@@ -563,6 +563,9 @@ module iommu_tb;
   longint read_bound_count;
   int     beat_reads[bit [39:0]];
   int     prefetch_reads_of[int];
+  bit     hold_read;
+  bit [39:0] hold_beat;
+  longint hold_taken_edge;
 
   initial begin
     latency_min = 2;
@@ -580,6 +583,9 @@ module iommu_tb;
     first_error_resp = '0;
     first_error_id = '0;
     read_bound_count = 0;
+    hold_read = 1'b0;
+    hold_beat = '0;
+    hold_taken_edge = NEVER;
     for (int i = 0; i < 16; i++)
       ar_count_by_id[i] = 0;
     mem_arready = 1'b0;
@@ -680,7 +686,8 @@ module iommu_tb;
       if (!mem_rvalid) begin
         int candidates[$];
         for (int i = 0; i < 16; i++)
-          if (read_queue[i].size() != 0 && read_queue[i][0].due <= edge_count)
+          if (read_queue[i].size() != 0 && read_queue[i][0].due <= edge_count &&
+              !(hold_read && read_queue[i][0].addr[43:4] == hold_beat))
             candidates.push_back(i);
         if (candidates.size() != 0 && !r_block && $urandom_range(99) >= r_stall_pct) begin
           int id;
@@ -701,6 +708,8 @@ module iommu_tb;
         read_t read;
         read = read_queue[mem_rid].pop_front();
         r_taken = 1'b1;
+        if (read.addr[43:4] == hold_beat && hold_taken_edge == NEVER)
+          hold_taken_edge = edge_count;
         if ((read.resp != OKAY || !read.last) && !error_seen) begin
           error_seen = 1'b1;
           first_error_addr = read.addr;
@@ -958,12 +967,14 @@ module iommu_tb;
   // configuration and memory image
 
   bit [31:0] control_value;
+  int        command_index;
   int        stream_descriptor[8][4];
   bit [35:0] far_page_next;
   bit [35:0] gap_page_next[4096];
 
   initial begin
     control_value = 0;
+    command_index = 0;
     far_page_next = 36'h0_2000_0000;
     for (int s = 0; s < 8; s++)
       for (int k = 0; k < 4; k++)
@@ -1172,9 +1183,10 @@ module iommu_tb;
     // invalidation
 
     task write_operand(bit [1:0] kind, bit [35:0] operand);
-      if (kind == 2'd1)
+      if (kind == 2'd1) begin
         write_register(INV_INDEX, 32'(operand[11:0]));
-      else if (kind == 2'd2) begin
+        command_index = int'(operand[11:0]);
+      end else if (kind == 2'd2) begin
         write_register(INV_PAGE_LO, operand[31:0]);
         write_register(INV_PAGE_HI, 32'(operand[35:32]));
       end
@@ -1197,6 +1209,7 @@ module iommu_tb;
       if (!aborted && resp === OKAY) begin
         command_edge = write_edge;
         invalidation_count++;
+        model_now.clear_held(kind, command_index);
         if (window_open)
           window_end = write_edge + 3;
       end
@@ -1287,8 +1300,8 @@ module iommu_tb;
     endtask
 
     // a prefetch fill that returns after an invalidation is installed in the
-    // base design, so prefetch is stopped and drained before the descriptor
-    // changes, and that case is never checked
+    // frozen slice, so prefetch is stopped and drained before the descriptor
+    // changes; the late_prefetch run alone checks that case
     task move_descriptor(int index, bit [35:0] shift, int page);
       bit [31:0] prefetch;
       warm_all_slices(range_vaddr(index, page));
@@ -2898,6 +2911,232 @@ module iommu_tb;
       latency_probe();
     endtask
 
+    // prefetch fills against a command
+
+    function string fill_outcome(bit dropped);
+      if (dropped)
+        return "dropped";
+      return "installed";
+    endfunction
+
+    function string kind_name(bit [1:0] kind);
+      if (kind == 2'd0)
+        return "all";
+      if (kind == 2'd1)
+        return "by-index";
+      return "by-page";
+    endfunction
+
+    function int reads_of(bit [39:0] beat);
+      return beat_reads.exists(beat) ? beat_reads[beat] : 0;
+    endfunction
+
+    task wait_read(bit [39:0] beat, int earlier, string what);
+      longint start;
+      start = edge_count;
+      while (reads_of(beat) == earlier && edge_count - start < 2000)
+        @(posedge clk);
+      if (reads_of(beat) == earlier)
+        fail($sformatf("no read of %s was seen", what));
+    endtask
+
+    // the held read is released lag edges after a cfg_clk edge and the command
+    // is written from 8 edges after it; offset is the edge of the read's data
+    // handshake less the write edge
+    task release_against_command(bit [1:0] kind, int lag, output int offset);
+      longint write_edge;
+      @(posedge cfg_clk);
+      fork
+        begin
+          wait_edges(8);
+          issue_command(kind, write_edge, 1'b0, OKAY, 0);
+        end
+        begin
+          wait_edges(lag);
+          hold_read = 1'b0;
+        end
+      join
+      finish_invalidation(write_edge);
+      wait_memory_quiet(40);
+      if (hold_taken_edge == NEVER)
+        fail("the held read never returned");
+      offset = int'(hold_taken_edge - write_edge);
+    endtask
+
+    // a search ends with the read of the descriptor that it finds, so holding
+    // that beat holds the demand fill; a by-page command makes no search stale
+    task demand_fill_trial(int index, int lag, output int offset, output bit dropped);
+      bit [39:0] beat;
+      int        earlier;
+      beat = 40'(model_now.descriptor_addr(index) >> 4);
+      invalidate(2'd0);
+      write_operand(2'd2, new_gap_page(50, 1'b0));
+      hold_beat = beat;
+      hold_read = 1'b1;
+      hold_taken_edge = NEVER;
+      earlier = reads_of(beat);
+      push(0, 1, range_vaddr(index, 1));
+      wait_read(beat, earlier, $sformatf("descriptor %0d", index));
+      release_against_command(2'd2, lag, offset);
+      wait_drain();
+      wait_memory_quiet(40);
+      dropped = reads_of(beat) - earlier > 1;
+    endtask
+
+    // the prefetch of index + 1 is held, and for kinds all and by index the
+    // descriptor changes under it, so the fill carries the old entry
+    task prefetch_fill_trial(int stream, int index, bit [1:0] kind, int lag, output int offset, output range_t old);
+      bit [39:0] beat;
+      int        next;
+      int        earlier;
+      next = index + 1;
+      beat = 40'(model_now.descriptor_addr(next) >> 4);
+      invalidate(2'd0);
+      push(0, stream, range_vaddr(index, 1));
+      wait_drain();
+      wait_memory_quiet(20);
+      hold_beat = beat;
+      hold_read = 1'b1;
+      hold_taken_edge = NEVER;
+      earlier = reads_of(beat);
+      push(0, stream, range_vaddr(index, range_pages(index) - 1));
+      wait_drain();
+      wait_read(beat, earlier, $sformatf("descriptor %0d by the prefetch", next));
+      old = model_now.entry(next);
+      if (kind != 2'd2)
+        model_now.set_descriptor(next, old.base, old.limit, old.offset + 36'h4000, old.perm);
+      write_operand(kind, kind == 2'd1 ? 36'(next) : new_gap_page(50, 1'b0));
+      release_against_command(kind, lag, offset);
+    endtask
+
+    // a request of the stream in the next range hits the prefetched entry or misses
+    task next_range_probe(int stream, int index, output bit missed);
+      longint reads;
+      reads = ar_count;
+      push(0, stream, range_vaddr(index + 1, 1));
+      wait_drain();
+      wait_memory_quiet(20);
+      missed = ar_count != reads;
+    endtask
+
+    // the edges at which a fill reaches the slice pin are not seen at the
+    // ports, so every sweep releases the held read from 6 edges before the
+    // write edge to past INV_DONE, and the held window of the demand fills
+    // places the prefetch fills against the clearing edge
+    task test_late_prefetch();
+      int d;
+      int searched;
+      int offsets[$];
+      bit drops[$];
+      int first_drop;
+      int last_drop;
+      int held_edges;
+      int fill_at_clear;
+      latency_min = 2;
+      latency_max = 4;
+      setup(64, 1'b1, 2);
+      d = 20;
+      searched = model_now.desc_count / 2;
+
+      // demand range fills against a by-page command
+      for (int lag = 3; lag < 23; lag++) begin
+        int offset;
+        bit dropped;
+        demand_fill_trial(searched, lag, offset, dropped);
+        offsets.push_back(offset);
+        drops.push_back(dropped);
+      end
+      first_drop = 1000;
+      last_drop = -1000;
+      foreach (offsets[i])
+        if (drops[i]) begin
+          if (offsets[i] < first_drop)
+            first_drop = offsets[i];
+          if (offsets[i] > last_drop)
+            last_drop = offsets[i];
+        end
+      if (last_drop < first_drop) begin
+        fail("no demand fill was held in the slice at the clearing edge");
+        return;
+      end
+      $display("note: demand fills with data at write %0d to %0d were held at the clearing edge", first_drop, last_drop);
+      foreach (offsets[i])
+        if (drops[i] != (offsets[i] >= first_drop && offsets[i] <= last_drop))
+          fail($sformatf("demand fill with data at write %0d %s outside one held window", offsets[i],
+                         fill_outcome(drops[i])));
+      if (offsets[0] >= first_drop || offsets[$] <= last_drop + 2)
+        fail("the demand sweep does not reach past both ends of the held window");
+      held_edges = last_drop - first_drop + 1;
+
+      // prefetch fills against a by-page command; the first dropped one is the
+      // earliest held, since both kinds of range fill take one path in the slice
+      offsets.delete();
+      drops.delete();
+      for (int lag = 3; lag < 23; lag++) begin
+        int     offset;
+        range_t old;
+        bit     missed;
+        prefetch_fill_trial(lag & 3, d, 2'd2, lag, offset, old);
+        next_range_probe(lag & 3, d, missed);
+        offsets.push_back(offset);
+        drops.push_back(missed);
+      end
+      first_drop = 1000;
+      foreach (offsets[i])
+        if (drops[i] && offsets[i] < first_drop)
+          first_drop = offsets[i];
+      if (first_drop == 1000 || offsets[0] >= first_drop) begin
+        fail("no prefetch fill was installed before the clearing edge and then one held there");
+        return;
+      end
+      fill_at_clear = first_drop + held_edges;
+      $display("note: prefetch fill at the pin at the clearing edge for data at write %0d, held for %0d edges",
+               fill_at_clear, held_edges);
+      foreach (offsets[i])
+        if (drops[i] == model_now.prefetch_fill_kept(2'd2, 1'b0, offsets[i] - fill_at_clear, held_edges))
+          fail($sformatf("by-page command: prefetch fill at the pin at clearing edge %0d %s", offsets[i] - fill_at_clear,
+                         fill_outcome(drops[i])));
+      check_pin_edges(offsets, fill_at_clear, "by-page");
+
+      // kinds all and by index of the prefetched descriptor change it, so a
+      // kept fill gives the old offset until the next command
+      for (int kind = 0; kind < 2; kind++) begin
+        offsets.delete();
+        for (int lag = 3; lag < 23; lag++) begin
+          int     offset;
+          range_t old;
+          bit     kept;
+          bit     missed;
+          prefetch_fill_trial(lag & 3, d, 2'(kind), lag, offset, old);
+          kept = model_now.prefetch_fill_kept(2'(kind), 1'b1, offset - fill_at_clear, held_edges);
+          if (kept)
+            model_now.hold_entry(0, d + 1, old);
+          next_range_probe(lag & 3, d, missed);
+          offsets.push_back(offset);
+          if (missed == kept)
+            fail($sformatf("%s command: prefetch fill at the pin at clearing edge %0d %s", kind_name(2'(kind)),
+                           offset - fill_at_clear, fill_outcome(missed)));
+        end
+        check_pin_edges(offsets, fill_at_clear, kind_name(2'(kind)));
+      end
+      invalidate(2'd0);
+      move_descriptor(40, 36'h11, 3);
+      latency_probe();
+    endtask
+
+    // the sweep must place a fill at the pin at the edge before the clearing
+    // edge, at it and one edge after it
+    task check_pin_edges(int offsets[$], int fill_at_clear, string kind);
+      for (int pin = -1; pin <= 1; pin++) begin
+        int found[$];
+        found = offsets.find_index(x) with (x == fill_at_clear + pin);
+        if (found.size() == 0)
+          fail($sformatf("%s sweep put no prefetch fill at the pin at clearing edge %0d", kind, pin));
+      end
+      if (offsets[$] < fill_at_clear + 8)
+        fail($sformatf("%s sweep ends %0d edges after the clearing edge", kind, offsets[$] - fill_at_clear));
+    endtask
+
     // both resets, from a random start
 
     task test_reset_both();
@@ -2947,6 +3186,7 @@ module iommu_tb;
         "reset_core": test_reset_core();
         "reset_cfg": test_reset_cfg();
         "reset_both": test_reset_both();
+        "late_prefetch": test_late_prefetch();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       wait_drain();
