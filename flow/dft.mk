@@ -13,7 +13,7 @@ TOP_RTL = $(SLICE_RTL) $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/top/walker_p
   $(sort $(filter-out $(ROOT)/rtl/top/walker_pkg.sv,$(wildcard $(ROOT)/rtl/top/*.sv)))
 
 # cell models
-# the kit models its regular cells only, so the low-threshold cells get a renamed copy
+# the kit models its regular cells only, so the low-threshold cells get renamed copies
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(CELL_MODEL_DIR)/*.v))
 LOW_VT_MODELS := $(DFT_BUILD)/cells/low_vt.v
@@ -22,6 +22,7 @@ CLOCK_GATE_MODEL := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 $(LOW_VT_MODELS): $(CELL_MODELS)
 	@mkdir -p $(dir $@)
 	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_MODELS) > $@
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(CELL_MODELS) >> $@
 
 # netlists
 # filler and tap cells hold no logic and would only slow the run

@@ -9,8 +9,10 @@ FLAT_BUILD ?= $(ROOT)/build/flat
 FLAT_THREADS ?= 4
 
 MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib
-FLAT_LIBS_SS = $(LIBS_SLOW)
-FLAT_LIBS_FF = $(LIBS_FAST)
+# the top's layout also takes SLVT cells
+FLAT_VT := $(VT) SLVT
+FLAT_LIBS_SS = $(call kit_libs,SS,$(FLAT_VT)) $(MACRO_LIBS)
+FLAT_LIBS_FF = $(call kit_libs,FF,$(FLAT_VT)) $(MACRO_LIBS)
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 

@@ -18,9 +18,7 @@ set_wire_rc -clock -layer $cts(wire_layer)
 set block [ord::get_db_block]
 set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 
-proc escaped {name} {
-    string map {[ \\[ ] \\]} $name
-}
+source $::env(FLOW_DIR)/top/timing.tcl
 
 # port buffers
 # every switching port gets a buffer; the north ports' buffers stand in the port strip right under
@@ -150,64 +148,6 @@ source $::env(FLOW_DIR)/constrain.tcl
 set_wire_rc -clock -layer $cts(wire_layer)
 estimate_parasitics -placement
 
-# clock arrival midway between early and late
-proc arrival {pin scene clock} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "no rising arrival of $clock at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
-
-# rising slew at a pin, the larger of early and late
-proc rising_slew {pin scene} {
-    with_output_to_variable text { report_slews -scenes $scene $pin }
-    if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising slew at [get_full_name $pin]"
-    }
-    expr {max($early, $late)}
-}
-
-# insertion delay of a slice view at the given clock slew, midway between its shortest and longest path
-proc view_latency {view slew} {
-    set file [open $view]
-    set text [read $file]
-    close $file
-    set start [string first {pin("clk")} $text]
-    set total 0.0
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set at [string first "timing_type : $kind" $text $start]
-        if {$start < 0 || $at < 0} {
-            error "$view has no $kind on clk"
-        }
-        regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values
-        regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template] $text -> index
-        set index [split $index ,]
-        set values [split $values ,]
-        set i 0
-        while {$i < [llength $index] - 2 && [lindex $index $i+1] < $slew} {
-            incr i
-        }
-        lassign [lrange $index $i $i+1] x0 x1
-        lassign [lrange $values $i $i+1] y0 y1
-        set total [expr {$total + $y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-    }
-    expr {$total / 2}
-}
-set views [dict create slow [lsearch -inline $::env(LIBS_SLOW) *iommu_slice*] fast [lsearch -inline $::env(LIBS_FAST) *iommu_slice*]]
-
-# mean arrival at the slices' registers: the arrival at each slice pin and the view's insertion delay
-# at that pin's slew
-proc slice_registers {scene} {
-    global slice_pins views
-    set total 0.0
-    foreach pin $slice_pins {
-        set inside [view_latency [dict get $views $scene] [rising_slew $pin $scene]]
-        set total [expr {$total + [arrival $pin $scene clk] + $inside}]
-    }
-    expr {$total / [llength $slice_pins]}
-}
-
 # delay ahead of the top's own trees
 # each tree gets a chain between its port and its root: a buffer at the port, so that the port's own net
 # stays the same while the chain grows, then large buffers a hop apart on alternate sides of the root, so
@@ -247,6 +187,7 @@ proc location_of {inst} {
 }
 
 set delays {}
+set delay_steps {}
 foreach clock {clk cfg_clk} {
     set box [[$block findBTerm $clock] getBBox]
     set port [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $trunk_y]
@@ -278,6 +219,7 @@ foreach clock {clk cfg_clk} {
     lassign [add_step $clock $cts(delay_buffer) 0] first_buffer first
     lassign [add_step $clock $cts(delay_buffer) 1] second_buffer large
     lassign [add_step $clock $cts(delay_trim) 1] small_buffer small
+    dict set delay_steps $clock $small
     foreach buffer [list $small_buffer $second_buffer $first_buffer] {
         remove_delay $buffer
     }
@@ -306,6 +248,12 @@ foreach clock {clk cfg_clk} {
         [lmap v $aim { format %.1f $v }] [lmap v $start { format %.1f $v }] [lmap v [arrivals $clock] { format %.1f $v }]]
 }
 set_dont_touch [get_cells [lmap buffer [concat {*}[dict values $delays]] { escaped $buffer }]]
+
+# what one small buffer adds at each corner, for the trim on the routed wires
+file mkdir $build/reports
+set file [open $build/reports/cts_delay_steps.tcl w]
+puts $file [list set delay_steps $delay_steps]
+close $file
 detailed_placement
 
 # port budgets against the built tree
@@ -316,9 +264,12 @@ repair_timing -setup -setup_margin $cts(setup_margin)
 
 # hold with the test ports free, so that the scan paths are repaired too
 unset_case_analysis [get_ports $scan(test_ports)]
+set spine [spine_nets]
+unset_dont_touch $spine
 set_dont_touch $strip_nets
 repair_timing -hold -hold_margin $cts(hold_margin)
 unset_dont_touch $strip_nets
+set_dont_touch $spine
 
 detailed_placement
 global_connect

@@ -4,7 +4,7 @@ read_db $build/4_power.odb
 source $::env(FLOW_DIR)/constrain.tcl
 
 # the slices block M1 to M6, so only M7 crosses them
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 # the placer would buffer the spine buses in cells of every size, so it leaves the netlist alone and the
 # resize stage plans their repeaters
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place(density)

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/session.tcl
 
 read_db $build/6_placed.odb
 source $::env(FLOW_DIR)/constrain.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 estimate_parasitics -placement
 
 set reports $build/reports

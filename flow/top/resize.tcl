@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/session.tcl
 
 read_db $build/5_global.odb
 source $::env(FLOW_DIR)/constrain.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 
 # spine repeaters
 # the buses between the walker and the slices run up to 700 um along the spine band, so each gets a
@@ -76,6 +76,7 @@ foreach net [$block getNets] {
 }
 
 set repeaters 0
+set planned {}
 foreach entry $spine_nets {
     lassign $entry driver loads
     lassign $driver driver_x driver_y
@@ -90,15 +91,21 @@ foreach entry $spine_nets {
             set farthest [lindex [lsort -integer -index 0 $far] [expr {$side < 0 ? 0 : "end"}]]
             set y [expr {$y + ([lindex $farthest 1] - $y) * double($hop) / abs([lindex $farthest 0] - $x)}]
             set x [expr {$x + $side * $hop}]
-            insert_buffer -buffer_cell $place(repeater) -load_pins [get_pins [lmap load $far { lindex $load 2 }]] \
+            set buffer [insert_buffer -buffer_cell $place(repeater) -load_pins [get_pins [lmap load $far { lindex $load 2 }]] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {round($y)}]]] \
-                -buffer_name spine_repeater -net_name spine_net
+                -buffer_name spine_repeater -net_name spine_net]
+            lappend planned {*}[get_nets -of_objects [get_pins [get_full_name $buffer]/*]]
             incr repeaters
         }
     }
 }
 puts "spine repeaters $repeaters on [llength $spine_nets] nets"
 detailed_placement
+
+# the planned chains keep their repeaters through every setup repair, which only sizes them, and hold
+# repair alone may add to them
+set planned [lsort -unique $planned]
+set_dont_touch $planned
 
 # scan_en and test_mode are held by case analysis here but switch in test, so their trees are built too
 estimate_parasitics -placement

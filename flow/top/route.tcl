@@ -22,6 +22,7 @@ set reports $build/reports
 file mkdir $reports
 
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/top/timing.tcl
 
 # the north ports' nets, on both sides of their buffers in the port strip, which hold repair leaves alone
 set strip_top [[$block getDieArea] yMax]
@@ -79,72 +80,17 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $route(setup_margin)
 unset_case_analysis [get_ports $scan(test_ports)]
+# the north ports are left to the fixes on the routed wires, since their setup and hold both hang on the
+# slice trunk, which global routes estimate slower than it routes
+set spine [spine_nets]
+unset_dont_touch $spine
 set_dont_touch $strip_nets
 repair_timing -hold -hold_margin $cts(hold_margin)
 unset_dont_touch $strip_nets
-repair_timing -hold -hold_margin $route(strip_hold_margin)
+set_dont_touch $spine
 
-# hold delay on the north ports
-# a north port has little setup to spare beyond its port buffer, so a hold buffer comes out again where
-# the port misses setup and its hold slack at the fast corner covers the buffer's delay
-proc pin_arrival {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-    if {![regexp {r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no arrival at [get_full_name $pin]"
-    }
-    return $early
-}
-
-proc strip_path {bterm} {
-    set cells {}
-    set net [$bterm getNet]
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    while 1 {
-        set next {}
-        foreach iterm [$net getITerms] {
-            if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
-                set next $iterm
-            }
-        }
-        if {$next eq "" || [[[$next getInst] getMaster] isBlock]} {
-            return [list $cells $next]
-        }
-        set inst [$next getInst]
-        lappend cells $inst
-        set net [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
-    }
-}
-
-# both are judged in the functional mode, whose hold is that of shift too, since the trees are the same
 read_sdc $::env(SDC)
 estimate_parasitics -global_routing
-set removed 0
-foreach bterm [$block getBTerms] {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    if {[$box yMax] < $strip_top || [$bterm getNet] eq "NULL"} continue
-    while 1 {
-        lassign [strip_path $bterm] cells end
-        if {$end eq ""} break
-        set pin [get_pins [string map {[ \\[ ] \\]} "[[$end getInst] getName]/[[$end getMTerm] getName]"]]
-        set check [expr {[$bterm getIoType] eq "INPUT" ? $pin : [get_ports [string map {[ \\[ ] \\]} [$bterm getName]]]}]
-        if {[get_property $check slack_max] >= $route(strip_setup_margin)} break
-        set hold [get_property $check slack_min]
-        set taken 0
-        foreach inst $cells {
-            if {![string match hold* [$inst getName]]} continue
-            set name [string map {[ \\[ ] \\]} [$inst getName]]
-            set delay [expr {[pin_arrival [get_pins $name/Y] fast] - [pin_arrival [get_pins $name/A] fast]}]
-            if {$hold - $delay < $cts(hold_margin)} continue
-            remove_buffers $name
-            incr removed
-            set taken 1
-            break
-        }
-        if {!$taken} break
-    }
-}
-puts "hold buffers taken off north ports $removed"
-
 # the functional mode wins back what hold repair took from setup elsewhere
 repair_timing -setup -setup_margin 0
 detailed_placement

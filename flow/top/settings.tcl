@@ -48,7 +48,7 @@ set power(bump_pad) 16.0
 
 # placement
 set place(density) 0.65
-set place(setup_margin) 20
+set place(setup_margin) 80
 set place(repeater) BUFx4f_ASAP7_75t_L
 set place(repeater_hop) 100
 
@@ -70,7 +70,7 @@ set cts(delay_buffer) BUFx16f_ASAP7_75t_L
 set cts(delay_hop) 160
 set cts(delay_trim) BUFx2_ASAP7_75t_L
 set cts(delay_limit) 40
-set cts(setup_margin) 20
+set cts(setup_margin) 40
 # with the clocks balanced a north port has little setup beyond its port buffer, so hold is kept close
 set cts(hold_margin) 2
 
@@ -78,10 +78,9 @@ set cts(hold_margin) 2
 set route(signal_layers) M2-M7
 set route(clock_layers) M4-M7
 set route(setup_margin) 10
-# global routes read the north ports' setup about 70 ps better than the extracted wires, since the
-# slice trunk is estimated slower than it routes, so a north port's hold buffers are judged with that room
-set route(strip_setup_margin) 110
-# for the same reason their hold reads about 30 ps worse on global routes, so the north ports alone are
-# repaired to a margin below zero
-set route(strip_hold_margin) -25
-set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# fixes on the routed wires
+set eco(hold_cell) BUFx2_ASAP7_75t_R
+set eco(hold_margin) 2
+set eco(setup_margin) 0

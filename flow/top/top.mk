@@ -16,8 +16,11 @@ SLICE_VIEWS ?= $(ROOT)/build/slice/views
 SLICE_LEF ?= $(SLICE_VIEWS)/iommu_slice.lef
 SLICE_LIB ?= $(SLICE_VIEWS)/iommu_slice_slow.lib
 SLICE_TYPICAL_ONLY ?= $(if $(wildcard $(SLICE_VIEWS)/iommu_slice_fast.lib),0,1)
-TOP_LIBS_SLOW = $(call kit_libs,SS,$(VT)) $(SLICE_LIB)
-TOP_CELL_LEFS = $(foreach vt,$(VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_suffix,$(vt))_1x_220121a.lef) $(SLICE_LEF)
+# the layout may also take SLVT cells, which setup repair uses on the walker's deepest paths
+TOP_VT ?= $(VT) SLVT
+TOP_SYNTH_LIBS = $(call kit_libs,SS,$(VT)) $(SLICE_LIB)
+TOP_LIBS_SLOW = $(call kit_libs,SS,$(TOP_VT)) $(SLICE_LIB)
+TOP_CELL_LEFS = $(foreach vt,$(TOP_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_suffix,$(vt))_1x_220121a.lef) $(SLICE_LEF)
 TOP_NETLIST ?= $(TOP_BUILD)/synth/$(TOP).v
 
 TOP_ENV = DESIGN=$(TOP) BUILD=$(TOP_BUILD) FLOW_DIR=$(ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -46,7 +49,7 @@ $(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call top_values,$(TOP_BUILD)/synth.vars,'$(TOP_LIBS_SLOW)' '$(DONT_USE_SYNTH)' '$(TOP_RTL)' 'SLICE_TYPICAL_ONLY=$(SLICE_TYPICAL_ONLY)'))
+$(eval $(call top_values,$(TOP_BUILD)/synth.vars,'$(TOP_SYNTH_LIBS)' '$(DONT_USE_SYNTH)' '$(TOP_RTL)' 'SLICE_TYPICAL_ONLY=$(SLICE_TYPICAL_ONLY)'))
 $(eval $(call top_values,$(TOP_BUILD)/layout.vars,'$(TOP_LIBS_SLOW)' '$(TOP_CELL_LEFS)' '$(DONT_USE_LAYOUT)' '$(TOP_NETLIST)'))
 
 # synthesis, with the slices as macros of their timing model
@@ -55,7 +58,7 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth.inputs
 	@mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/logs
 	@echo 'top synthesis'
 	@SYNTH_TOP=$(TOP) SYNTH_FILES='$(TOP_RTL)' SYNTH_PARAMETERS= \
-	SYNTH_SDC=$(TOP_SDC) SYNTH_LIBS='$(TOP_LIBS_SLOW)' SYNTH_DONT_USE='$(DONT_USE_SYNTH)' \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_LIBS='$(TOP_SYNTH_LIBS)' SYNTH_DONT_USE='$(DONT_USE_SYNTH)' \
 	SYNTH_RESULTS=$(TOP_BUILD)/synth SYNTH_REPORTS=$(TOP_BUILD)/synth/reports SYNTH_THREADS=4 \
 	SLICE_TYPICAL_ONLY=$(SLICE_TYPICAL_ONLY) \
 	$(call SYNTH_RUN,$(TOP_BUILD)/synth) > $(TOP_BUILD)/logs/1_synth.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/1_synth.log; false)
@@ -127,29 +130,35 @@ top-routed-picture: $(TOP_BUILD)/$(TOP)_routed.png
 
 # clock tree and routing, timed at the slow and the fast corner
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/iommu_slice_fast.lib
-TOP_LIBS_FAST = $(call kit_libs,FF,$(VT)) $(SLICE_LIB_FAST)
+TOP_LIBS_FAST = $(call kit_libs,FF,$(TOP_VT)) $(SLICE_LIB_FAST)
 TOP_LATE_ENV = $(TOP_ENV) LIBS_FAST='$(TOP_LIBS_FAST)' THREADS=6
 top_late_stage = $(TOP_LATE_ENV) $(call PNR_RUN,$(TOP_FLOW)/$(1).tcl,$(TOP_BUILD)/logs/$(1).log)
 
 $(eval $(call top_values,$(TOP_BUILD)/late.vars,'$(TOP_LIBS_FAST)'))
 
-$(eval $(call top_stamp,$(TOP_BUILD)/cts.inputs,$(TOP_BUILD)/6_placed.odb $(SLICE_LIB_FAST) $(TOP_FLOW)/cts.tcl $(TOP_COMMON) $(TOP_BUILD)/late.vars))
+$(eval $(call top_stamp,$(TOP_BUILD)/cts.inputs,$(TOP_BUILD)/6_placed.odb $(SLICE_LIB_FAST) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/timing.tcl $(TOP_COMMON) $(TOP_BUILD)/late.vars))
 $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/cts.inputs
 	@echo 'top clock tree'
 	@$(call top_late_stage,cts)
 	@cat $(TOP_BUILD)/reports/cts_summary.txt
 
-$(eval $(call top_stamp,$(TOP_BUILD)/route.inputs,$(TOP_BUILD)/7_cts.odb $(TOP_FLOW)/route.tcl $(TOP_COMMON) $(TOP_BUILD)/late.vars))
+$(eval $(call top_stamp,$(TOP_BUILD)/route.inputs,$(TOP_BUILD)/7_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/timing.tcl $(TOP_COMMON) $(TOP_BUILD)/late.vars))
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/route.inputs
 	@echo 'top route'
 	@$(call top_late_stage,route)
 	@cat $(TOP_BUILD)/reports/routed_summary.txt
-$(TOP_BUILD)/final/$(TOP).def: $(TOP_BUILD)/8_route.odb ;
+# fixes on the routed wires: the clock trim and the north ports' hold delay
+$(eval $(call top_stamp,$(TOP_BUILD)/eco.inputs,$(TOP_BUILD)/8_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/timing.tcl $(TOP_COMMON) $(TOP_BUILD)/late.vars))
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/eco.inputs
+	@echo 'top eco'
+	@$(call top_late_stage,eco)
+	@cat $(TOP_BUILD)/reports/eco_summary.txt
+$(TOP_BUILD)/final/$(TOP).def: $(TOP_BUILD)/9_eco.odb ;
 
 # gds, the routed def merged with the cells' and the slice's layout
 # the kit ships no layout for the slice's sram, which stays an empty cell there
 SLICE_GDS ?= $(ROOT)/build/slice/final/iommu_slice.gds
-TOP_CELL_GDS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_suffix,$(vt))_220121a.gds) $(SLICE_GDS)
+TOP_CELL_GDS = $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_suffix,$(vt))_220121a.gds) $(SLICE_GDS)
 TOP_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE ?= python3
 $(eval $(call top_stamp,$(TOP_BUILD)/gds.inputs,$(TOP_BUILD)/final/$(TOP).def $(TOP_FLOW)/gds.py $(TOP_CELL_GDS) $(SLICE_LEF) $(TOP_LAYER_MAP) $(TOP_BUILD)/layout.vars))
@@ -162,5 +171,6 @@ $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/gds.inputs
 
 top-cts: $(TOP_BUILD)/7_cts.odb
 top-route: $(TOP_BUILD)/8_route.odb
+top-eco: $(TOP_BUILD)/9_eco.odb
 top-gds: $(TOP_BUILD)/final/$(TOP).gds
-.PHONY: top-cts top-route top-gds
+.PHONY: top-cts top-route top-eco top-gds

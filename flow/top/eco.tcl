@@ -1,0 +1,195 @@
+source $::env(FLOW_DIR)/session.tcl
+
+read_db $build/8_route.odb
+
+foreach library $::env(LIBS_FAST) {
+    if {$library ni $::env(LIBS_SLOW)} {
+        read_liberty $library
+    }
+}
+define_scene slow -liberty $::env(LIBS_SLOW)
+define_scene fast -liberty $::env(LIBS_FAST)
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/constrain.tcl
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+
+set reports $build/reports
+set block [ord::get_db_block]
+set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set slice_pins [get_pins [lmap slice $slices { expr {"[$slice getName]/clk"} }]]
+source $::env(FLOW_DIR)/top/timing.tcl
+source $reports/cts_delay_steps.tcl
+
+proc extracted {name} {
+    global build platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/reports/$name.spef
+    read_spef $build/reports/$name.spef
+}
+
+proc arrivals {clock} {
+    lmap scene {slow fast} { mean_clock_arrival $clock $scene }
+}
+
+proc net_of {pin} {
+    [ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins [escaped $pin]]]]
+}
+
+# the wires of the routed top
+extracted eco_start
+set touched {}
+set report [open $reports/eco_summary.txt w]
+global_route -start_incremental
+
+# clock trim
+# the delay chains were counted on estimated wires, so small buffers at each root are added or taken
+# out until the top's registers meet the slices' mean arrival on the routed wires
+set aim [lmap scene {slow fast} { slice_registers $scene }]
+foreach clock {clk cfg_clk} {
+    set chain [lsort [lmap inst [$block getInsts] {
+        expr {[string match ${clock}_delay* [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    set smalls [lmap name $chain { expr {[[[$block findInst $name] getMaster] getName] eq $cts(delay_trim) ? $name : [continue]} }]
+    set root {}
+    foreach name $chain {
+        foreach iterm [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && ![string match ${clock}_delay* [$load getName]]} {
+                set root $load
+            }
+        }
+    }
+    set before [arrivals $clock]
+    set gap [lmap want $aim now $before { expr {$want - $now} }]
+    set step [dict get $delay_steps $clock]
+    set best {}
+    for {set k [expr {-[llength $smalls]}]} {$k <= 8} {incr k} {
+        set miss [tcl::mathfunc::max {*}[lmap want $gap s $step { expr {abs($want - $k * $s)} }]]
+        if {![llength $best] || $miss < [lindex $best 0]} {
+            set best [list $miss $k]
+        }
+    }
+    set change [lindex $best 1]
+    for {set i 0} {$i < -$change} {incr i} {
+        set name [lindex $smalls $i]
+        lappend touched [[[[$block findInst $name] findITerm A] getNet] getName]
+        unset_dont_touch [get_cells [escaped $name]]
+        remove_buffers [escaped $name]
+    }
+    lassign [$root getLocation] x y
+    for {set i 0} {$i < $change} {incr i} {
+        set buffer [insert_buffer -buffer_cell $cts(delay_trim) -load_pins [get_pins [escaped "[$root getName]/A"]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${clock}_delay -net_name ${clock}_delay]
+        set_dont_touch $buffer
+        foreach pin {A Y} {
+            lappend touched [[net_of "[get_full_name $buffer]/$pin"] getName]
+        }
+    }
+    puts $report [format "%-7s trim %+d small buffers, aim %s ps, routed %s ps" $clock $change \
+        [lmap v $aim { format %.1f $v }] [lmap v $before { format %.1f $v }]]
+}
+
+# north ports
+# a port that misses setup gives up hold buffers that its hold slack covers, and one that misses hold
+# gets a delay cell in the strip under its pin while its setup allows
+set strip_top [[$block getDieArea] yMax]
+set strip_y [ord::dbu_to_microns [expr {[[[lindex $slices 0] getBBox] yMax] + ($strip_top - [[[lindex $slices 0] getBBox] yMax]) / 2}]]
+set removed 0
+set added 0
+foreach bterm [$block getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMax] < $strip_top || [$bterm getNet] eq "NULL"} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    lassign [strip_path $bterm] cells end
+    if {$end eq ""} continue
+    set pin [get_pins [escaped "[[$end getInst] getName]/[[$end getMTerm] getName]"]]
+    set check [expr {$input ? $pin : [get_ports [escaped [$bterm getName]]]}]
+    foreach inst $cells {
+        if {[get_property $check slack_max] >= 0} break
+        if {![string match hold* [$inst getName]]} continue
+        set name [escaped [$inst getName]]
+        set delay [expr {[pin_arrival [get_pins $name/Y] fast] - [pin_arrival [get_pins $name/A] fast]}]
+        if {[get_property $check slack_min] - $delay < $eco(hold_margin)} continue
+        lappend touched [[[$inst findITerm A] getNet] getName]
+        remove_buffers $name
+        incr removed
+    }
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    while {[get_property $check slack_min] < $eco(hold_margin) && [get_property $check slack_max] > $eco(setup_margin)} {
+        if {$input} {
+            set loads $pin
+        } else {
+            set loads [get_pins [escaped "[[lindex $cells end] getName]/A"]]
+        }
+        set buffer [insert_buffer -buffer_cell $eco(hold_cell) -load_pins $loads -location [list $x $strip_y] \
+            -buffer_name eco_hold -net_name eco_hold]
+        foreach side {A Y} {
+            lappend touched [[net_of "[get_full_name $buffer]/$side"] getName]
+        }
+        incr added
+        lassign [strip_path $bterm] cells end
+    }
+}
+puts $report "north ports: $removed hold buffers taken out, $added delay cells added"
+
+# new cells only are legalized
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold* [$inst getName]] && ![string match *_delay* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# the touched nets are routed again
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+filler_placement $route(fillers)
+global_connect
+check_placement -verbose
+
+hook checks placement power_grid routed antennas clocked
+
+write_db $build/9_eco.odb
+write_def $build/9_eco.def
+file mkdir $build/final
+write_def $build/final/$design.def
+
+# timing on the routed wires after the trim
+extracted eco_final
+file copy -force $reports/eco_final.spef $build/final/$design.spef
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded > $reports/eco_setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded > $reports/eco_hold_fast.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+    set markers [llength [regexp -all -inline {violation type} [exec cat $reports/eco_drc.rpt]]]
+}
+puts $report "router markers $markers"
+foreach scene {slow fast} {
+    puts $report [format "%-5s setup %7.1f ps  tns %8.1f ps  hold %6.1f ps" $scene \
+        [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
+set aim [lmap scene {slow fast} { slice_registers $scene }]
+foreach clock {clk cfg_clk} {
+    puts $report [format "%-7s registers %s ps, slices' registers %s ps" $clock \
+        [lmap v [arrivals $clock] { format %.1f $v }] [lmap v $aim { format %.1f $v }]]
+}
+close $report
+puts [exec cat $reports/eco_summary.txt]

@@ -1,0 +1,104 @@
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+# clock arrival midway between early and late
+proc arrival {pin scene clock} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no rising arrival of $clock at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+# rising slew at a pin, the larger of early and late
+proc rising_slew {pin scene} {
+    with_output_to_variable text { report_slews -scenes $scene $pin }
+    if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising slew at [get_full_name $pin]"
+    }
+    expr {max($early, $late)}
+}
+
+# insertion delay of a slice view at the given clock slew, midway between its shortest and longest path
+proc view_latency {view slew} {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set start [string first {pin("clk")} $text]
+    set total 0.0
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind" $text $start]
+        if {$start < 0 || $at < 0} {
+            error "$view has no $kind on clk"
+        }
+        regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values
+        regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template] $text -> index
+        set index [split $index ,]
+        set values [split $values ,]
+        set i 0
+        while {$i < [llength $index] - 2 && [lindex $index $i+1] < $slew} {
+            incr i
+        }
+        lassign [lrange $index $i $i+1] x0 x1
+        lassign [lrange $values $i $i+1] y0 y1
+        set total [expr {$total + $y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+    expr {$total / 2}
+}
+set views [dict create slow [lsearch -inline $::env(LIBS_SLOW) *iommu_slice*] fast [lsearch -inline $::env(LIBS_FAST) *iommu_slice*]]
+
+# mean arrival at the slices' registers: the arrival at each slice pin and the view's insertion delay
+# at that pin's slew
+proc slice_registers {scene} {
+    global slice_pins views
+    set total 0.0
+    foreach pin $slice_pins {
+        set inside [view_latency [dict get $views $scene] [rising_slew $pin $scene]]
+        set total [expr {$total + [arrival $pin $scene clk] + $inside}]
+    }
+    expr {$total / [llength $slice_pins]}
+}
+
+
+# early arrival at a pin
+proc pin_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no arrival at [get_full_name $pin]"
+    }
+    return $early
+}
+
+# the cells between a north port and its slice pin, and that pin
+proc strip_path {bterm} {
+    set cells {}
+    set net [$bterm getNet]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    while 1 {
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+                set next $iterm
+            }
+        }
+        if {$next eq "" || [[[$next getInst] getMaster] isBlock]} {
+            return [list $cells $next]
+        }
+        set inst [$next getInst]
+        lappend cells $inst
+        set net [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+    }
+}
+
+
+# the spine chains planned at placement, held by dont_touch from setup repair
+proc spine_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+            lappend names [escaped [$net getName]]
+        }
+    }
+    get_nets $names
+}
