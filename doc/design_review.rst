@@ -157,3 +157,93 @@ The protocol models and the first placement found four more cases, each with its
      - serious
      - No reset path is bypassed. The reset synchronizers and reset registers are scan flops, and ``test_mode`` holds every clock gate open instead.
      - sign-off's crossings check on the final netlist
+
+Review of the port strip and the clock structure
+------------------------------------------------
+
+The north port strip and the new clock structure changed the top's floorplan and clocking, so the plan's Top outline, Clock structure and Port budgets sections were reviewed again against the requirements alone, with the same rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The plan did not say what the top's port delays count from. Counted from the clock port, ``out_*`` would reach the port at 503 + 470 + 50 = 1,023 ps against 1,000 - 30 - 450 = 520 ps, since the slices' registers stand 503 ps after the port at SS and 317 ps at FF.
+     - serious
+     - Every port delay counts from the mean arrival at the top's own registers, through a reference pin chosen at each corner once the tree is built, as the slice's delays count from its own registers. The Port budgets section says so.
+     - sign-off's slack check in both modes at SS and FF
+   * - T2
+     - The spine can leave the walker on M2, where the farthest slice misses its 650 ps budget by 169 ps, and the route to slices 0 and 7 is 633 to 646 um rather than 620 um.
+     - moderate
+     - The spine buses get a planned repeater every 100 um from their driver to their farthest pin before repair, and the router takes them on the layers it finds free. The route lengths are corrected in the plan.
+     - the top's routed timing and sign-off's slack check; flat timing
+   * - T3
+     - North-port setup at SS has no allowance for the on-chip variation of the two 500 ps clock paths (18 ps on ``out_*``) or for hold delay in the strip, which at the slow corner costs 2.7 times its delay at FF.
+     - moderate
+     - Hold delay on the north ports is judged on the routed wires only, where a port that misses setup gives up hold buffers that its hold slack covers, and one that misses hold gets a delay cell in the strip while setup allows.
+     - the top's fix stage on the routed wires; sign-off's slack check
+   * - T4
+     - The delay chains were matched on placement estimates. A trunk estimated on other layers than it routes on arrives 30 to 65 ps apart at SS, and the chain does not follow.
+     - moderate
+     - A fix stage on the routed wires trims each chain by small buffers at its root until the top's registers meet the slices' mean arrival at both corners.
+     - the fix stage's summary; clock report
+   * - T5
+     - ``clk`` and ``cfg_clk`` were 19 ps apart at FF (312 and 331 ps), which hold between the two domains pays for.
+     - minor
+     - The trim on the routed wires aims both clocks at the slices' mean at both corners, and hold repair covers what is left.
+     - sign-off's slack check; clock report
+   * - T6
+     - ``scan_en`` and ``test_mode`` cannot cross 563 um from the notch to slices 0 and 7 within a 200 ps budget.
+     - minor
+     - None needed: both are held by case analysis in every mode that sign-off times, and their trees are built and repaired with the test ports free.
+     - sign-off's constrained and slack checks
+   * - T7
+     - The walker region's density rested on the old 15,000-cell estimate; at 19,000 cells it is 69%, not 55%.
+     - minor
+     - The spine registers and repeaters stand in the spine band beside the walker, so the band and not the walker region takes the growth. The plan gives the measured figure.
+     - the placed layout's region report
+
+Review of the engineering change
+--------------------------------
+
+The engineering change, which drops a prefetch fill that returns after an invalidation, changed the rules of the slice's predictor at the clearing edge. The Interface specification's Prefetch and Invalidation paragraphs and its section Prefetch fills after an invalidation were reviewed again against the requirements and the plan, with the same rules. In E1 and E2 the patched slice already did what the fix states, so only the specification changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The specification did not say what the clearing edge does to the prefetch outstanding and late flags. Stream 0 sends prefetch P1, and a kind-all command clears at edge 110. Had that edge cleared the outstanding flag, the stream could send P2 at edge 115 while P1 is out. P1's late fill is discarded at edge 130 and clears both flags, so a by-page command that clears at edge 140 leaves P2 unmarked, and its descriptor, read before that command, is installed after INV_DONE.
+     - serious
+     - Forgetting a stream's entry covers the entry, its sent flag and a prefetch asked for but not sent, and never the outstanding flag. That flag clears only at the fill's turn in the fill queue or when the fill is dropped as a held fill. Each clearing edge sets the late flag of every stream with a prefetch outstanding and no held prefetch fill, and a prefetch sent at the clearing edge is not late.
+     - testbench run late_prefetch (no second prefetch for a kept entry, one after the fill's turn, fills released after INV_DONE and after a second command); ``make model``, runs messages_eco and pipeline_eco
+   * - E2
+     - A late prefetch fill is still held in the slice at the clearing edge of a second command and is dropped there as a held fill. Had the late flag outlived the drop, the stream's next prefetch after a kind-all command would have been dropped too.
+     - minor
+     - The late flag clears at every edge at which the outstanding flag clears, and a held prefetch fill stops the clearing edge from setting it.
+     - testbench run late_prefetch (fills released after a second command). The protocol models do not cover it, because both keep their late flag when a clear drops a held late fill.
+   * - E3
+     - A prefetch counted as sent where ``miss_valid`` rises. A demand miss at edge 50 and a prefetch at edge 51 keep ``miss_valid`` high, so that prefetch had no sending edge to place against a clearing edge.
+     - minor
+     - A prefetch is sent at the edge after which ``miss_valid`` is high with ``miss_kind`` = 1, and each cycle in which ``miss_valid`` is high is one miss.
+     - testbench run late_prefetch, which places each prefetch by its release edge rather than at the miss port
+   * - E4
+     - The rule for the turn of a late fill was not a sentence ("discarded as a prefetch fill with ``fill_fault`` is"), so the edge at which the flags clear could not be read from it.
+     - minor
+     - A late fill takes its turn in arrival order and installs nothing, as a fill with ``fill_fault`` installs nothing, and both flags clear at that edge.
+     - testbench run late_prefetch; ``make model``, runs messages_eco and pipeline_eco
+   * - E5
+     - ``ctl_prefetch`` was called static, but PREFETCH_ENABLE can be written while the core runs. Where it falls with a prefetch outstanding or asked for, the specification left open whether the prefetch is sent and its fill installed.
+     - minor
+     - ``ctl_prefetch`` can change at any time and only decides whether a range hit asks for a prefetch. A prefetch already asked for is still sent, and every prefetch fill follows the same rules whatever its value.
+     - testbench runs that clear PREFETCH_ENABLE while prefetch reads are out, before they change a descriptor. No run checks the install of such a fill.

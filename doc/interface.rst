@@ -118,14 +118,18 @@ inv_kind       in    2     0 all, 1 by descriptor index, 2 by page
 inv_index      in    12    descriptor index (by index)
 inv_set        in    7     TLB set, VPN[6:0] (by page)
 inv_ack        out   1     one cycle, once for each command, when the slice has drained it
-ctl_prefetch   in    1     stream predictors enabled (static)
+ctl_prefetch   in    1     stream predictors enabled, can change at any time
 ============== ===== ===== =====================================================
 
 Miss credits. After reset a slice holds two credits. Each miss, demand or prefetch, uses one, and each ``miss_credit`` pulse returns one. A slice sends no miss without a credit, so no miss is lost or repeated. The walker resets together with the slices, so both ends start with the same count.
 
 Demand misses. A slice keeps at most one demand miss outstanding for each stream, for the oldest request in the stream's replay queue. Each demand miss gets exactly one fill of kind 0 or 1 (with or without ``fill_fault``), unless an invalidation drops it in the slice (below).
 
-Prefetch. Each stream remembers the range entry of its last range hit. When a range hit of that stream has (VPN - base) >= (limit - base) - ((limit - base) >> 2), and ``ctl_prefetch`` is 1, and the stream has no prefetch outstanding and has sent none for this entry, the slice sends a prefetch miss with ``miss_index`` = the entry's descriptor index. The walker reads descriptor ``miss_index`` + 1 when that is below ``DESC_COUNT``, and answers with a fill of kind 2. Otherwise it reads nothing and answers with a fill of kind 2 and ``fill_fault``, so no index past the array (and no wrap of 4,095 + 1 to 0) is ever installed. The stream sends no other prefetch while one is outstanding. A prefetch fill with ``fill_fault`` is discarded, and so is a late one (Prefetch fills after an invalidation). The stream forgets its entry when that entry is replaced or invalidated.
+Prefetch. Each stream remembers the range entry of its last range hit, and whether it has sent a prefetch for that entry. When a range hit of that stream has (VPN - base) >= (limit - base) - ((limit - base) >> 2), and ``ctl_prefetch`` is 1, and the stream has no prefetch outstanding and has sent none for this entry, the stream asks for a prefetch miss with ``miss_index`` = the entry's descriptor index. The slice sends it once it holds a credit and no demand miss is waiting. A prefetch is sent at the edge after which ``miss_valid`` is high with ``miss_kind`` = 1 and ``miss_stream`` = the stream, and each cycle in which ``miss_valid`` is high is one miss, so misses can follow back to back. Until it is sent, the request follows the remembered entry. A range hit on another entry replaces it by that entry's request, or withdraws it where that hit asks for none. The walker reads descriptor ``miss_index`` + 1 when that is below ``DESC_COUNT``, and answers with a fill of kind 2. Otherwise it reads nothing and answers with a fill of kind 2 and ``fill_fault``, so no index past the array (and no wrap of 4,095 + 1 to 0) is ever installed.
+
+The stream's prefetch outstanding flag is set at the edge at which it sends a prefetch. It clears only at the edge at which that prefetch's fill takes its turn in the fill queue, or at a clearing edge that drops the fill as a held fill (Invalidation). The stream sends no other prefetch while the flag is set. A prefetch fill with ``fill_fault`` installs nothing at its turn, and neither does a late one (Prefetch fills after an invalidation). The stream forgets its entry and its sent flag when that entry is replaced or invalidated, and a prefetch that it has asked for and not yet sent is then withdrawn. Forgetting leaves the outstanding flag as it is.
+
+``ctl_prefetch`` can change at any time, since PREFETCH_ENABLE can be written while the core runs. It only decides whether a range hit asks for a prefetch. A prefetch asked for before it falls is still sent, and every prefetch fill is handled by the same rules whatever its value.
 
 Fills. Fills are installed in arrival order, one a cycle. A range fill (kind 0 or 2) is installed in the range cache unless a valid entry already holds its descriptor index. The victim is the lowest invalid entry, else the entry that a round-robin pointer gives. A page fill writes one TLB way, in a cycle in which no request reads the TLB. It waits for such a cycle for at most 8 cycles, and then takes one input cycle from every stream. The way is the lowest invalid one of the set, else the one that a round-robin pointer gives. Where two ways of a set hold one page, the lowest way is used. A demand fill with ``fill_fault`` retires the head of its stream's replay queue with ``out_fault``. After a demand fill the stream's replay queue is replayed ahead of new input.
 
@@ -137,37 +141,37 @@ Flow control of the streams. Each ``req_ready`` bit comes from a flop. A stream'
 
 Invalidation. The slice registers ``inv_*`` at its pin and applies the command at the next edge, the clearing edge:
 
-=============== =========================================================================================
+=============== ===================================================================================================
 kind            what the clearing edge clears
-=============== =========================================================================================
-all (0)         every range entry, every TLB entry and every predictor state
-by index (1)    the range entries and predictor states that hold ``inv_index``, and every TLB entry
+=============== ===================================================================================================
+all (0)         every range entry, every TLB entry and the remembered entry of every stream (Prefetch)
+by index (1)    the range entries and the remembered entries of the streams that hold ``inv_index``, and every TLB entry
 by page (2)     every way of the TLB set ``inv_set``
-=============== =========================================================================================
+=============== ===================================================================================================
 
-A by-index command clears every TLB entry because a changed range can cover pages that the TLB translates. The same clearing edge drops every fill that is held in the slice, including one registered at the pin at the edge before, and clears the outstanding flags (demand and prefetch) of the streams that those fills answer. Such a stream's replay queue then misses again. A fill and a clear at one edge: the clear wins. Requests that matched before the clearing edge were translated under the old entries. ``inv_ack`` pulses once no result translated before the clearing edge is left in the slice, that is, once each of them has been taken at ``out_*``.
+A by-index command clears every TLB entry because a changed range can cover pages that the TLB translates. The same clearing edge drops every fill that is held in the slice, including one registered at the pin at the edge before, and clears the outstanding flags (demand and prefetch) of the streams that those fills answer. No other outstanding flag changes at the clearing edge. Such a stream's replay queue then misses again. A fill and a clear at one edge: the clear wins. Requests that matched before the clearing edge were translated under the old entries. ``inv_ack`` pulses once no result translated before the clearing edge is left in the slice, that is, once each of them has been taken at ``out_*``.
 
 Prefetch fills after an invalidation (engineering change)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The walker does not mark prefetch lookups stale, so a prefetch fill can reach a slice after a clearing edge with a descriptor read before the command. The frozen slice installs such a fill. The engineering change replaces this behaviour, and the slice drops it. The walker, the pins and the fill bus are unchanged.
 
-A prefetch is late when its miss was sent (``miss_valid`` rising with ``miss_kind`` = 1) at an edge before the clearing edge of a command, and its fill is registered at the pin at the clearing edge or later. Every command makes the prefetches then outstanding late: kind all, by index whatever ``inv_index`` is, and by page although it clears no range entry. The slice does not hold the index that each prefetch reads, and it cannot tell when the walker took the command, so it drops them all. A dropped prefetch costs one demand miss later.
+Each stream has a late flag beside its prefetch outstanding flag. At the clearing edge of every command, the late flag is set for each stream whose outstanding flag is set and whose prefetch fill is not held in the slice. This holds for kind all, for by index whatever ``inv_index`` is, and for by page although it clears no range entry. The slice does not hold the index that each prefetch reads, and it cannot tell when the walker took the command, so it marks them all. A prefetch sent at the clearing edge itself sets the outstanding flag and is not late. The late flag clears at every edge at which the outstanding flag clears and at a core reset, and at no other edge. A later command before the fill therefore leaves it set.
 
-With the clearing edge at edge *c*, a prefetch fill is handled as follows:
+A prefetch fill registered at the pin at an edge after which its stream's late flag is set is late. It takes its turn in the fill queue in arrival order like any other fill and installs nothing, as a fill with ``fill_fault`` installs nothing, and the stream's outstanding and late flags clear at that edge. Until then the stream sends no prefetch. A dropped prefetch costs one demand miss later. With the clearing edge at edge *c*, a prefetch fill is handled as follows:
 
-======================================================================= ==========================================================================
+======================================================================= ===========================================================================================
 prefetch fill                                                           outcome
-======================================================================= ==========================================================================
+======================================================================= ===========================================================================================
 installed at an edge before *c*                                         stays installed, unless the command clears its entry at edge *c*
-registered at the pin at edge *c* - 1 or earlier, and not yet installed dropped at edge *c* as a held fill (Invalidation), and the stream's prefetch outstanding flag clears at edge *c*
-registered at the pin at edge *c* or later, for a miss sent before *c*  late: dropped when its turn comes
+registered at the pin at edge *c* - 1 or earlier, and not yet installed dropped at edge *c* as a held fill (Invalidation), and the outstanding flag clears with no late flag set
+registered at the pin at edge *c* or later, for a miss sent before *c*  late, and installs nothing at its turn
 for a miss sent at edge *c* or later                                    installed as usual
-======================================================================= ==========================================================================
+======================================================================= ===========================================================================================
 
-A fill registered at the pin at the same edge as the command (edge *c* - 1) is therefore a held fill, and one registered at the clearing edge itself is late. A late fill takes its turn in arrival order like any other fill. At that edge it is discarded as a prefetch fill with ``fill_fault`` is, and the stream's prefetch outstanding flag clears. Until then the stream sends no prefetch. A later command changes nothing for a prefetch that is already late, and a late fill that is held in the slice at a later clearing edge is dropped there as a held fill. A core reset clears the late state with the rest of the predictor.
+A fill registered at the pin at the same edge as the command (edge *c* - 1) is therefore a held fill, and one registered at the clearing edge itself is late. A late fill that is still held in the slice at the clearing edge of a later command is dropped there as a held fill. Both flags then clear and no late flag is set, so the next prefetch of the stream is installed as usual.
 
-After the drop the stream follows the rules of Prefetch. After a command of kind all, or by index of the stream's remembered entry, the stream has forgotten its entry, so a range hit in the last quarter of a range after the drop sends a new prefetch. After any other command the stream keeps its entry, for which it has already sent a prefetch, and sends none again. A request of the stream in the next range then misses, unless another fill has installed that range, and its demand fill reads the descriptor after the command.
+After the drop the stream follows the rules of Prefetch, in which the late prefetch counts as sent for the entry that sent it. A stream that forgot its entry at the command (kind all, or by index of that entry) sends a new prefetch at its next range hit in the last quarter of a range. A stream that kept its entry sends none again for that entry. A request of the stream in the next range then misses, unless another fill has installed that range, and its demand fill reads the descriptor after the command.
 
 Demand fills, every other effect of the clearing edge, the invalidation bound and the ``inv_ack`` rule are unchanged. ``inv_ack`` does not wait for a late fill, which can arrive after INV_DONE is set.
 
@@ -327,7 +331,7 @@ two streams of one slice miss on one page or one descriptor     each gets its ow
 two slices miss on one page or one descriptor                   independent lookups and fills, in any order
 a prefetch and a demand miss for one descriptor                 both are served; whichever fill arrives second finds the index cached and is not installed
 an invalidation and a fill for one entry                        a fill installed before the clearing edge is cleared by it; a fill held in the slice at the clearing edge is dropped and its stream misses again; a demand lookup that the command makes stale starts again in the walker
-an invalidation and an outstanding prefetch                     the prefetch's fill is dropped, whether it is held in the slice at the clearing edge or arrives later (Prefetch fills after an invalidation)
+an invalidation and an outstanding prefetch                     the prefetch's fill is dropped, whether it is held in the slice at the clearing edge or arrives later, and the stream sends no other prefetch before the drop (Prefetch fills after an invalidation)
 an invalidation and a request on one entry                      a request accepted at or after edge 3 uses the new state; one accepted before may use the old one, and is drained before ``inv_ack``
 two invalidation commands                                       the second is refused with SLVERR while the first is busy
 a configuration write and a read of one register                a read whose address handshake is at the write edge or earlier returns the old value, and a later one the new value

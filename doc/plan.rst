@@ -261,7 +261,7 @@ SLVT cells are at most 28% of the cells at each level.
 Port budgets
 ------------
 
-The slice is closed alone against budgets at its ports. Three features of the floorplan and the clock structure make one set of budgets hold at all eight positions. The slices are all placed R0 at one height under one port strip, so the DMA ports of each slice lie the same 4.3 um of strip below their top ports on the north edge, with the same port buffer between. The clock trunk reaches every slice's clock pin through the same buffers and wire length, and the top's own registers are delayed to the slices' mean register arrival, so a delay counted from the mean arrival at the top is counted from the same instant inside every slice. The spine ports are registered at both ends, so their budget is set by the farthest slice and a nearer slice has more margin. Delays count from the mean clock arrival at the registers, and all minimum delays are 0.
+The slice is closed alone against budgets at its ports. Three features of the floorplan and the clock structure make one set of budgets hold at all eight positions. The slices are all placed R0 at one height under one port strip, so the DMA ports of each slice lie the same 4.3 um of strip below their top ports on the north edge, with the same port buffer between. The clock trunk reaches every slice's clock pin through the same buffers and wire length, and the top's own registers are delayed to the slices' mean register arrival, so a delay counted from the mean arrival at the top is counted from the same instant inside every slice. The spine ports are registered at both ends, so their budget is set by the farthest slice and a nearer slice has more margin. At each level the delays count from the mean clock arrival at that level's own registers, not from the clock port: once the tree is built, the constraints name as reference the register closest to that mean at each corner. All minimum delays are 0.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +306,7 @@ The zero minimum delays hold at the slice because of the balanced clocks. A requ
 
 A spine crossing is one path from a flop at the walker to a flop at the slice pin, or back. Its 1,000 ps are shared as 650 ps for the walker's flop and the wire, and 350 ps for the slice. The slice's timing run takes the 30 ps uncertainty out of its share, which leaves 320 ps for an input buffer and setup, or for a clock-to-output and an output buffer.
 
-The farthest slices are 0 and 7. The walker's centre lies at x = 697 um, and slice 0's spine pins at the centre of its south edge lie at about x = 79 um, so the route runs about 618 um along the spine and a few um up to the pins, about 620 um of repeated wire. Slices 1, 2 and 3 are 158, 316 and 474 um nearer. The delay below is estimated from the layer resistance and capacitance used by the flow for ASAP7 and the kit's slow-corner tables for BUFx12f (about 31 ps plus 0.56 ps/fF, 2.2 fF input), with a repeater every 150 um.
+The farthest slices are 0 and 7. The notch's centre lies at x = 709.94 um, and the spine pins at the centre of slice 0's south edge at x = 76.68 um, so the route runs about 633 um along the spine and a few um up to the pins, about 640 um of repeated wire. Slices 1, 2 and 3 are 161, 322 and 484 um nearer. Each spine bus gets a repeater every 100 um from its driver towards its farthest pin before repair. On M2 (46 ohm/um) the far slice would miss its budget, so the layers are the router's choice and the routed timing of the spine is the check. The delay below is estimated from the layer resistance and capacitance used by the flow for ASAP7 and the kit's slow-corner tables for BUFx12f (about 31 ps plus 0.56 ps/fF, 2.2 fF input), with a repeater every 150 um.
 
 =========== =========== ============ ============= =============== ============== ===========
 layer       ohm/um      fF/um        per 150 um    620 um with 5%  with the flop  margin
