@@ -1069,11 +1069,15 @@ def check_layers(layout, macros, rules):
     found = 0
     settings_path = section(rules, "settings")
     settings = read_settings(settings_path)
+    # arrays that the scripts fill themselves are not settings
+    arrays = {name.split("(")[0] for name in settings}
     for path in script_files(rules, "layers"):
         for number, line in enumerate(Path(path).read_text().splitlines(), 1):
             text = line.split("#", 1)[0]
             where = f"{os.path.relpath(path, ROOT)}:{number}"
             for name in re.findall(r"\$(\w+\(\w+\))", text):
+                if name.split("(")[0] not in arrays:
+                    continue
                 if name not in settings:
                     raise Unreadable(f"{where}: ${name} is not in the settings {settings_path}")
                 text = text.replace(f"${name}", settings[name])
