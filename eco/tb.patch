@@ -265,12 +265,3 @@
  
  Review findings
  ---------------
-@@ -106,8 +109,3 @@
- replay queue slot 0 write         with ``push`` stuck at 1, slot 0 is written in every cycle in which the tail points at it, but slot 0 then holds a request only when all eight slots are full, and a queue never holds more than the six requests taken up to its stream's first miss
- P0 slot number hold               with bit 2 of ``p0_slot`` cleared in cycles without a load, the changed value stands only while P0 holds no request (``p0_valid`` is 0), and the slot number is read only with a valid request at P3
- ================================= ===========================================================================================================================================================================================================================
--
--Floorplan cases
-----------------
--
--``floorplan_bad/cases.toml`` lists the bad inputs of the floorplan and scan check, each with the rules that must fail on it. ``floorplan_bad/make_cases.py`` writes each case as an edited copy of a level's placed layout or of its rules file, and ``scripts/test_check_floorplan.sh`` runs the check on every case. The placed top has no port buffers yet. The strip cases that need them start from a copy with a port buffer in the middle row of the strip under every north-edge pin, and a hold buffer one row lower on ``req_vaddr[1]`` and ``out_valid[3]``.
