@@ -15,3 +15,8 @@ proc hook_tree_options {max_skew max_slew} {
 proc hook_repair_options {} {
     return [list -case_ports]
 }
+
+# the router's timing-driven placer spreads registers along long late paths unless told not to
+proc hook_place_options {} {
+    return [list -skip_register_spreading]
+}
