@@ -23,13 +23,19 @@ step() {
   fi
 }
 
+# SIGNOFF_RECORD=1 renews the recorded figures of the frozen levels after a change that moves them
+record=()
+if [ -n "${SIGNOFF_RECORD:-}" ]; then
+  record=(--record)
+fi
+
 # layouts
 step slice_gds make -f flow/slice.mk slice-gds slice-views
 step top_gds make -f flow/top/top.mk top-gds
 
 # sign-off of each level, the slice first, since the top's levels check reads its run
-step slice_signoff signoff run signoff/iommu_slice.toml --out build/signoff/iommu_slice -j 8
-step top_signoff signoff run signoff/iommu_top.toml --out build/signoff/iommu_top -j 8
+step slice_signoff signoff run signoff/iommu_slice.toml --out build/signoff/iommu_slice -j 8 "${record[@]}"
+step top_signoff signoff run signoff/iommu_top.toml --out build/signoff/iommu_top -j 8 "${record[@]}"
 
 # the project's own checks
 step scan_shift make -f flow/dft.mk scan-shift
@@ -43,6 +49,20 @@ step utilization python3 scripts/measure_utilization.py scripts/floorplan/iommu_
 step channels python3 scripts/measure_channels.py scripts/floorplan/iommu_top.toml
 step slvt_slice python3 scripts/measure_slvt.py scripts/floorplan/iommu_slice.toml
 step slvt_top python3 scripts/measure_slvt.py scripts/floorplan/iommu_top.toml
+
+# the change on the closed slice, and the top closed again with the changed slice
+step eco_sources make -f flow/eco.mk eco-sources
+step eco_designs python3 flow/eco/design_json.py --check
+step slice_eco make -f flow/eco.mk eco
+step slice_eco_test make -f flow/eco.mk eco-test
+step slice_eco_signoff signoff run signoff/iommu_slice_eco.toml --out build/eco/signoff/iommu_slice_eco -j 8
+step top_eco make -f flow/eco_top.mk eco-top
+step top_eco_signoff signoff run signoff/iommu_top_eco.toml --out build/eco/signoff/iommu_top_eco -j 8
+
+# the project's checks across both levels of the changed pair
+step eco_flat_timing make -f flow/eco_top.mk eco-flat-timing
+step eco_clock_report make -f flow/eco_top.mk eco-clock-report
+step eco_ir_sum make -f flow/eco_top.mk eco-ir-sum
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"

@@ -56,6 +56,19 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers $buffered, [llength $strip_buffers] of them in the port strip"
 
+# reset delay
+foreach port $ports(resets) {
+    set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    set net [[$buffer findITerm Y] getNet]
+    set load [lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    for {set i 0} {$i < $ports(reset_delay_count)} {incr i} {
+        set buffer [insert_buffer -buffer_cell $ports(reset_delay) -load_pins [get_pins [escaped "[[$load getInst] getName]/[[$load getMTerm] getName]"]] \
+            -buffer_name reset_delay -net_name reset_delay]
+        set_dont_touch $buffer
+    }
+}
+set_dont_touch [get_cells port_buffer*]
+
 # the north ports' nets, on both sides of their buffers
 # with the clocks balanced, a north port meets the slice's hold arc with its buffer alone and has little
 # setup to spare for more, so hold repair leaves these nets alone

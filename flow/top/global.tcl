@@ -6,8 +6,9 @@ source $::env(FLOW_DIR)/constrain.tcl
 # the slices block M1 to M6, so only M7 crosses them
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 # the placer would buffer the spine buses in cells of every size, so it leaves the netlist alone and the
-# resize stage plans their repeaters
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $place(density)
+# resize stage plans their repeaters; it would also spread the spine's registers along the buses, but the
+# walker's registers drive the slices of both rows and belong beside it
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place(density) {*}[hook place_options]
 
 hook checks clocked timed
 

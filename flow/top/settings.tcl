@@ -54,6 +54,11 @@ set place(repeater_hop) 100
 
 # port buffers
 set ports(buffer) BUFx4_ASAP7_75t_R
+# the resets are data to their first synchronizer stage in shift mode, where that stage wants about 60 ps
+# at FF and 85 ps at SS beyond the port buffer, so each gets a fixed chain of small buffers
+set ports(resets) {rst_n cfg_rst_n}
+set ports(reset_delay) BUFx2_ASAP7_75t_R
+set ports(reset_delay_count) 6
 
 # clock tree
 # clock wires are estimated on m5, which has about a third of the platform's default clock resistance
