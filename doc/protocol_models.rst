@@ -71,6 +71,7 @@ run                  states       time (s) result
 messages             5,121,129    172      pass
 messages, ECO        4,748,526    150      pass, with late prefetch fills dropped and checked
 pipeline             3,337,969    214      pass
+pipeline, ECO        3,321,812    220      pass, with late prefetch fills dropped, and a held late fill clearing the late flag with the outstanding one
 ==================== ============ ======== ======================================================
 
 Each counterexample below is run with its switch by ``model/run.sh`` and must fail with its named property, so each check is seen to fail.
@@ -90,7 +91,7 @@ switch                        property that fails                 testbench case
 false
 ============================= =================================== =============================================
 
-Late prefetch fill (known). The prefetch engine reads the old descriptor 1 for slice 1. Software changes descriptor 1 and invalidates all entries, both slices clear and acknowledge, and INV_BUSY falls. The prefetch fill then arrives and is installed with the old data, which is live after the command has completed. In the cycle model the prefetch fill reaches the pin at the clearing edge, is not dropped, and a later request of stream 0 to descriptor 1 leaves after ``inv_ack`` with the old translation. This is the base design as specified, in which prefetch lookups are not marked stale. The planned ECO sets a late flag for every prefetch outstanding at the clearing edge and drops the fill that answers it (``DROP_LATE_PREFETCH``), and the message model passes with it.
+Late prefetch fill (known). The prefetch engine reads the old descriptor 1 for slice 1. Software changes descriptor 1 and invalidates all entries, both slices clear and acknowledge, and INV_BUSY falls. The prefetch fill then arrives and is installed with the old data, which is live after the command has completed. In the cycle model the prefetch fill reaches the pin at the clearing edge, is not dropped, and a later request of stream 0 to descriptor 1 leaves after ``inv_ack`` with the old translation. This is the base design as specified, in which prefetch lookups are not marked stale. The engineering change sets a late flag for every prefetch outstanding at the clearing edge and drops the fill that answers it (``DROP_LATE_PREFETCH``), and both models pass with it. A fill that is held at a later clearing edge is dropped as a held fill, which clears the late flag with the outstanding one.
 
 Invalidation passing a fill. Slice 0 misses on the page and the walker sends a page fill built from the old entry. Software unmaps the page and invalidates all entries. If the invalidation reaches slice 0 ahead of the fill, slice 0 clears and acknowledges, and the fill is installed afterwards with the old mapping. The fill left the walker before the launch, so stale marking does not cover it. The spine must therefore give both buses the same latency. This is a requirement on the spine registers that the specification does not yet state.
 

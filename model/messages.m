@@ -416,6 +416,7 @@ ruleset s: slice_t; i: 0..SPINE_DEPTH-1 do
         expect_fill(s, spine[s][0].fill);
         if spine[s][0].fill.kind = FILL_PREFETCH then
           slice[s].prefetch_out := false;
+          slice[s].prefetch_late := false;
         else
           slice[s].demand_out := false;
         end;

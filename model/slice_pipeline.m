@@ -304,6 +304,7 @@ begin
     if i < held_count then
       if held[i].kind = FILL_PREFETCH then
         stream[held[i].stream].prefetch_out := false;
+        stream[held[i].stream].prefetch_late := false;
       else
         stream[held[i].stream].demand_out := false;
         start_replay(held[i].stream);
