@@ -43,9 +43,10 @@ scan-shift xcheck:
 flat-timing clock-report ir-sum:
 	$(MAKE) -f flow/flat.mk $@
 
-# the README's picture, from the routed top
-readme-picture: top-routed-picture
+# the pictures of the README and the plan, from the routed top and the routed slice
+readme-picture: top-routed-picture slice-routed-picture
 	convert build/top/iommu_top_routed.png -resize 1400x doc/images/iommu_top.png
+	convert build/slice/iommu_slice_routed.png -resize 700x -colors 128 doc/images/iommu_slice.png
 
 # every level to GDS, then sign-off and the project's own checks
 signoff:

@@ -187,6 +187,11 @@ south, centre                   ``miss_*``, ``fill_*``, ``inv_*``, ``inv_ack``, 
 
 The pins are on M3. The spine pins are spaced 0.288 um apart, so the 238 of them take about 69 um of the 114.6 um between the stacks.
 
+.. image:: images/iommu_slice.png
+   :alt: the routed slice, north at the top
+
+The picture shows the routed slice of run slice-signoff-1, drawn by ``make readme-picture``: the SRAM stacks in the south-west and south-east corners, the range cache in the centre band, and the spine pins along the middle of the south edge.
+
 Top outline
 ~~~~~~~~~~~
 

@@ -132,6 +132,11 @@ $(SLICE_BUILD)/$(SLICE)_placed.png: $(SLICE_BUILD)/picture.inputs
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' PICTURE_DEF=$(SLICE_BUILD)/7_placed.def PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(ROOT)/flow/picture.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1
 
+$(SLICE_BUILD)/$(SLICE)_routed.png: $(SLICE_BUILD)/final/$(SLICE).gds $(ROOT)/flow/picture.tcl
+	@echo 'routed picture'
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' PICTURE_DEF=$(SLICE_BUILD)/final/$(SLICE).def PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -exit $(ROOT)/flow/picture.tcl > $(SLICE_BUILD)/logs/picture_routed.log 2>&1
+
 # equivalence, placed netlist against the rtl
 SLICE_EQUIV := $(ROOT)/build/equiv/slice
 $(eval $(call stamp,$(SLICE_EQUIV).inputs,$(SLICE_BUILD)/5_global.odb $(SLICE_RTL) $(SLICE_BUILD)/synth.vars $(EQUIV_SCRIPT)))
@@ -161,9 +166,10 @@ slice-route: $(SLICE_BUILD)/9_route.odb
 slice-gds: $(SLICE_BUILD)/final/$(SLICE).gds
 slice-views: $(SLICE_BUILD)/views/$(SLICE)_slow.lib
 slice-picture: $(SLICE_BUILD)/$(SLICE)_placed.png
+slice-routed-picture: $(SLICE_BUILD)/$(SLICE)_routed.png
 
 slice-early: $(SLICE_BUILD)/7_placed.odb
 	cd $(ROOT) && signoff run signoff/$(SLICE).toml --early $(SLICE_BUILD)/7_placed.def
 
 .PHONY: slice-synth slice-floorplan slice-taps slice-power slice-global slice-spares slice-place \
-  slice-report slice-cts slice-route slice-gds slice-views slice-picture slice-early
+  slice-report slice-cts slice-route slice-gds slice-views slice-picture slice-routed-picture slice-early

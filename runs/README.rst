@@ -15,8 +15,11 @@ slice-route-3          routing, growth 1.29                    +24.7          0 
 slice-signoff-1        sign-off, SIGNOFF PASS                  +34.7          0         +10.9    0         0         151.20 x 75.60 um        slice_signoff_1.rst
 top-route-1            sign-off, SIGNOFF FAIL                  -4.9           -6.6      -89.8    0         0         1419.88 x 113.94 um      top_route_1.rst
 signoff-all-1          make signoff, top SIGNOFF OPEN          -4.9           -6.6      -89.8    0         0         1419.88 x 113.94 um      signoff_all_1.rst
+top-ir-1               sign-off ir on the new grid             \-             \-        \-       \-        \-        1419.88 x 113.94 um      top_ir_1.rst
+top-route-2            fix stage on the routed top, flow       +9.5           0         +1.2     0         642 (3)   1419.88 x 118.26 um      top_route_2.rst
+slice-eco-1            ECO sign-off, SIGNOFF PASS              +34.7          0         +11.0    \-        0         151.20 x 75.60 um        slice_eco_1.rst
 ====================== ======================================= ============== ========= ======== ========= ========= ======================== ============================
 
-(1) Ideal clocks, before hold repair. (2) Trial global route at placement.
+(1) Ideal clocks, before hold repair. (2) Trial global route at placement. (3) All at the notch walls' pins, each of which touches the notch's obstruction at the die's edge; sign-off's own routing check finds none.
 
 The testbench's first runs are recorded in bench_first_runs.rst.
