@@ -53,3 +53,11 @@ signoff:
 	bash scripts/signoff_all.sh
 
 .PHONY: ci bench model designs check-floorplan test-check-floorplan scan-shift xcheck flat-timing clock-report ir-sum readme-picture signoff
+
+# the change of the slice and the top closed again with it
+include flow/eco_top.mk
+
+eco: eco-top
+
+# the hand-off views of both levels
+include flow/handoff.mk

@@ -1,25 +1,85 @@
 Integration notes
 =================
 
-The IOMMU range-translation subsystem is delivered to chip integration as one hard macro, ``iommu_top``, which contains eight instances of the hardened translation slice ``iommu_slice``. The chip places four of these macros, one for each pair of HBM3 stacks, each with its notch around the NoC router and HBM controller that it serves. What is seen at the ports and registers is specified in the Interface specification, and the structure, floorplan and budgets are derived in the Design plan.
+The IOMMU range-translation subsystem is delivered to chip integration as one hard macro, ``iommu_top``, which contains eight instances of the hardened translation slice ``iommu_slice``. The chip places four of these macros, one for each pair of HBM3 stacks, each with its notch around the NoC router and HBM controller that it serves. What is seen at the ports and registers is specified in the Interface specification, and the structure, floorplan and budgets are derived in the Design plan. The views described here are those after the slice's engineering change, which drops a prefetch fill that returns after an invalidation.
 
 Hand-off views
 --------------
 
-============== =============================================== ===============================================
-view           ``iommu_slice``                                 ``iommu_top``
-============== =============================================== ===============================================
-GDS            layout                                          layout, with the eight slices merged in
-LEF            abstract                                        abstract
-Liberty        slow, typical and fast                          slow, typical and fast
-netlist        routed Verilog netlist                          routed Verilog netlist of the top's own logic
-SPEF           slow (max RC), typical, fast (min RC)           slow (max RC), typical, fast (min RC)
-SDC            func and shift, with the port budgets           func and shift
-============== =============================================== ===============================================
+``make handoff`` builds both levels after the change through their own make targets and collects the views in ``build/handoff/``, with a README and a MANIFEST that gives the sha256 of every file.
 
-The slow corner is SS at 0.63 V and 100 C, the typical corner TT at 0.7 V and 25 C, and the fast corner FF at 0.77 V and 0 C. The slice's port budgets and the database of the slice's ECO are handed over with the views.
+=============================== ===================================================================
+file                            contents
+=============================== ===================================================================
+``iommu_top.gds``               the top, with the eight changed slices merged in
+``iommu_slice.gds``             the changed slice
+``iommu_slice.lef``             the slice's abstract, the same before and after the change
+``iommu_slice_slow.lib``        timing model at SS, 0.63 V, 100 C
+``iommu_slice_typical.lib``     timing model at TT, 0.70 V, 25 C
+``iommu_slice_fast.lib``        timing model at FF, 0.77 V, 0 C
+``iommu_slice.v``               routed netlist
+``iommu_slice.spef``            extracted parasitics, for every corner
+``iommu_slice.func.sdc``        functional mode
+``iommu_slice.shift.sdc``       scan shift mode
+``iommu_slice.views.sdc``       the functional constraints from which the timing models were written
+``iommu_slice_budgets.rst``     port budgets, generated from the sign-off configuration and the plan
+``iommu_slice_eco.odb``, .def   final database of the change
+=============================== ===================================================================
 
-One change to the slice is planned as an ECO once both levels close. A prefetch fill that returns after an invalidation will be dropped instead of installed. The slice's outline and pins do not change, so its LEF stays the same, and the other views of both levels are delivered again after the ECO.
+The kit has one set of extraction rules, so one SPEF serves the slow, typical and fast corners. The timing models are written without port drivers, because the top drives the slice pins with its own cells. The mode constraints read the sign-off command's helper ``/opt/signoff/sdc.tcl``, which counts every port delay from the mean clock arrival at the registers. The database opens only in the router that wrote it (see ``tools/README.rst``), and other tools read the DEF. The kit ships no layout for the SRAM ``fakeram7_128x64``, so it is an empty cell in both GDS files.
+
+Placement
+---------
+
+The top's die is the rectangle from (0, 0) to (1,419.876, 118.26) um with a notch from x = 639.9 to 779.922 um, whose floor lies at y = 38.34 um. The notch (140.02 x 79.92 um) is left for the NoC router and HBM controller, which the chip places in it. The slices stand in two rows of four under a port strip of 16 rows (4.32 um) along the north edge, with a spine band of 36.18 um along the south edge and the walker under the notch.
+
+========= ====================== =============
+instance  origin (um)            orientation
+========= ====================== =============
+u_slice_0 (1.080, 37.260)        R0
+u_slice_1 (162.288, 37.260)      R0
+u_slice_2 (323.496, 37.260)      R0
+u_slice_3 (484.704, 37.260)      R0
+u_slice_4 (783.936, 37.260)      R0
+u_slice_5 (945.144, 37.260)      R0
+u_slice_6 (1,106.352, 37.260)    R0
+u_slice_7 (1,267.524, 37.260)    R0
+========= ====================== =============
+
+Every slice is 151.20 x 75.60 um and stands R0 at the same height. The channels between the slices of a row are 10.008 um, and 9.972 um between slices 6 and 7, against a limit of 12 um. The power grid and the port budgets both rest on every slice being R0 at one height, so no slice can be mirrored or moved alone.
+
+Pins and layers
+---------------
+
+The slice's signal pins are on M3. North is its outer long edge and south the edge on the spine.
+
+=============== ============================================================= ======= =====================
+edge            pins                                                          count   x (um)
+=============== ============================================================= ======= =====================
+north           ``req_*``                                                     64      2.736 to 75.024
+north           ``out_*``                                                     58      76.140 to 139.572
+north           ``scan_in``, ``scan_out``                                     8       140.688 to 148.464
+south           ``miss_*``, ``fill_*``, ``inv_*``, ``inv_ack``,               205     53.136 to 111.888
+                ``ctl_prefetch``, ``clk``, ``rst_n``, ``test_mode``,
+                ``scan_en``, at a pitch of 0.288 um
+=============== ============================================================= ======= =====================
+
+``clk`` stands at x = 75.6 um, the middle of the south edge. The supply pins are the slice's M6 straps, 0.288 um wide and running from x = 2.16 to 149.1 um, 17 of VSS and 16 of VDD, 4.32 um apart on each net.
+
+The top's 1,361 ports sit on three edges:
+
+=================================== =========================================================================== ======= ======
+edge                                ports                                                                       count   layer
+=================================== =========================================================================== ======= ======
+north, above each slice             that slice's ``req_*``, ``out_*`` and scan chains 4\ *s* to 4\ *s* + 3      1,040   M3
+notch floor                         ``mem_*``, ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``,     214     M5
+                                    ``test_mode``, scan chains 32 to 35
+notch west wall                     AXI4-Lite write channels (``cfg_aw*``, ``cfg_w*``, ``cfg_b*``)              56      M4
+notch east wall                     AXI4-Lite read channels (``cfg_ar*``, ``cfg_r*``) and ``cfg_irq``           51      M4
+south, west and east edges          none                                                                        0       \-
+=================================== =========================================================================== ======= ======
+
+Each north port stands straight above the slice pin that it feeds, with its port buffer in the strip right under it. The clocks are at x = 684.876 um (``clk``) and 691.788 um (``cfg_clk``) on the notch floor. The slices route signals on M1 to M6 and the top on M1 to M7, over the slices on M7 only. M8 and M9 carry the power mesh, so the macro leaves no layer for chip signals over it.
 
 Clocks
 ------
@@ -31,7 +91,109 @@ port          func        shift       relation
 ``cfg_clk``   500 MHz     100 MHz     from the same source as ``clk``, for the AXI4-Lite port
 ============= =========== =========== ==============================================================
 
-In func mode each rising edge of ``cfg_clk`` must coincide with every second rising edge of ``clk`` at the macro's pins. In shift mode the two clocks are in phase. The phase of ``cfg_clk`` must be fixed by the way it is generated, not by the state of a divider after a reset. Paths between the clocks are timed as synchronous paths of one ``clk`` period, and the macro builds both trees to the same insertion delay from its pins, so any skew between the two pins is taken directly from those paths. The insertion delays will be given with the views.
+In func mode each rising edge of ``cfg_clk`` must coincide with every second rising edge of ``clk`` at the macro's pins. In shift mode the two clocks are in phase. The phase of ``cfg_clk`` must be fixed by the way it is generated, not by the state of a divider after a reset. Paths between the clocks are timed as synchronous paths of one ``clk`` period, and the macro builds both trees to the same insertion delay from its pins, so any skew between the two pins is taken directly from those paths.
+
+Slice insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice's timing models give its shortest and longest clock path from the ``clk`` pin as a function of the slew at the pin. The longest paths end at the SRAMs' clock pins.
+
+============ ============== ============== ============== ==============
+slew at pin  SS shortest    SS longest     FF shortest    FF longest
+============ ============== ============== ============== ==============
+0 ps         100.8 ps       190.9 ps       58.5 ps        106.4 ps
+10 ps        103.6 ps       193.7 ps       60.8 ps        108.7 ps
+20 ps        106.6 ps       196.7 ps       63.2 ps        111.1 ps
+40 ps        112.8 ps       202.7 ps       66.8 ps        114.6 ps
+============ ============== ============== ============== ==============
+
+The figures are those of the rising edge. The mean clock arrival at the slice's registers is taken midway between the two, which is about 149 ps at SS and 85 ps at FF at the slews that the top delivers. In the slice's own sign-off the mean clock latency is 187 ps at SS, with a skew of 17.8 ps. The change of the slice left its clock tree as it was, and the models before and after it give the same clock paths.
+
+Balance at the top
+~~~~~~~~~~~~~~~~~~
+
+The trunk of ``clk`` to the slices is an H-tree along the top rows of the spine band. A root buffer under the notch drives an arm to the middle of each row, each arm splits to the middle of each pair of slices, and each pair ends in a leaf buffer under each slice's pin. Every slice pin is reached through eight BUFx16f buffers and the same length of wire, so the eight pins see the same arrival and the same slew.
+
+The top's own registers on ``clk`` and on ``cfg_clk`` have balanced trees of their own, and each tree's root is delayed to the mean arrival at the slices' registers (the pin arrival plus the slice's insertion delay at the pin's slew). The delay is a chain between the clock port and the root: a buffer at the port, large buffers with 160 um of wire between them, whose mix of wire and cell delay follows the trunk's from SS to FF, and small buffers at the root. After routing, the chains are trimmed by small buffers at the root on extracted wires.
+
+===================================== ============= ============= =============================
+arrival, routed and trimmed           SS            FF            source
+===================================== ============= ============= =============================
+slice clock pins                      353 to 356 ps 232 to 235 ps H-tree, at the clock tree stage
+slice registers, mean                 498.9 ps      315.6 ps      pin arrival and the models
+``clk`` registers at the top, mean    495.0 ps      314.2 ps      tree and delay chain
+``cfg_clk`` registers, mean           498.9 ps      329.8 ps      tree and delay chain
+===================================== ============= ============= =============================
+
+These are the layout's own figures for the top routed with the changed slice's models. The port skew and clock skew that sign-off measures on the changed top, and the flat clock report across both levels, are to be measured.
+
+Port budgets
+------------
+
+The budgets below are the share of each cycle that is used outside the macro. They count from the mean clock arrival at the macro's registers, and all minimum delays are 0. Each input is taken as driven by a BUFx4_ASAP7_75t_R and each output as loaded with 4 fF.
+
+====================================== ============= ============== ============== =============================================
+ports                                  clock         input delay    output delay   notes
+====================================== ============= ============== ============== =============================================
+``req_*``                              ``clk``       400 ps         400 ps         DMA requests, and ``req_ready`` out
+``out_*``                              ``clk``       450 ps         450 ps         translated requests, and ``out_ready`` in
+``mem_*``                              ``clk``       350 ps         350 ps         AXI4 read port to the memory interconnect
+``cfg_*``                              ``cfg_clk``   900 ps         900 ps         AXI4-Lite port and ``cfg_irq``
+``scan_in``, ``scan_out``, ``scan_en`` ``clk``       200 ps         200 ps         20% of the period (chains 0 to 34)
+``scan_in[35]``, ``scan_out[35]``      ``cfg_clk``   400 ps         400 ps         20% of the period (chain 35)
+every port in shift                    both          2.0 ns         2.0 ns         20% of the 10 ns period
+``rst_n``, ``cfg_rst_n``               \-            \-             \-             asynchronous
+====================================== ============= ============== ============== =============================================
+
+``scan_en`` and ``test_mode`` are held at 0 in func mode, and ``test_mode`` is static in shift. The memory port issues one-beat reads of 16 bytes with IDs 0 to 4, holds ``mem_arvalid`` until its handshake, and takes the data of one ID in order (Interface specification, section Memory port).
+
+The slice is closed alone against one set of budgets at its ports, listed in full in the hand-off's budget table.
+
+=========================================================================== ========= ====================================================================
+slice ports                                                                 max delay derivation
+=========================================================================== ========= ====================================================================
+``req_*``                                                                   450 ps    top budget 400 ps, plus 50 ps for the port buffer in the strip and its wire
+``out_*``                                                                   500 ps    top budget 450 ps, plus 50 ps
+``miss_*``, ``fill_*``, ``inv_*``, ``inv_ack``, ``ctl_prefetch``, ``rst_n`` 650 ps    the walker's flop and the wire to the farthest slice
+``scan_*``, ``test_mode``                                                   200 ps    20% of the period in func
+every port in shift                                                         2.0 ns    20% of the 10 ns period
+=========================================================================== ========= ====================================================================
+
+One set holds at all eight positions for three reasons. Every slice stands R0 at one height under one port strip, so the DMA ports of each slice lie the same 4.3 um of strip below their top ports, with the same port buffer between. The trunk reaches every slice pin through the same buffers and wire, and the top's registers are delayed to the slices' mean register arrival, so a delay counted from the mean arrival at the top is counted from the same instant inside every slice. The spine ports are registered at both ends, so their budget is set by the farthest slices (0 and 7, about 640 um of repeated wire from the walker) and the nearer slices have more margin. The zero minimum delays hold because the clocks are balanced. The on-chip variation of the clock paths that the two levels do not share (5% of about 320 ps at FF) is covered by hold delay in the strip where the top's timing asks for it.
+
+The changed slice signs off against these budgets with +34.7 ps of setup at SS and +11.0 ps of hold at FF. The top, routed with the changed slice's models, reads +21.8 ps of setup at SS and +2.5 ps of hold at FF in its own reports. Flat timing across both levels after the change, which checks the budgets at all eight positions with the slice's extracted parasitics, is to be measured.
+
+Power
+-----
+
+The macro has one supply net, VDD, and its ground, VSS. The slice's M6 straps are its supply pins. Over each slice the top lays its own M7 straps, two of each net at the slice's middle and the rest at 10.8 um a rail, and an M8 mesh at the slices' rail pitch of 4.32 um, each 1.16 um strap over a slice rail of its own net. M9 carries 2.0 um straps at 6 um a rail. The mesh must be fed from a bump array with a pitch of 50 um on each rail, over the whole outline, with pads of 16 um. Under the notch the bumps move south of its floor.
+
+The static IR drop is held to 3% of the supply on each rail, measured from the bumps. The two levels' drops add, so the budget is shared out between them. The chip's drop up to the bumps is outside this budget.
+
+=============== ========== =============== ========================== =================================
+level           budget     at 0.7 V        measured                   source
+=============== ========== =============== ========================== =================================
+``iommu_slice`` 0.8%       5.6 mV          0.32% (2.23 mV)            sign-off of the changed slice
+``iommu_top``   2.2%       15.4 mV         0.97% VDD, 0.91% VSS       sign-off's ir check on the present grid, on an earlier routed top
+both            3%         21 mV           1.29% VDD, 1.23% VSS       sum of the two
+=============== ========== =============== ========================== =================================
+
+The top's drop on its final routed layout after the change is to be measured. The slice draws 26.2 mW in the testbench's workload run, with each SRAM taken at 3 mW. The top with its eight slices drew 216 mW in the sign-off of its first routed layout.
+
+Test
+----
+
+Scan is full scan, with one shift mode at 100 MHz on both clocks in phase, ``scan_en`` and ``test_mode`` at 1. There is no capture mode in the sign-off set. ``test_mode`` holds every clock gate open, and the clock gates take their test enable from ``scan_en``.
+
+=============== ======================================== =========== =========================
+top chains      registers                                clock       length
+=============== ======================================== =========== =========================
+4\ *s* + *k*    chain *k* of slice *s*                   ``clk``     1,736 to 1,738 flops
+32 to 34        the top's ``clk`` registers              ``clk``     2,117 to 2,118 flops
+35              the top's ``cfg_clk`` registers          ``cfg_clk`` 330 flops
+=============== ======================================== =========== =========================
+
+The slice's chains pass straight through the top from its north ports, and the top adds no flop to them. The four registers added by the change are not stitched into a chain. After scan shift both resets must be applied before functional use, since the reset synchronizers and reset registers are scan flops that the chains load like any other state.
 
 Resets
 ------
@@ -45,51 +207,16 @@ port            minimum length       last register reset at                 what
 ``cfg_rst_n``   4 ``cfg_clk`` cycles fourth ``cfg_clk`` edge                the configuration registers and the AXI4-Lite port
 =============== ==================== ====================================== ============================================================
 
-The latencies are counted from the first edge at which the synchronizer samples the new level, and they are the same for assertion and release. No port accepts a transfer while the logic behind it is in reset. Every ``req_ready`` bit, ``mem_arvalid`` and ``mem_rready`` are low while the core domain is in reset and for one cycle after, and the AXI4-Lite ready outputs are low during a configuration reset.
+The latencies are counted from the first edge at which the synchronizer samples the new level, and they are the same for assertion and release. No port accepts a transfer while the logic behind it is in reset. Every ``req_ready`` bit and ``mem_rready`` are low up to the sixth ``clk`` edge after ``rst_n`` is first sampled high, and the first transfer can be taken at the seventh. ``mem_arvalid`` can stay high for up to five cycles after ``rst_n`` falls, while the interconnect, which is reset by the pin itself, ignores it. The AXI4-Lite ready outputs are low during a configuration reset.
 
-The memory interconnect behind ``mem_*`` must be reset with ``rst_n``, so that no read is outstanding after a core reset, and the AXI4-Lite master must be reset with ``cfg_rst_n``. After scan shift both resets must be applied before functional use. What each reset does alone is given in the Interface specification, section Resets.
+The memory interconnect behind ``mem_*`` must be reset with ``rst_n``, so that no read is outstanding after a core reset, and the AXI4-Lite master must be reset with ``cfg_rst_n``. ``rst_n`` must stay low until the walker is held in reset, which is why it needs eight cycles. What each reset does alone is given in the Interface specification, section Resets.
 
-Port timing
------------
-
-The budgets below are the share of each cycle that is used outside the macro. They count from the mean clock arrival at the macro's port registers, and all minimum delays are 0. Each input is taken as driven by a BUFx4_ASAP7_75t_R and each output as loaded with 4 fF.
-
-====================================== ============= ============== ============== =============================================
-ports                                  clock         input delay    output delay   notes
-====================================== ============= ============== ============== =============================================
-``req_*``                              ``clk``       400 ps         400 ps         DMA requests, and ``req_ready`` out
-``out_*``                              ``clk``       450 ps         450 ps         translated requests, and ``out_ready`` in
-``mem_*``                              ``clk``       350 ps         350 ps         AXI4 read port to the memory interconnect
-``cfg_*``                              ``cfg_clk``   900 ps         900 ps         AXI4-Lite port and ``cfg_irq``
-``scan_in``, ``scan_out``, ``scan_en`` ``clk``       20%            20%            of the period, 200 ps in func (chains 0 to 34)
-``scan_in[35]``, ``scan_out[35]``      ``cfg_clk``   20%            20%            of the period, 400 ps in func (chain 35)
-every port in shift                    both          20%            20%            of the 10 ns period, 2.0 ns
-``rst_n``, ``cfg_rst_n``               \-            \-             \-             asynchronous
-====================================== ============= ============== ============== =============================================
-
-``scan_en`` and ``test_mode`` are held at 0 in func mode, and ``test_mode`` is static in shift. The memory port issues one-beat reads of 16 bytes with IDs 0 to 4, holds ``mem_arvalid`` until its handshake, and takes the data of one ID in order (Interface specification, section Memory port).
-
-Floorplan
+Estimates
 ---------
 
-The macro's outline is a rectangle of about 1,394 x 113 um with a notch of about 140 x 75 um at the centre of its north edge. The notch is left for the NoC router and HBM controller, which the chip places in it. The outline is a planned figure and is fixed at RTL freeze.
-
-===================================== =====================================================================
-edge                                  pins
-===================================== =====================================================================
-north, on both sides of the notch     ``req_*``, ``out_*`` and scan chains 0 to 31 of each slice, straight above that slice
-notch floor                           ``mem_*`` at the west end, ``cfg_*`` at the east end, and ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``test_mode`` and scan chains 32 to 35 between them
-notch walls, south, west and east     none
-===================================== =====================================================================
-
-Slices 0 to 3 lie west of the notch and slices 4 to 7 east of it, so the DMA ports of slice *s* are reached from the north above slice *s*. The memory and configuration ports face the router. The ports are on M5. Signals route on M1 to M7 inside the outline and M8 and M9 carry its power, so the macro leaves no layer for chip signals over it.
-
-Power
------
-
-The macro has one supply net, VDD, and its ground, VSS. M8 and M9 form its power mesh, and the mesh must be fed from a bump array with a pitch of at most 50 um on each rail, over the whole outline. The static IR drop inside the macro is held to 3% of the supply on each rail, measured from the bumps, of which 2.2% is taken at the top level and 0.8% inside each slice. The chip's drop up to the bumps is outside this budget. The slices draw about 2 W/mm2, about 22 mW each and 175 mW for the eight, and each SRAM is taken at 3 mW. These power figures are estimates until the workload run gives the activity.
+The SRAM's timing view is typical only, so it is derated by 10% each way in place of 5%. Every figure on a path through the SRAM is an estimate: the slice's TLB read path, the slice's timing models where they include it, and the slice's power, in which each SRAM is taken at 3 mW. The top is built and timed with the slice's abstract and timing models, so the top's own setup and hold, its clock balance against the slices and its IR drop are estimates as well. Only flat timing, which reads the slice's netlist and SPEF under the top, checks the boundary without the models.
 
 Status
 ------
 
-The views are not built yet, and the design is not signed off. The outline, pin edges, insertion delays and power above are planned figures and estimates from the Design plan. They will be replaced by the figures of the routed and signed-off layouts.
+The changed slice signs off (SIGNOFF PASS). The top has been re-closed with the changed slices, and its sign-off, the flat timing and clock report across both levels and the sum of the IR drops on the final layouts are to be measured. Until those pass, the design is not signed off.

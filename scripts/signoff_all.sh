@@ -23,7 +23,7 @@ step() {
   fi
 }
 
-# SIGNOFF_RECORD=1 renews the recorded figures of the frozen levels after a change that moves them
+# SIGNOFF_RECORD=1 renews the recorded figures of every level after a change that moves them
 record=()
 if [ -n "${SIGNOFF_RECORD:-}" ]; then
   record=(--record)
@@ -55,14 +55,16 @@ step eco_sources make -f flow/eco.mk eco-sources
 step eco_designs python3 flow/eco/design_json.py --check
 step slice_eco make -f flow/eco.mk eco
 step slice_eco_test make -f flow/eco.mk eco-test
-step slice_eco_signoff signoff run signoff/iommu_slice_eco.toml --out build/eco/signoff/iommu_slice_eco -j 8
+step slice_eco_signoff signoff run signoff/iommu_slice_eco.toml --out build/eco/signoff/iommu_slice_eco -j 8 "${record[@]}"
 step top_eco make -f flow/eco_top.mk eco-top
-step top_eco_signoff signoff run signoff/iommu_top_eco.toml --out build/eco/signoff/iommu_top_eco -j 8
+step top_eco_signoff signoff run signoff/iommu_top_eco.toml --out build/eco/signoff/iommu_top_eco -j 8 "${record[@]}"
 
 # the project's checks across both levels of the changed pair
 step eco_flat_timing make -f flow/eco_top.mk eco-flat-timing
 step eco_clock_report make -f flow/eco_top.mk eco-clock-report
 step eco_ir_sum make -f flow/eco_top.mk eco-ir-sum
+step floorplan_slice_eco python3 scripts/check_floorplan.py scripts/floorplan/iommu_slice.toml --stage routed --def build/eco/slice/final/iommu_slice.def
+step floorplan_top_eco python3 scripts/check_floorplan.py scripts/floorplan/iommu_top.toml --stage routed --def build/eco/top/final/iommu_top.def
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
