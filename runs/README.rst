@@ -18,6 +18,8 @@ signoff-all-1          make signoff, top SIGNOFF OPEN          -4.9           -6
 top-ir-1               sign-off ir on the new grid             \-             \-        \-       \-        \-        1419.88 x 113.94 um      top_ir_1.rst
 top-route-2            fix stage on the routed top, flow       +9.5           0         +1.2     0         642 (3)   1419.88 x 118.26 um      top_route_2.rst
 slice-eco-1            ECO sign-off, SIGNOFF PASS              +34.7          0         +11.0    \-        0         151.20 x 75.60 um        slice_eco_1.rst
+signoff-all-2          make signoff, top SIGNOFF FAIL (slack)  -13.9          -13.9     -2.7     0         0         1419.88 x 118.26 um      signoff_all_2.rst
+top-eco-1              sign-off, SIGNOFF FAIL (slack)          -13.9          -13.9     -2.7     0         642 (3)   1419.88 x 118.26 um      top_eco_1.rst
 ====================== ======================================= ============== ========= ======== ========= ========= ======================== ============================
 
 (1) Ideal clocks, before hold repair. (2) Trial global route at placement. (3) All at the notch walls' pins, each of which touches the notch's obstruction at the die's edge; sign-off's own routing check finds none.

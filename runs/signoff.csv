@@ -9,7 +9,7 @@ iommu_slice,excepted_endpoints,0
 iommu_slice,exceptions,4
 iommu_slice,hold_slack_ns,0.010911
 iommu_slice,period_ns,1
-iommu_slice,power_mw,26.2061
+iommu_slice,power_mw,26.1728
 iommu_slice,setup_slack_ns,0.034677
 iommu_slice,synth_cells,17474
 iommu_slice,timed_endpoints,28772
@@ -32,16 +32,16 @@ iommu_slice_eco,wire_length_um,174927
 iommu_top,bench_hit_latency_cycles,4
 iommu_top,bench_invalidation_cycles,3
 iommu_top,bench_translations_per_kcycle,1000
-iommu_top,cell_area_um2,5893.21
-iommu_top,core_area_um2,51293
-iommu_top,die_area_um2,161781
+iommu_top,cell_area_um2,5422.39
+iommu_top,core_area_um2,164597
+iommu_top,die_area_um2,167915
 iommu_top,excepted_endpoints,4
 iommu_top,exceptions,8
-iommu_top,hold_slack_ns,-0.102689
+iommu_top,hold_slack_ns,-0.002744
 iommu_top,max_delays_ns,3
 iommu_top,period_ns,1
-iommu_top,power_mw,215.623
-iommu_top,setup_slack_ns,-0.00487
+iommu_top,power_mw,216.251
+iommu_top,setup_slack_ns,-0.013949
 iommu_top,synth_cells,18961
 iommu_top,timed_endpoints,31610
-iommu_top,wire_length_um,576024
+iommu_top,wire_length_um,575343
