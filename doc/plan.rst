@@ -325,33 +325,35 @@ The walker's flop is taken at about 100 ps from clock to output at SS. The 50 ps
 Budgets for closure
 -------------------
 
-No synthesis or layout has been run yet, so the plan column gives planned figures and estimates only.
+The measured column gives the figure of the run named, from the run table in ``runs/``.
 
-=============================== ===================================== ===================== ============= =================================
-figure                          limit                                 bound                 plan          measured by
-=============================== ===================================== ===================== ============= =================================
-translations per 1,000 cycles   ``bench_translations_per_kcycle``     at least 1,000        1,000         testbench run workload
-longest hit latency             ``bench_max_hit_latency_cycles``      at most 7 cycles      4 cycles      every testbench run
-invalidation to every slice     ``bench_max_invalidation_cycles``     at most 4 edges       3 edges       every run that invalidates
-static IR drop, slice           ``ir_drop_pct``                       0.8%                                sign-off
-static IR drop, top             ``ir_drop_pct``                       2.2%                                sign-off
-cells, slice                    ``cells``                             46,000                17,478        sign-off, at synthesis
-cells, top                      ``cells``                             30,000                18,974        sign-off, at synthesis
-SLVT share                      project                               at most 28%                         the project's script
-slice utilization               project                               54% routed            54%           the project's script
-channels between slices         project                               at most 12 um         10 um         the project's script
-=============================== ===================================== ===================== ============= =================================
+=============================== ===================================== ===================== ============= ===================== =================
+figure                          limit                                 bound                 plan          measured              run
+=============================== ===================================== ===================== ============= ===================== =================
+translations per 1,000 cycles   ``bench_translations_per_kcycle``     at least 1,000        1,000         1,000                 signoff-all-2
+longest hit latency             ``bench_max_hit_latency_cycles``      at most 7 cycles      4 cycles      4 cycles              signoff-all-2
+invalidation to every slice     ``bench_max_invalidation_cycles``     at most 4 edges       3 edges       3 edges               signoff-all-2
+static IR drop, slice           ``ir_drop_pct``                       0.8%                  \-            0.32%                 signoff-all-2
+static IR drop, top             ``ir_drop_pct``                       2.2%                  \-            0.94%                 signoff-all-2
+cells, slice                    ``cells``                             46,000                17,478        17,474                signoff-all-2
+cells, top                      ``cells``                             30,000                18,974        18,961                signoff-all-2
+SLVT share                      project                               at most 28%           \-            0% and 12.9%          signoff-all-2
+slice utilization               project                               54% routed            54%           54.25%                signoff-all-2
+channels between slices         project                               at most 12 um         10 um         10.008 um             signoff-all-2
+top die area                    ``die_area_um2``                      at most 168,000 um2   167,915 um2   167,915 um2           signoff-all-2
+=============================== ===================================== ===================== ============= ===================== =================
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 148cea6, with ``RANGE_ENTRIES`` = 16. A change to the RTL after the freeze needs a reason from a report, a review or a failing test. The outlines at the freeze:
 
-================ ============================== ============ ============
-level            die                            die area     core area
-================ ============================== ============ ============
-``iommu_slice``  151.20 x 75.60 um              11,431 um2   10,470 um2
-``iommu_top``    1419.88 x 113.94 um, notched   161,781 um2  51,293 um2
-================ ============================== ============ ============
+=================== ================================== ============ ============
+level               die                                die area     core area
+=================== ================================== ============ ============
+``iommu_slice``     151.20 x 75.60 um                  11,431 um2   10,470 um2
+``iommu_top``       1419.88 x 113.94 um, notched       161,781 um2  51,293 um2
+``iommu_top``       1419.88 x 118.26 um, port strip    167,915 um2  164,597 um2
+=================== ================================== ============ ============
 
-The slice's outline follows from its routed growth of 1.29 over the synthesized cell area and the 54% target, and the top's from the slices' width, the 10 um channels, the 140 um notch with its 4 um gaps to the walls and the 36 um spine band. The stacked SRAMs of each corner stand 2.16 um apart, since abutted they leave the upper macro's lowest pin too close to the lower one's obstruction.
+The slice's outline follows from its routed growth of 1.29 over the synthesized cell area and the 54% target, and the top's from the slices' width, the 10 um channels, the 140 um notch with its 4 um gaps to the walls and the 36 um spine band. The stacked SRAMs of each corner stand 2.16 um apart, since abutted they leave the upper macro's lowest pin too close to the lower one's obstruction. After the freeze the top grew by the 16 rows of the port strip along its north edge, which its die-area limit allows (Top outline).

@@ -47,8 +47,8 @@ Results
 figure                           top-route-1       top-route-2
 ================================ ================= =================
 die                              1419.88 x 113.94  1419.88 x 118.26
-setup, SS, func (sign-off)       -4.9 ps           (signoff-all-2)
-hold, FF (sign-off)              -89.8 ps          (signoff-all-2)
+setup, SS, func (sign-off)       -4.9 ps           -13.9 ps, 1 end
+hold, FF (sign-off)              -89.8 ps, 517     -2.7 ps, 14 ends
 setup, SS, func (flow, routed)   not recorded      +21.8 ps
 hold, FF (flow, routed)          not recorded      +2.5 ps
 ports without a buffer           1,035             0
@@ -57,4 +57,4 @@ SLVT share                       0%                12.9%
 router markers                   0                 642
 ================================ ================= =================
 
-The router leaves 642 markers, all at the notch walls: every wall pin of the configuration port touches the notch's obstruction at the die's edge (a short and an end-of-line spacing each). The same pin geometry stood in top-route-1, whose routing and drc checks found nothing, and the sign-off's own routing check is the judge. Sign-off's figures of this layout are in signoff-all-2.
+The router leaves 642 markers, all at the notch walls: every wall pin of the configuration port touches the notch's obstruction at the die's edge (a short and an end-of-line spacing each). The same pin geometry stood in top-route-1, whose routing and drc checks found nothing, and the sign-off's own routing check is the judge. Sign-off's figures of this layout are those of signoff-all-2, which rebuilt it from a clean checkout.
