@@ -138,6 +138,73 @@ for {set round 0} {$round < $eco(placement_rounds)} {incr round} {
     }
 }
 
+# the change's new scan flops join the chain of the nearest scan flop, just ahead of it: the new flop's
+# scan input takes the net that fed that flop's scan input, and that flop's scan input takes the new
+# flop's output, so every chain keeps its ports and gets one stage longer for each new flop
+proc scan_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "scan flop [$inst getName] has no output"
+}
+
+# the new flops are the added cells and the spares renamed to take a register's place
+set new_flops {}
+set chain_flops {}
+foreach inst [$block getInsts] {
+    if {![string match $scan(cells) [[$inst getMaster] getName]]} continue
+    if {[dict exists $before [$inst getName]]} {
+        lappend chain_flops $inst
+    } else {
+        lappend new_flops $inst
+    }
+}
+set stitched {}
+set report [open $reports/eco_scan.txt w]
+foreach cell $new_flops {
+    lassign [$cell getLocation] x y
+    set nearest {}
+    foreach inst $chain_flops {
+        if {[dict exists $stitched [$inst getName]]} continue
+        set si [$inst findITerm SI]
+        set net [$si getNet]
+        # a flop whose scan input is its own data, or tied, is on no chain
+        if {$net eq "NULL" || $net eq [[$inst findITerm D] getNet] || [$net getSigType] ne "SIGNAL"} continue
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $inst]
+        }
+    }
+    if {![llength $nearest]} {
+        error "no chain flop for [$cell getName]"
+    }
+    set next [lindex $nearest 1]
+    set chain_net [[$next findITerm SI] getNet]
+    set output [scan_output $cell]
+    if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block eco_scan_[llength [dict keys $stitched]]]
+    }
+    set own [$cell findITerm SI]
+    if {[$own getNet] ne "NULL"} {
+        dict set touched [[$own getNet] getName] 1
+        $own disconnect
+    }
+    $own connect $chain_net
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect [$output getNet]
+    foreach net [list $chain_net [$output getNet]] {
+        dict set touched [$net getName] 1
+    }
+    dict set stitched [$next getName] 1
+    puts $report [format "%-48s ahead of %-48s %6.2f um away" [$cell getName] [$next getName] \
+        [ord::dbu_to_microns [lindex $nearest 0]]]
+}
+puts $report "[dict size $stitched] new scan flops stitched"
+close $report
+
 # legalize the new cells alone
 proc lock_unchanged {} {
     set locked {}
