@@ -10,6 +10,12 @@ set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 # walker's registers drive the slices of both rows and belong beside it
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place(density) {*}[hook place_options]
 
+source $::env(FLOW_DIR)/top/spine_drivers.tcl
+file mkdir $build/reports
+set report [open $build/reports/spine_drivers.txt w]
+move_spine_drivers [ord::get_db_block] $report
+close $report
+
 hook checks clocked timed
 
 source $::env(FLOW_DIR)/top/scan_stitch.tcl

@@ -83,7 +83,7 @@ $(TOP_BUILD)/4_power.odb: $(TOP_BUILD)/power.inputs
 	@echo 'top power'
 	@$(call top_stage,power)
 
-$(eval $(call top_stamp,$(TOP_BUILD)/global.inputs,$(TOP_BUILD)/4_power.odb $(TOP_FLOW)/global.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON)))
+$(eval $(call top_stamp,$(TOP_BUILD)/global.inputs,$(TOP_BUILD)/4_power.odb $(TOP_FLOW)/global.tcl $(TOP_FLOW)/spine_drivers.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON)))
 $(TOP_BUILD)/5_global.odb: $(TOP_BUILD)/global.inputs
 	@echo 'top global'
 	@$(call top_stage,global)
