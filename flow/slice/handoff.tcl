@@ -8,11 +8,17 @@ set ::test_ports_free 0
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 hook checks timed
 
 file mkdir $build/views
 write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib
+
+# the view's clock-tree arcs give only the earliest and the latest register, so the mean clock arrival at
+# the slice's registers from its clock pin, which the top's trees meet, is written beside it
+set latency [open $build/views/${design}_$corner.clock w]
+puts $latency [format "mean_register_latency %.4f" [mean_clock_arrival clk]]
+close $latency
 
 # the kit has one set of wire rules, so one spef serves every corner
 if {$corner eq "slow"} {

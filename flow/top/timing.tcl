@@ -48,13 +48,31 @@ proc view_latency {view slew} {
 }
 set views [dict create slow [lsearch -inline $::env(LIBS_SLOW) *iommu_slice*] fast [lsearch -inline $::env(LIBS_FAST) *iommu_slice*]]
 
-# mean arrival at the slices' registers: the arrival at each slice pin and the view's insertion delay
-# at that pin's slew
+# the slice's mean register latency from its clock pin, written with its view at an ideal pin slew
+proc mean_register_latency {view} {
+    set name [file rootname $view].clock
+    if {![file isfile $name]} {
+        error "no mean register latency beside $view"
+    }
+    set file [open $name]
+    set text [read $file]
+    close $file
+    if {![regexp {^mean_register_latency ([-0-9.]+)\s*$} $text -> value]} {
+        error "unreadable mean register latency in $name"
+    }
+    return $value
+}
+
+# mean arrival at the slices' registers: the arrival at each slice pin, the slice's mean register latency,
+# and what the pin's slew adds to it by the view's clock-tree arcs
 proc slice_registers {scene} {
     global slice_pins views
+    set view [dict get $views $scene]
+    set mean [mean_register_latency $view]
+    set ideal [view_latency $view 0.0]
     set total 0.0
     foreach pin $slice_pins {
-        set inside [view_latency [dict get $views $scene] [rising_slew $pin $scene]]
+        set inside [expr {$mean + [view_latency $view [rising_slew $pin $scene]] - $ideal}]
         set total [expr {$total + [arrival $pin $scene clk] + $inside}]
     }
     expr {$total / [llength $slice_pins]}

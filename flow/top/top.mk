@@ -130,13 +130,15 @@ top-routed-picture: $(TOP_BUILD)/$(TOP)_routed.png
 
 # clock tree and routing, timed at the slow and the fast corner
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/iommu_slice_fast.lib
+# the slice's mean register latency at each corner, written beside its views
+SLICE_CLOCKS = $(basename $(SLICE_LIB)).clock $(basename $(SLICE_LIB_FAST)).clock
 TOP_LIBS_FAST = $(call kit_libs,FF,$(TOP_VT)) $(SLICE_LIB_FAST)
 TOP_LATE_ENV = $(TOP_ENV) LIBS_FAST='$(TOP_LIBS_FAST)' THREADS=6
 top_late_stage = $(TOP_LATE_ENV) $(call PNR_RUN,$(TOP_FLOW)/$(1).tcl,$(TOP_BUILD)/logs/$(1).log)
 
 $(eval $(call top_values,$(TOP_BUILD)/late.vars,'$(TOP_LIBS_FAST)'))
 
-$(eval $(call top_stamp,$(TOP_BUILD)/cts.inputs,$(TOP_BUILD)/6_placed.odb $(SLICE_LIB_FAST) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/timing.tcl $(TOP_COMMON) $(TOP_BUILD)/late.vars))
+$(eval $(call top_stamp,$(TOP_BUILD)/cts.inputs,$(TOP_BUILD)/6_placed.odb $(SLICE_LIB_FAST) $(SLICE_CLOCKS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/timing.tcl $(TOP_COMMON) $(TOP_BUILD)/late.vars))
 $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/cts.inputs
 	@echo 'top clock tree'
 	@$(call top_late_stage,cts)
@@ -148,7 +150,7 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/route.inputs
 	@$(call top_late_stage,route)
 	@cat $(TOP_BUILD)/reports/routed_summary.txt
 # fixes on the routed wires: the clock trim and the north ports' hold delay
-$(eval $(call top_stamp,$(TOP_BUILD)/eco.inputs,$(TOP_BUILD)/8_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/timing.tcl $(TOP_COMMON) $(TOP_BUILD)/late.vars))
+$(eval $(call top_stamp,$(TOP_BUILD)/eco.inputs,$(TOP_BUILD)/8_route.odb $(SLICE_CLOCKS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/timing.tcl $(TOP_COMMON) $(TOP_BUILD)/late.vars))
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/eco.inputs
 	@echo 'top eco'
 	@$(call top_late_stage,eco)
