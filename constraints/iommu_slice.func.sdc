@@ -32,20 +32,28 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# the north ports' budgets hold the top's share: the port buffer in the strip and its wire (50 ps), and
+# the on-chip variation of the clock path from the top's clock port to the slice's clock pin, which the
+# slice alone does not see (5% of about 370 ps at SS on each side of the check, 40 ps); on hold, that
+# variation (5% of about 330 ps at FF each way) is more than the port buffer's 16 ps, so the north inputs
+# may change 20 ps before the mean arrival, and the slice's hold repair pads its own short input paths,
+# where the strip's delay would also slow the long ones
+set north_early -20
+
 # dma request, outer edge
 set request_inputs [get_ports -filter "direction == input" req_*]
 set request_outputs [get_ports -filter "direction == output" req_*]
-set_input_delay {*}$outside -max 450 $request_inputs
-set_input_delay {*}$outside -min 0 $request_inputs
-set_output_delay {*}$outside -max 450 $request_outputs
+set_input_delay {*}$outside -max 490 $request_inputs
+set_input_delay {*}$outside -min $north_early $request_inputs
+set_output_delay {*}$outside -max 490 $request_outputs
 set_output_delay {*}$outside -min 0 $request_outputs
 
 # translated output, outer edge
 set translated_inputs [get_ports -filter "direction == input" out_*]
 set translated_outputs [get_ports -filter "direction == output" out_*]
-set_input_delay {*}$outside -max 500 $translated_inputs
-set_input_delay {*}$outside -min 0 $translated_inputs
-set_output_delay {*}$outside -max 500 $translated_outputs
+set_input_delay {*}$outside -max 540 $translated_inputs
+set_input_delay {*}$outside -min $north_early $translated_inputs
+set_output_delay {*}$outside -max 540 $translated_outputs
 set_output_delay {*}$outside -min 0 $translated_outputs
 
 # spine, registered at both ends

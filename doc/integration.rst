@@ -152,14 +152,14 @@ The slice is closed alone against one set of budgets at its ports, listed in ful
 =========================================================================== ========= ====================================================================
 slice ports                                                                 max delay derivation
 =========================================================================== ========= ====================================================================
-``req_*``                                                                   450 ps    top budget 400 ps, plus 50 ps for the port buffer in the strip and its wire
-``out_*``                                                                   500 ps    top budget 450 ps, plus 50 ps
+``req_*``                                                                   490 ps    top budget 400 ps, plus 50 ps for the port buffer and its wire, plus 40 ps
+``out_*``                                                                   540 ps    top budget 450 ps, plus 50 ps, plus 40 ps
 ``miss_*``, ``fill_*``, ``inv_*``, ``inv_ack``, ``ctl_prefetch``, ``rst_n`` 650 ps    the walker's flop and the wire to the farthest slice
 ``scan_*``, ``test_mode``                                                   200 ps    20% of the period in func
 every port in shift                                                         2.0 ns    20% of the 10 ns period
 =========================================================================== ========= ====================================================================
 
-One set holds at all eight positions for three reasons. Every slice stands R0 at one height under one port strip, so the DMA ports of each slice lie the same 4.3 um of strip below their top ports, with the same port buffer between. The trunk reaches every slice pin through the same buffers and wire, and the top's registers are delayed to the slices' mean register arrival, so a delay counted from the mean arrival at the top is counted from the same instant inside every slice. The spine ports are registered at both ends, so their budget is set by the farthest slices (0 and 7, about 640 um of repeated wire from the walker) and the nearer slices have more margin. The zero minimum delays hold because the clocks are balanced. The on-chip variation of the clock paths that the two levels do not share (5% of about 320 ps at FF) is covered by hold delay in the strip where the top's timing asks for it.
+One set holds at all eight positions for three reasons. Every slice stands R0 at one height under one port strip, so the DMA ports of each slice lie the same 4.3 um of strip below their top ports, with the same port buffer between. The trunk reaches every slice pin through the same buffers and wire, and the top's registers are delayed to the slices' mean register arrival, so a delay counted from the mean arrival at the top is counted from the same instant inside every slice. The spine ports are registered at both ends, so their budget is set by the farthest slices (0 and 7, about 640 um of repeated wire from the walker) and the nearer slices have more margin. The minimum delays rest on the balanced clocks. The on-chip variation of the clock paths that the two levels do not share is covered on setup by the 40 ps in each north budget (5% each way of about 370 ps at SS from the clock port to the slice pin), and on hold (5% of about 330 ps each way at FF) by a minimum delay of -20 ps at the slice's north inputs, which the slice's own hold repair meets, and by hold delay in the strip where the top's timing asks for it.
 
 The changed slice signs off against these budgets with +34.7 ps of setup at SS and +11.0 ps of hold at FF. The top, routed with the changed slice's models, reads +21.8 ps of setup at SS and +2.5 ps of hold at FF in its own reports. Flat timing across both levels after the change, which checks the budgets at all eight positions with the slice's extracted parasitics, is to be measured.
 

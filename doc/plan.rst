@@ -237,7 +237,7 @@ Clock structure
 
 Both clocks enter on the notch floor. The slices' clock pins stand at the middle of their south edges, at x = 76.68 um + 161.2 um x k in the west row and 859.54 um + 161.2 um x k in the east row, 2 um above the trunk. The trunk of ``clk`` to the slices is an H-tree along the top rows of the spine band: a root buffer under the notch drives an arm to the middle of each row (391 um), each arm splits to the middle of each pair of slices (161 um), and each pair ends in a leaf buffer under each slice's pin (81 um). Repeaters stand at most 120 um apart, so every slice pin is reached through eight BUFx16f buffers and the same wire length, and the pins' arrivals lie within 4 ps of one another.
 
-The top's own registers, on ``clk`` and on ``cfg_clk``, get balanced trees from the tree builder, and the slices' pins are taken off the clock net while those are built. Each tree's root is then delayed to the mean arrival at the slices' registers, which is the arrival at each slice pin plus the slice's own insertion delay, taken from its timing view at the pin's slew (midway between its shortest and its longest clock path). The delay is a chain between the port and the root: a buffer at the port, so that the port's net does not change as the chain grows, large buffers with a hop of 160 um of wire between them, and small ones at the root. The large buffers' mix of wire and cell delay follows the trunk's, so that the delay tracks the slices' from SS to FF, and the counts of both kinds come from what one of each adds at both corners, chosen for the least miss at the worse one. Both clocks' registers therefore meet the slices' at one mean arrival.
+The top's own registers, on ``clk`` and on ``cfg_clk``, get balanced trees from the tree builder, and the slices' pins are taken off the clock net while those are built. Each tree's root is then delayed to the mean arrival at the slices' registers, which is the arrival at each slice pin plus the slice's own insertion delay: the mean clock arrival at the slice's registers from its clock pin, which the slice's view session writes beside each view, plus what the pin's slew adds to it by the view's clock-tree arcs. The views' clock-tree arcs give only the earliest and the latest register (the SRAMs are clocked first), and midway between them is not the mean. The delay is a chain between the port and the root: a buffer at the port, so that the port's net does not change as the chain grows, large buffers with a hop of 160 um of wire between them, and small ones at the root. The large buffers' mix of wire and cell delay follows the trunk's, so that the delay tracks the slices' from SS to FF, and the counts of both kinds come from what one of each adds at both corners, chosen for the least miss at the worse one. Both clocks' registers therefore meet the slices' at one mean arrival.
 
 =================================== ============= ============= ===============================
 arrival (placed, estimated wires)   SS            FF            source
@@ -248,7 +248,7 @@ slice registers, mean               503 ps        317 ps        pin arrival and 
 ``cfg_clk`` registers, mean         504 ps        331 ps        tree and delay chain
 =================================== ============= ============= ===============================
 
-The trunk and the top's trees part at the port, so about 500 ps at SS and 320 ps at FF of each clock path is not common to a path that crosses the slice boundary, and its on-chip variation (5% each way) is taken from setup on the spine and from hold at the north ports. The spine has the cycle's wire share for it (Port budgets), and the north ports get hold delay in the strip.
+The trunk and the top's trees part at the port, so about 500 ps at SS and 320 ps at FF of each clock path is not common to a path that crosses the slice boundary, and its on-chip variation (5% each way) is taken from setup on the spine and at the north ports and from hold at the north ports. The spine has the cycle's wire share for it, the north budgets hold 40 ps for it (Port budgets), and the north ports get hold delay in the strip.
 
 The slices' SRAM clocks are the slice's own concern. In shift mode both clocks run at 100 MHz in phase through the same trees, so the balance holds there too.
 
@@ -266,7 +266,7 @@ SLVT cells are at most 28% of the cells at each level.
 Port budgets
 ------------
 
-The slice is closed alone against budgets at its ports. Three features of the floorplan and the clock structure make one set of budgets hold at all eight positions. The slices are all placed R0 at one height under one port strip, so the DMA ports of each slice lie the same 4.3 um of strip below their top ports on the north edge, with the same port buffer between. The clock trunk reaches every slice's clock pin through the same buffers and wire length, and the top's own registers are delayed to the slices' mean register arrival, so a delay counted from the mean arrival at the top is counted from the same instant inside every slice. The spine ports are registered at both ends, so their budget is set by the farthest slice and a nearer slice has more margin. At each level the delays count from the mean clock arrival at that level's own registers, not from the clock port: once the tree is built, the constraints name as reference the register closest to that mean at each corner. All minimum delays are 0.
+The slice is closed alone against budgets at its ports. Three features of the floorplan and the clock structure make one set of budgets hold at all eight positions. The slices are all placed R0 at one height under one port strip, so the DMA ports of each slice lie the same 4.3 um of strip below their top ports on the north edge, with the same port buffer between. The clock trunk reaches every slice's clock pin through the same buffers and wire length, and the top's own registers are delayed to the slices' mean register arrival, so a delay counted from the mean arrival at the top is counted from the same instant inside every slice. The spine ports are registered at both ends, so their budget is set by the farthest slice and a nearer slice has more margin. At each level the delays count from the mean clock arrival at that level's own registers, not from the clock port: once the tree is built, the constraints name as reference the register closest to that mean at each corner. The minimum delays are 0, except at the north inputs, which the slice takes as changing 20 ps before the mean arrival (below).
 
 .. list-table::
    :header-rows: 1
@@ -278,20 +278,20 @@ The slice is closed alone against budgets at its ports. Three features of the fl
      - derivation
    * - ``req_valid``, ``req_vaddr``, ``req_len``, ``req_write``, ``req_stream``
      - in
-     - 450 ps
-     - top budget 400 ps, plus at most 50 ps for the port buffer in the strip and its wire
+     - 490 ps
+     - top budget 400 ps, plus at most 50 ps for the port buffer in the strip and its wire, plus 40 ps for the on-chip variation of the clock path outside the slice
    * - ``req_ready``
      - out
-     - 450 ps
-     - 400 ps plus 50 ps, as above
+     - 490 ps
+     - 400 ps plus 50 ps plus 40 ps, as above
    * - ``out_valid``, ``out_paddr``, ``out_len``, ``out_write``, ``out_stream``, ``out_fault``
      - out
-     - 500 ps
-     - top budget 450 ps plus 50 ps
+     - 540 ps
+     - top budget 450 ps plus 50 ps plus 40 ps
    * - ``out_ready``
      - in
-     - 500 ps
-     - 450 ps plus 50 ps
+     - 540 ps
+     - 450 ps plus 50 ps plus 40 ps
    * - ``miss_*``, ``fill_*``, ``inv_*``, ``inv_ack``, ``ctl_prefetch``, ``rst_n``
      - both
      - 650 ps
@@ -307,7 +307,7 @@ The slice is closed alone against budgets at its ports. Three features of the fl
 
 Each input is taken as driven by a BUFx4_ASAP7_75t_R and each output as loaded with 4 fF, which is the port buffer of the strip and its few microns of wire.
 
-The zero minimum delays hold at the slice because of the balanced clocks. A request that leaves the top port at the top's mean arrival reaches the slice pin one port buffer later (about 10 ps at FF), and the slice's registers are clocked at that same mean arrival, so the slice sees a minimum delay above 0. The on-chip variation between the two clock paths (5% of about 320 ps each at FF) and the 8 ps uncertainty are not covered by that buffer, so the top adds hold delay in the strip where the top's own timing asks for it. Of the 1,000 ps period less the 30 ps uncertainty, the slice keeps 1,000 - 30 - 450 = 520 ps behind ``req_*`` for the input buffer, the P0 slot select and the setup of P0, and 1,000 - 30 - 500 = 470 ps for ``out_ready`` and for the clock-to-output and output buffer of the egress flops.
+The minimum delays rest on the balanced clocks. A request that leaves the top port at the top's mean arrival reaches the slice pin one port buffer later (about 16 ps at FF), and the slice's registers are clocked at that same mean arrival, so with balanced clocks alone the slice would see a minimum delay above 0. The on-chip variation between the two clock paths (5% of about 330 ps each way at FF) and the 8 ps uncertainty are more than that buffer. Where an input has setup to spare on every path, the top adds hold delay in the strip; but an input such as ``req_stream`` feeds both P0's longest paths (the slot select) and a register straight behind its pin, and delay in the strip slows both alike. So the slice takes its north inputs as changing 20 ps before the mean arrival, and its own hold repair pads the short paths inside it, where the long ones keep their setup. In trial top-route-3 F, with a minimum of 0, flat timing missed hold by 0.05 ps on ``req_stream`` into slice 0 while the strip had no setup left for a delay cell. A north port's delay counts from the top's reference register, whose clock path leaves the trunk at the port, to a register inside a slice, clocked through the trunk. In the slice's own run both ends hang on the slice's tree, so it sees the on-chip variation of that tree only, not of the 370 ps at SS from the clock port to the slice's clock pin. That variation (5% each way, on the reference's path late and on the register's path early) takes about 40 ps more from setup at the flat level, and is part of each north budget. The first budgets left it out: with 50 ps for the port buffer alone, flat timing missed setup by 3.6 ps at SS on ``out_ready`` to the egress flops (signoff-all-2), where the slice alone had 35 ps to spare. Of the 1,000 ps period less the 30 ps uncertainty, the slice keeps 1,000 - 30 - 490 = 480 ps behind ``req_*`` for the input buffer, the P0 slot select and the setup of P0, and 1,000 - 30 - 540 = 430 ps for ``out_ready`` and for the clock-to-output and output buffer of the egress flops.
 
 A spine crossing is one path from a flop at the walker to a flop at the slice pin, or back. Its 1,000 ps are shared as 650 ps for the walker's flop and the wire, and 350 ps for the slice. The slice's timing run takes the 30 ps uncertainty out of its share, which leaves 320 ps for an input buffer and setup, or for a clock-to-output and an output buffer.
 
