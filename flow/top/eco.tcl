@@ -97,6 +97,7 @@ set strip_top [[$block getDieArea] yMax]
 set strip_y [ord::dbu_to_microns [expr {[[[lindex $slices 0] getBBox] yMax] + ($strip_top - [[[lindex $slices 0] getBBox] yMax]) / 2}]]
 set removed 0
 set added 0
+set kept_short 0
 foreach bterm [$block getBTerms] {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     if {[$box yMax] < $strip_top || [$bterm getNet] eq "NULL"} continue
@@ -117,13 +118,31 @@ foreach bterm [$block getBTerms] {
     }
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     while {[get_property $check slack_min] < $eco(hold_margin) && [get_property $check slack_max] > $eco(setup_margin)} {
+        # an output's delay goes ahead of the cell nearest the slice pin, the port buffer itself where it
+        # stands alone, whose dont_touch is lifted for the insertion only
+        set held {}
         if {$input} {
             set loads $pin
         } else {
-            set loads [get_pins [escaped "[[lindex $cells end] getName]/A"]]
+            set first [lindex $cells end]
+            set loads [get_pins [escaped "[$first getName]/A"]]
+            if {[$first isDoNotTouch]} {
+                set held $first
+                $first setDoNotTouch 0
+            }
         }
         set buffer [insert_buffer -buffer_cell $eco(hold_cell) -load_pins $loads -location [list $x $strip_y] \
             -buffer_name eco_hold -net_name eco_hold]
+        if {$held ne ""} {
+            $held setDoNotTouch 1
+        }
+        # a cell that would take the path below its setup margin comes out again, and the port keeps
+        # the hold slack it had
+        if {[get_property $check slack_max] < $eco(setup_margin)} {
+            remove_buffers [escaped [get_full_name $buffer]]
+            incr kept_short
+            break
+        }
         foreach side {A Y} {
             lappend touched [[net_of "[get_full_name $buffer]/$side"] getName]
         }
@@ -131,7 +150,7 @@ foreach bterm [$block getBTerms] {
         lassign [strip_path $bterm] cells end
     }
 }
-puts $report "north ports: $removed hold buffers taken out, $added delay cells added"
+puts $report "north ports: $removed hold buffers taken out, $added delay cells added, $kept_short short of the hold margin for their setup"
 
 # new cells only are legalized
 remove_fillers

@@ -76,8 +76,9 @@ set cts(delay_hop) 160
 set cts(delay_trim) BUFx2_ASAP7_75t_L
 set cts(delay_limit) 40
 set cts(setup_margin) 40
-# with the clocks balanced a north port has little setup beyond its port buffer, so hold is kept close
-set cts(hold_margin) 2
+# hold inside a slice reads a few ps worse in flat timing than through its view, so the top's repair
+# leaves that much beyond zero; repair never takes a path below its setup
+set cts(hold_margin) 6
 
 # routing
 set route(signal_layers) M2-M7
@@ -87,5 +88,8 @@ set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L 
 
 # fixes on the routed wires
 set eco(hold_cell) BUFx2_ASAP7_75t_R
-set eco(hold_margin) 2
-set eco(setup_margin) 0
+# a north port's delay cells are judged on the routed wires, which sign-off reads up to 5 ps worse, and
+# inside the slice, where flat timing reads a few ps worse again; a cell that would leave less setup
+# than its margin is not added
+set eco(hold_margin) 12
+set eco(setup_margin) 10
