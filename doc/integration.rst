@@ -130,7 +130,7 @@ These are the layout's own figures for the top routed with the changed slice's m
 Port budgets
 ------------
 
-The budgets below are the share of each cycle that is used outside the macro. They count from the mean clock arrival at the macro's registers, and all minimum delays are 0. Each input is taken as driven by a BUFx4_ASAP7_75t_R and each output as loaded with 4 fF.
+The budgets below are the share of each cycle that is used outside the macro. They count from the mean clock arrival at the macro's registers. The minimum delays are 0, except at the north inputs (``req_*`` and ``out_ready``), which may change 20 ps before that arrival. Each input is taken as driven by a BUFx4_ASAP7_75t_R and each output as loaded with 4 fF.
 
 ====================================== ============= ============== ============== =============================================
 ports                                  clock         input delay    output delay   notes

@@ -22,7 +22,7 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 [[timing.port]]
 name = ["req_*"]
 modes = ["func"]
-input_ns = [0.0, 0.49]
+input_ns = [-0.02, 0.49]
 output_ns = [0.0, 0.49]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
@@ -30,7 +30,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["out_*"]
 modes = ["func"]
-input_ns = [0.0, 0.54]
+input_ns = [-0.02, 0.54]
 output_ns = [0.0, 0.54]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
