@@ -109,7 +109,7 @@ set_dont_touch $planned
 
 # scan_en and test_mode are held by case analysis here but switch in test, so their trees are built too
 estimate_parasitics -placement
-repair_design {*}[hook repair_options]
+repair_design -slew_margin $place(slew_margin) {*}[hook repair_options]
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place(setup_margin) -skip_buffer_removal

@@ -51,6 +51,9 @@ set place(density) 0.65
 set place(setup_margin) 80
 set place(repeater) BUFx4f_ASAP7_75t_L
 set place(repeater_hop) 100
+# percent of the slew limit kept in hand at placement: routed wires read up to a tenth worse (the scan-enable
+# net of the walk cache's clock gates, 0.353 ns in sign-off against 0.32 on a trial build)
+set place(slew_margin) 20
 
 # port buffers
 set ports(buffer) BUFx4_ASAP7_75t_R
