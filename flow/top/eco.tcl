@@ -39,6 +39,10 @@ proc net_of {pin} {
 # the wires of the routed top
 extracted eco_start
 set touched {}
+set start_masters {}
+foreach inst [$block getInsts] {
+    dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
 set report [open $reports/eco_summary.txt w]
 global_route -start_incremental
 
@@ -152,15 +156,96 @@ foreach bterm [$block getBTerms] {
 }
 puts $report "north ports: $removed hold buffers taken out, $added delay cells added, $kept_short short of the hold margin for their setup"
 
-# new cells only are legalized
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold* [$inst getName]] && ![string match *_delay* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# slew on the routed wires
+# the spine chains were planned on placement estimates, and a few of their repeaters' inputs read over the
+# slew limit once routed, so the driver of each pin that leaves less than the margin is sized up a step of
+# its buffer family at a time; a resize keeps the wires, and the cell is legalized and routed again below
+proc slew_violators {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    lsort -unique $pins
+}
+
+set_max_transition [expr {$eco(slew_limit) * (1 - $eco(slew_margin) / 100.0)}] [current_design]
+set resized 0
+set unsized {}
+for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    set block_pins {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet [escaped $name]]
+        if {![llength $pin]} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell [get_full_name [get_cells -of_objects $driver]]
+            dict set drivers $cell 1
+            dict lappend block_pins $cell [get_full_name $driver]
+        }
+    }
+    if {![dict size $drivers]} break
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        # a slice output is budgeted for a load of 4 fF, so a buffer at its pin takes the planned chain's
+        # first hop of wire
+        if {[[$inst getMaster] isBlock]} {
+            foreach pin [lsort -unique [dict get $block_pins $name]] {
+                set iterm [$inst findITerm [lindex [split $pin /] end]]
+                set net [$iterm getNet]
+                set loads [lmap other [$net getITerms] { expr {[$other isInputSignal] ? [escaped "[[$other getInst] getName]/[[$other getMTerm] getName]"] : [continue]} }]
+                lassign [$iterm getAvgXY] - x y
+                set held [$net isDoNotTouch]
+                $net setDoNotTouch 0
+                set buffer [insert_buffer -buffer_cell $eco(slew_buffer) -load_pins [get_pins $loads] \
+                    -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - $eco(slew_drop)}]] \
+                    -buffer_name eco_slew -net_name eco_slew]
+                $net setDoNotTouch $held
+                lappend touched [$net getName]
+                incr resized
+            }
+            continue
+        }
+        if {![regexp {^(BUF\w+?)_(ASAP7_75t_\w+)$} $master -> size flavour] || [set step [lsearch $eco(slew_sizes) $size]] < 0 \
+                || $step == [llength $eco(slew_sizes)] - 1} {
+            dict set unsized $name $master
+            continue
+        }
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell [get_cells [escaped $name]] [get_lib_cells */[lindex $eco(slew_sizes) $step+1]_$flavour]
+        $inst setDoNotTouch $held
+        incr resized
     }
 }
+puts $report "slew: $resized drivers sized up or buffered at a slice pin, [dict size $unsized] left as they were ([dict keys $unsized])"
+# the constraints again, without the tighter slew limit
+source $::env(FLOW_DIR)/constrain.tcl
+
+# new and resized cells alone are legalized, and their nets routed again
+remove_fillers
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_masters $name] && [dict get $start_masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend touched [[$iterm getNet] getName]
+        }
+    }
+}
+puts $report "cells new or resized on the routed wires: $changed"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

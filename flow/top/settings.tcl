@@ -96,3 +96,11 @@ set eco(hold_cell) BUFx2_ASAP7_75t_R
 # than its margin is not added
 set eco(hold_margin) 12
 set eco(setup_margin) 10
+# the kit's slew limit (ps), and the percent of it kept in hand on the routed wires; a driver that leaves
+# less is sized up through its buffer family
+set eco(slew_limit) 320
+set eco(slew_margin) 5
+set eco(slew_sizes) {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+# a slice output that leaves less gets a buffer this far under its pin
+set eco(slew_buffer) BUFx6f_ASAP7_75t_L
+set eco(slew_drop) 1.5
