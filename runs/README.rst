@@ -20,6 +20,10 @@ top-route-2            fix stage on the routed top, flow       +9.5           0 
 slice-eco-1            ECO sign-off, SIGNOFF PASS              +34.7          0         +11.0    \-        0         151.20 x 75.60 um        slice_eco_1.rst
 signoff-all-2          make signoff, top SIGNOFF FAIL (slack)  -13.9          -13.9     -2.7     0         0         1419.88 x 118.26 um      signoff_all_2.rst
 top-eco-1              sign-off, SIGNOFF FAIL (slack)          -13.9          -13.9     -2.7     0         642 (3)   1419.88 x 118.26 um      top_eco_1.rst
+top-route-3 A          sign-off slack, drivers moved           +21.7          0         +3.0     0         642 (3)   1419.88 x 118.26 um      top_route_3.rst
+top-route-3 D          sign-off slack, north budgets           +18.8          0         +2.9     0         642 (3)   1419.88 x 118.26 um      top_route_3.rst
+top-route-3 G          sign-off slack, views on wires          +23.8          0         +4.5     0         642 (3)   1419.88 x 118.26 um      top_route_3.rst
+top-route-3 J          sign-off slack and electrical           +33.1          0         +0.1     0         642 (3)   1419.88 x 118.26 um      top_route_3.rst
 ====================== ======================================= ============== ========= ======== ========= ========= ======================== ============================
 
 (1) Ideal clocks, before hold repair. (2) Trial global route at placement. (3) All at the notch walls' pins, each of which touches the notch's obstruction at the die's edge; sign-off's own routing check finds none.
