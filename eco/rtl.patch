@@ -73,7 +73,7 @@
 +  end
 +
  `ifndef SYNTHESIS
-   // hold the checks off until a reset has acted, because the state before it is random or unknown
+   // hold the checks off until a reset has acted, because the state before it is random or unknown: the reset must be low at 6 edges in a row, more than the random start of the synchronizer's three stages and the reset registers behind it can give
    // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
 @@ -93,6 +106,9 @@
  

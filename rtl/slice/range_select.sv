@@ -116,13 +116,13 @@ module range_select #(
   end
 
 `ifndef SYNTHESIS
-  // hold the checks off until a reset has acted, because the state before it is random or unknown
+  // hold the checks off until a reset has acted, because the state before it is random or unknown: the reset must be low at 6 edges in a row, more than the random start of the synchronizer's three stages and the reset registers behind it can give
   // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
-  bit reset_applied = 1'b0;
+  bit reset_applied = 1'b0; int unsigned reset_low = 0;
   bit reset_seen = 1'b0;
-
+  always @(posedge clk) reset_low <= rst_n === 1'b0 ? reset_low + 1 : 0;
   always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+    if (rst_n === 1'b0 && reset_low >= 5) begin
       reset_applied <= 1'b1;
     end
     reset_seen <= reset_applied;

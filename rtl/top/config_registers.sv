@@ -316,13 +316,13 @@ module config_registers
   end
 
 `ifndef SYNTHESIS
-  // hold the checks off until a reset has acted, because the state before it is random or unknown
+  // hold the checks off until a reset has acted, because the state before it is random or unknown: the reset must be low at 4 edges in a row, more than the random start of the synchronizer's three stages can give
   // the flag rises one edge late, since a check at the edge that applies the reset still samples the old state
-  bit reset_applied = 1'b0;
+  bit reset_applied = 1'b0; int unsigned reset_low = 0;
   bit reset_seen = 1'b0;
-
+  always @(posedge cfg_clk) reset_low <= reset_n === 1'b0 ? reset_low + 1 : 0;
   always @(posedge cfg_clk) begin
-    if (reset_n === 1'b0) begin
+    if (reset_n === 1'b0 && reset_low >= 3) begin
       reset_applied <= 1'b1;
     end
     reset_seen <= reset_applied;
