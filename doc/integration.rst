@@ -96,18 +96,24 @@ In func mode each rising edge of ``cfg_clk`` must coincide with every second ris
 Slice insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-The slice's timing models give its shortest and longest clock path from the ``clk`` pin as a function of the slew at the pin. The longest paths end at the SRAMs' clock pins.
+The slice's timing models give its shortest and longest clock path from the ``clk`` pin as a function of the slew at the pin. The longest paths end at the SRAMs' clock pins. Beside each model, the view session writes the mean clock arrival at the slice's registers from the pin (``iommu_slice_CORNER.clock``, at an ideal slew at the pin), which the top's trees meet. The figures below are those of the changed slice's views in run signoff-all-3 (rising edge).
 
 ============ ============== ============== ============== ==============
 slew at pin  SS shortest    SS longest     FF shortest    FF longest
 ============ ============== ============== ============== ==============
-0 ps         100.8 ps       190.9 ps       58.5 ps        106.4 ps
-10 ps        103.6 ps       193.7 ps       60.8 ps        108.7 ps
-20 ps        106.6 ps       196.7 ps       63.2 ps        111.1 ps
-40 ps        112.8 ps       202.7 ps       66.8 ps        114.6 ps
+0 ps         161.5 ps       254.2 ps       96.2 ps        145.8 ps
+10 ps        164.4 ps       257.0 ps       98.6 ps        148.1 ps
+20 ps        167.4 ps       260.0 ps       100.7 ps       150.2 ps
+40 ps        173.0 ps       265.6 ps       104.0 ps       153.5 ps
 ============ ============== ============== ============== ==============
 
-The figures are those of the rising edge. The mean clock arrival at the slice's registers is taken midway between the two, which is about 149 ps at SS and 85 ps at FF at the slews that the top delivers. In the slice's own sign-off the mean clock latency is 187 ps at SS, with a skew of 17.8 ps. The change of the slice left its clock tree as it was, and the models before and after it give the same clock paths.
+=========================== ============== ============== ==============
+mean register latency       SS             TT             FF
+=========================== ============== ============== ==============
+from the ``clk`` pin        179.7 ps       132.8 ps       106.0 ps
+=========================== ============== ============== ==============
+
+Midway between the shortest and the longest path is not the mean: the shortest are the SRAMs', clocked first. The views of the frozen slice before signoff-all-3 were characterized without the extracted wires, and gave clock paths about 40% short (Runs, top-route-3). The change of the slice left its clock tree as it was, and its views give the same clock paths as the frozen slice's within 2 ps.
 
 Balance at the top
 ~~~~~~~~~~~~~~~~~~
@@ -116,16 +122,17 @@ The trunk of ``clk`` to the slices is an H-tree along the top rows of the spine 
 
 The top's own registers on ``clk`` and on ``cfg_clk`` have balanced trees of their own, and each tree's root is delayed to the mean arrival at the slices' registers (the pin arrival plus the slice's insertion delay at the pin's slew). The delay is a chain between the clock port and the root: a buffer at the port, large buffers with 160 um of wire between them, whose mix of wire and cell delay follows the trunk's from SS to FF, and small buffers at the root. After routing, the chains are trimmed by small buffers at the root on extracted wires.
 
-===================================== ============= ============= =============================
-arrival, routed and trimmed           SS            FF            source
-===================================== ============= ============= =============================
-slice clock pins                      353 to 356 ps 232 to 235 ps H-tree, at the clock tree stage
-slice registers, mean                 498.9 ps      315.6 ps      pin arrival and the models
-``clk`` registers at the top, mean    495.0 ps      314.2 ps      tree and delay chain
-``cfg_clk`` registers, mean           498.9 ps      329.8 ps      tree and delay chain
-===================================== ============= ============= =============================
+===================================== ============= ============= ===============================
+mean clock arrival, flat              SS            FF            source
+===================================== ============= ============= ===============================
+all registers of both levels          543.4 ps      348.4 ps      clock report, signoff-all-3
+``clk`` registers of the top          544.4 ps      344.8 ps      the top's extracted wires
+``cfg_clk`` registers of the top      538.5 ps      346.4 ps      the top's extracted wires
+port registers, worst from the mean   26.0 ps       12.6 ps       bound 50 ps
+slice boundary registers, worst       29.0 ps       28.4 ps       bound 50 ps
+===================================== ============= ============= ===============================
 
-These are the layout's own figures for the top routed with the changed slice's models. The port skew and clock skew that sign-off measures on the changed top, and the flat clock report across both levels, are to be measured.
+These are the flat clock report's figures on the changed pair in run signoff-all-3, which reads the slice's netlist and parasitics under the top.
 
 Port budgets
 ------------
@@ -161,7 +168,7 @@ every port in shift                                                         2.0 
 
 One set holds at all eight positions for three reasons. Every slice stands R0 at one height under one port strip, so the DMA ports of each slice lie the same 4.3 um of strip below their top ports, with the same port buffer between. The trunk reaches every slice pin through the same buffers and wire, and the top's registers are delayed to the slices' mean register arrival, so a delay counted from the mean arrival at the top is counted from the same instant inside every slice. The spine ports are registered at both ends, so their budget is set by the farthest slices (0 and 7, about 640 um of repeated wire from the walker) and the nearer slices have more margin. The minimum delays rest on the balanced clocks. The on-chip variation of the clock paths that the two levels do not share is covered on setup by the 40 ps in each north budget (5% each way of about 370 ps at SS from the clock port to the slice pin), and on hold (5% of about 330 ps each way at FF) by a minimum delay of -20 ps at the slice's north inputs, which the slice's own hold repair meets, and by hold delay in the strip where the top's timing asks for it.
 
-The changed slice signs off against these budgets with +34.7 ps of setup at SS and +11.0 ps of hold at FF. The top, routed with the changed slice's models, reads +21.8 ps of setup at SS and +2.5 ps of hold at FF in its own reports. Flat timing across both levels after the change, which checks the budgets at all eight positions with the slice's extracted parasitics, is to be measured.
+The changed slice signs off against these budgets with +31.1 ps of setup at SS and +10.4 ps of hold at FF (signoff-all-3). Flat timing across both levels of the changed pair, which checks the budgets at all eight positions with the slice's extracted parasitics, passes in both modes: +33.8 ps of setup at SS and +0.1 ps of hold at FF, the latter on a scan path inside the walker.
 
 Power
 -----
@@ -219,4 +226,4 @@ The SRAM's timing view is typical only, so it is derated by 10% each way in plac
 Status
 ------
 
-The changed slice signs off (SIGNOFF PASS). The top has been re-closed with the changed slices, and its sign-off, the flat timing and clock report across both levels and the sum of the IR drops on the final layouts are to be measured. Until those pass, the design is not signed off.
+The changed slice signs off (SIGNOFF PASS, signoff-all-3). The top closed again with the changed slices passes every sign-off check but the gate-level simulation of its routed netlist, whose RTL assertions armed on a random reset value; that is fixed in the RTL's simulation-only code, and a whole sign-off run on the fix has not been made. Flat timing, the clock report and the sum of the IR drops pass on the final layouts. Until the top signs off, the design is not signed off.

@@ -190,7 +190,7 @@ The pins are on M3. The spine pins are spaced 0.288 um apart, so the 238 of them
 .. image:: images/iommu_slice.png
    :alt: the routed slice, north at the top
 
-The picture shows the routed slice of run slice-signoff-1, drawn by ``make readme-picture``: the SRAM stacks in the south-west and south-east corners, the range cache in the centre band, and the spine pins along the middle of the south edge.
+The picture shows the routed slice of run signoff-all-3 (commit 4bf3b59), drawn by ``make readme-picture``: the SRAM stacks in the south-west and south-east corners, the range cache in the centre band, and the spine pins along the middle of the south edge.
 
 Top outline
 ~~~~~~~~~~~
@@ -330,17 +330,17 @@ The measured column gives the figure of the run named, from the run table in ``r
 =============================== ===================================== ===================== ============= ===================== =================
 figure                          limit                                 bound                 plan          measured              run
 =============================== ===================================== ===================== ============= ===================== =================
-translations per 1,000 cycles   ``bench_translations_per_kcycle``     at least 1,000        1,000         1,000                 signoff-all-2
-longest hit latency             ``bench_max_hit_latency_cycles``      at most 7 cycles      4 cycles      4 cycles              signoff-all-2
-invalidation to every slice     ``bench_max_invalidation_cycles``     at most 4 edges       3 edges       3 edges               signoff-all-2
-static IR drop, slice           ``ir_drop_pct``                       0.8%                  \-            0.32%                 signoff-all-2
-static IR drop, top             ``ir_drop_pct``                       2.2%                  \-            0.94%                 signoff-all-2
-cells, slice                    ``cells``                             46,000                17,478        17,474                signoff-all-2
-cells, top                      ``cells``                             30,000                18,974        18,961                signoff-all-2
-SLVT share                      project                               at most 28%           \-            0% and 12.9%          signoff-all-2
-slice utilization               project                               54% routed            54%           54.25%                signoff-all-2
-channels between slices         project                               at most 12 um         10 um         10.008 um             signoff-all-2
-top die area                    ``die_area_um2``                      at most 168,000 um2   167,915 um2   167,915 um2           signoff-all-2
+translations per 1,000 cycles   ``bench_translations_per_kcycle``     at least 1,000        1,000         1,000                 signoff-all-3
+longest hit latency             ``bench_max_hit_latency_cycles``      at most 7 cycles      4 cycles      4 cycles              signoff-all-3
+invalidation to every slice     ``bench_max_invalidation_cycles``     at most 4 edges       3 edges       3 edges               signoff-all-3
+static IR drop, slice           ``ir_drop_pct``                       0.8%                  \-            0.32%                 signoff-all-3
+static IR drop, top             ``ir_drop_pct``                       2.2%                  \-            0.94%                 signoff-all-3
+cells, slice                    ``cells``                             46,000                17,478        17,434                signoff-all-3
+cells, top                      ``cells``                             30,000                18,974        18,937                signoff-all-3
+SLVT share                      project                               at most 28%           \-            0% and 10.1%          signoff-all-3
+slice utilization               project                               54% routed            54%           54.25%                signoff-all-3
+channels between slices         project                               at most 12 um         10 um         10.008 um             signoff-all-3
+top die area                    ``die_area_um2``                      at most 168,000 um2   167,915 um2   167,915 um2           signoff-all-3
 =============================== ===================================== ===================== ============= ===================== =================
 
 RTL freeze

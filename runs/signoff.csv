@@ -2,46 +2,62 @@ name,figure,value
 iommu_slice,bench_hit_latency_cycles,4
 iommu_slice,bench_invalidation_cycles,3
 iommu_slice,bench_translations_per_kcycle,1000
-iommu_slice,cell_area_um2,4202.66
+iommu_slice,cell_area_um2,4202.86
 iommu_slice,core_area_um2,10469.6
 iommu_slice,die_area_um2,11430.7
 iommu_slice,excepted_endpoints,0
 iommu_slice,exceptions,4
-iommu_slice,hold_slack_ns,0.010911
+iommu_slice,hold_slack_ns,0.010365
 iommu_slice,period_ns,1
-iommu_slice,power_mw,26.1728
-iommu_slice,setup_slack_ns,0.034677
-iommu_slice,synth_cells,17474
+iommu_slice,power_mw,26.1395
+iommu_slice,setup_slack_ns,0.032148
+iommu_slice,synth_cells,17434
 iommu_slice,timed_endpoints,28772
-iommu_slice,wire_length_um,173959
+iommu_slice,wire_length_um,176956
 iommu_slice_eco,bench_hit_latency_cycles,4
 iommu_slice_eco,bench_invalidation_cycles,3
 iommu_slice_eco,bench_translations_per_kcycle,1000
-iommu_slice_eco,cell_area_um2,4208.75
+iommu_slice_eco,cell_area_um2,4209.35
 iommu_slice_eco,core_area_um2,10469.6
 iommu_slice_eco,die_area_um2,11430.7
 iommu_slice_eco,excepted_endpoints,0
 iommu_slice_eco,exceptions,4
-iommu_slice_eco,hold_slack_ns,0.011045
+iommu_slice_eco,hold_slack_ns,0.010362
 iommu_slice_eco,period_ns,1
-iommu_slice_eco,power_mw,26.1778
-iommu_slice_eco,setup_slack_ns,0.034703
-iommu_slice_eco,synth_cells,17543
+iommu_slice_eco,power_mw,26.1444
+iommu_slice_eco,setup_slack_ns,0.031074
+iommu_slice_eco,synth_cells,17752
 iommu_slice_eco,timed_endpoints,28788
-iommu_slice_eco,wire_length_um,174927
+iommu_slice_eco,wire_length_um,177627
 iommu_top,bench_hit_latency_cycles,4
 iommu_top,bench_invalidation_cycles,3
 iommu_top,bench_translations_per_kcycle,1000
-iommu_top,cell_area_um2,5422.39
+iommu_top,cell_area_um2,6037.17
 iommu_top,core_area_um2,164597
 iommu_top,die_area_um2,167915
 iommu_top,excepted_endpoints,4
 iommu_top,exceptions,8
-iommu_top,hold_slack_ns,-0.002744
+iommu_top,hold_slack_ns,0.000123
 iommu_top,max_delays_ns,3
 iommu_top,period_ns,1
-iommu_top,power_mw,216.251
-iommu_top,setup_slack_ns,-0.013949
-iommu_top,synth_cells,18961
+iommu_top,power_mw,216.797
+iommu_top,setup_slack_ns,0.033092
+iommu_top,synth_cells,18937
 iommu_top,timed_endpoints,31610
-iommu_top,wire_length_um,575343
+iommu_top,wire_length_um,592104
+iommu_top_eco,bench_hit_latency_cycles,4
+iommu_top_eco,bench_invalidation_cycles,3
+iommu_top_eco,bench_translations_per_kcycle,1000
+iommu_top_eco,cell_area_um2,6037.17
+iommu_top_eco,core_area_um2,164597
+iommu_top_eco,die_area_um2,167915
+iommu_top_eco,excepted_endpoints,4
+iommu_top_eco,exceptions,8
+iommu_top_eco,hold_slack_ns,0.000123
+iommu_top_eco,max_delays_ns,3
+iommu_top_eco,period_ns,1
+iommu_top_eco,power_mw,216.836
+iommu_top_eco,setup_slack_ns,0.033099
+iommu_top_eco,synth_cells,18937
+iommu_top_eco,timed_endpoints,31610
+iommu_top_eco,wire_length_um,592104
