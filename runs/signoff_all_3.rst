@@ -27,7 +27,14 @@ Both top-level runs failed on one check, the gate-level simulation of the routed
    final/test=traffic,seed=1 fails from seed2: %Error: miss_unit.sv:253: Assertion failed in
          iommu_tb.dut.u_u_slice_1.u_miss.credits_not_exceeded: 'assert' failed.
 
-The simulation starts every flop from a random value. The reset synchronizer has no asynchronous reset, so its three stages, the spine's reset register and the slice's own reset register start random, and the RTL's checks armed on the first edge at which the reset read low. A random 0 followed by a random 1 armed them before the real reset arrived, on a random credit count. The layout of trial H (commit 7648507), with another placement of the same netlist and so another random start, had passed this check. The checks now arm once the reset has been low at six edges in a row (four on ``cfg_clk``), more than the random start can give and less than the minimum reset lengths (commit 1eb779c; only simulation-only blocks change, so the netlists are those of this run). The gate-level simulation alone was then run on this run's layouts with that commit (``--only gatesim``, see below); a whole ``make signoff`` on it has not been run.
+The simulation starts every flop from a random value. The reset synchronizer has no asynchronous reset, so its three stages, the spine's reset register and the slice's own reset register start random, and the RTL's checks armed on the first edge at which the reset read low. A random 0 followed by a random 1 armed them before the real reset arrived, on a random credit count. The layout of trial H (commit 7648507), with another placement of the same netlist and so another random start, had passed this check. The checks now arm once the reset has been low at six edges in a row (four on ``cfg_clk``), more than the random start can give and less than the minimum reset lengths (commit 1eb779c; only simulation-only blocks change, so the netlists are those of this run). The gate-level simulation alone was then run on this run's layouts with that commit, in the same checkout (``signoff run ... --only gatesim`` with an ``--out`` of its own):
+
+.. code-block:: text
+
+   iommu_top       PASS  gatesim      20 of 20 items passed, 134 s
+   iommu_top_eco   PASS  gatesim      20 of 20 items passed, 137 s
+
+A whole ``make signoff`` on that commit is a run of its own.
 
 Figures
 -------
