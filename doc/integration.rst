@@ -180,12 +180,12 @@ The static IR drop is held to 3% of the supply on each rail, measured from the b
 =============== ========== =============== ========================== =================================
 level           budget     at 0.7 V        measured                   source
 =============== ========== =============== ========================== =================================
-``iommu_slice`` 0.8%       5.6 mV          0.32% (2.23 mV)            sign-off of the changed slice
-``iommu_top``   2.2%       15.4 mV         0.97% VDD, 0.91% VSS       sign-off's ir check on the present grid, on an earlier routed top
-both            3%         21 mV           1.29% VDD, 1.23% VSS       sum of the two
+``iommu_slice`` 0.8%       5.6 mV          0.32% (2.23 mV)            sign-off of the changed slice, signoff-all-4
+``iommu_top``   2.2%       15.4 mV         0.94% VDD                  sign-off of the changed top, signoff-all-4
+both            3%         21 mV           1.23% VDD, 1.20% VSS       sum of the two, own check, signoff-all-4
 =============== ========== =============== ========================== =================================
 
-The top's drop on its final routed layout after the change is to be measured. The slice draws 26.2 mW in the testbench's workload run, with each SRAM taken at 3 mW. The top with its eight slices drew 216 mW in the sign-off of its first routed layout.
+The slice draws 26.1 mW in the testbench's workload run, with each SRAM taken at 3 mW. The top with its eight slices draws 216.8 mW in the sign-off of its final layout (signoff-all-4).
 
 Test
 ----
@@ -226,4 +226,4 @@ The SRAM's timing view is typical only, so it is derated by 10% each way in plac
 Status
 ------
 
-The changed slice signs off (SIGNOFF PASS, signoff-all-3). The top closed again with the changed slices passes every sign-off check but the gate-level simulation of its routed netlist, whose RTL assertions armed on a random reset value; that is fixed in the RTL's simulation-only code, and a whole sign-off run on the fix has not been made. Flat timing, the clock report and the sum of the IR drops pass on the final layouts. Until the top signs off, the design is not signed off.
+Every level signs off (SIGNOFF PASS in signoff-all-4): the slice and the top before the change, the changed slice, and the top closed again with the eight changed slices. Flat timing, the clock report and the sum of the IR drops pass on the final layouts of both pairs. Release 1.0 is not cut.
