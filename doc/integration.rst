@@ -226,4 +226,4 @@ The SRAM's timing view is typical only, so it is derated by 10% each way in plac
 Status
 ------
 
-Every level signs off (SIGNOFF PASS in signoff-all-4): the slice and the top before the change, the changed slice, and the top closed again with the eight changed slices. Flat timing, the clock report and the sum of the IR drops pass on the final layouts of both pairs. Release 1.0 is not cut.
+Every level signs off (SIGNOFF PASS in signoff-all-4): the slice and the top before the change, the changed slice, and the top closed again with the eight changed slices. Flat timing, the clock report and the sum of the IR drops pass on the final layouts of both pairs. Release 1.0 is cut: the release bars pass on both changed levels (Runs, release-1-0).

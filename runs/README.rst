@@ -26,6 +26,7 @@ top-route-3 G          sign-off slack, views on wires          +23.8          0 
 top-route-3 J          sign-off slack and electrical           +33.1          0         +0.1     0         642 (3)   1419.88 x 118.26 um      top_route_3.rst
 signoff-all-3          make signoff, top FAIL (gatesim)        +33.1          0         +0.1     0         0         1419.88 x 118.26 um      signoff_all_3.rst
 signoff-all-4          make signoff, every level PASS          +33.1          0         +0.1     0         0         1419.88 x 118.26 um      signoff_all_4.rst
+release-1-0            release bars, changed levels PASS       +33.1          0         +0.1     0         0         1419.88 x 118.26 um      release_1_0.rst
 ====================== ======================================= ============== ========= ======== ========= ========= ======================== ============================
 
 (1) Ideal clocks, before hold repair. (2) Trial global route at placement. (3) All at the notch walls' pins, each of which touches the notch's obstruction at the die's edge; sign-off's own routing check finds none.
