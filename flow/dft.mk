@@ -3,7 +3,7 @@ include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/sim.mk
 include $(ROOT)/flow/kit.mk
 
-DFT_BUILD := $(ROOT)/build/dft
+DFT_BUILD ?= $(ROOT)/build/dft
 SEED ?= 1
 SRAM_MODEL := $(ROOT)/rtl/models/fakeram7_128x64.sv
 

@@ -81,7 +81,7 @@ $(ECO_BUILD)/synth/$(ECO_DESIGN).v: $(ECO_BUILD)/synth.inputs
 # the change on the closed routed slice
 eco_stage = $(ECO_ENV) THREADS=$(2) $(call PNR_CHECKED_RUN,$(ECO_FLOW)/$(1).tcl,$(ECO_BUILD)/logs/$(if $(3),$(3),$(1)).log)
 
-ECO_PATCH_SCRIPTS := $(ECO_FLOW)/eco.tcl $(ECO_FLOW)/dump.tcl $(ECO_FLOW)/patch.py
+ECO_PATCH_SCRIPTS := $(ECO_FLOW)/eco.tcl $(ECO_FLOW)/dump.tcl $(ECO_FLOW)/scan_chains.tcl $(ECO_FLOW)/patch.py
 $(eval $(call eco_stamp,$(ECO_BUILD)/eco.inputs,$(ECO_START) $(ECO_START_SYNTH)/$(ECO_DESIGN).v $(ECO_START_SYNTH)/reports/registers.tsv \
   $(ECO_BUILD)/synth/$(ECO_DESIGN).v $(ECO_PATCH_SCRIPTS) $(ECO_COMMON)))
 $(ECO_BUILD)/10_eco.odb: $(ECO_BUILD)/eco.inputs

@@ -40,6 +40,58 @@ eco-top: eco-design eco-top-gds
 
 .PHONY: eco-top-layout eco-top-gds eco-top
 
+# routed netlist of the changed top
+# the top's stages write none, so it is written from the fixed database as the frozen top's scan shift
+# writes its own from the placed one
+ECO_TOP_DB ?= $(ECO_TOP_BUILD)/9_eco.odb
+ECO_TOP_NETLIST ?= $(ECO_TOP_BUILD)/final/$(ECO_TOP).v
+ECO_TOP_NETLIST_LOG ?= $(ECO_TOP_BUILD)/logs/netlist.log
+$(eval $(call eco_stamp,$(ECO_TOP_NETLIST).inputs,$(ECO_TOP_DB) $(ROOT)/tests/scan/write_netlist.tcl))
+$(ECO_TOP_NETLIST): $(ECO_TOP_NETLIST).inputs
+	@echo 'eco top netlist'
+	@mkdir -p $(dir $@) $(dir $(ECO_TOP_NETLIST_LOG))
+	@NETLIST_DB=$(ECO_TOP_DB) NETLIST=$@ $(call PNR_RUN,$(ROOT)/tests/scan/write_netlist.tcl,$(ECO_TOP_NETLIST_LOG))
+
+eco-top-netlist: $(ECO_TOP_NETLIST)
+
+# scan shift and four-state start on the changed pair
+# the top's fix stage adds no flops, so the top's own chains are those of the frozen top's stitching
+ECO_DFT_BUILD ?= $(ROOT)/build/eco/dft
+ECO_SLICE_NETLIST ?= $(ECO_BUILD)/final/$(ECO_DESIGN).v
+ECO_SCAN_LOG ?= $(ECO_BUILD)/logs/eco.log
+ECO_TOP_SCAN_LOG ?= $(ECO_TOP_START)/logs/global.log
+ECO_DFT = $(MAKE) --no-print-directory -f $(ROOT)/flow/dft.mk DFT_BUILD=$(ECO_DFT_BUILD) \
+  SLICE_SCAN_NETLIST=$(ECO_SLICE_NETLIST) SLICE_SCAN_LOG=$(ECO_SCAN_LOG) \
+  TOP_SCAN_NETLIST=$(ECO_TOP_NETLIST) TOP_SCAN_LOG=$(ECO_TOP_SCAN_LOG)
+
+eco-scan-shift: $(ECO_TOP_NETLIST)
+	@$(ECO_DFT) scan-shift
+
+eco-xcheck: $(ECO_TOP_NETLIST)
+	@$(ECO_DFT) xcheck-slice_netlist xcheck-top_netlist
+
+# one session, so that the two never write the shared netlist copies at once
+eco-dft: $(ECO_TOP_NETLIST)
+	@$(ECO_DFT) scan-shift xcheck-slice_netlist xcheck-top_netlist
+
+# utilization and slvt share of the routed changed pair
+# the top has no utilization window, so only the slice's is measured
+ECO_SLICE_DEF ?= $(ECO_BUILD)/final/$(ECO_DESIGN).def
+ECO_TOP_DEF ?= $(ECO_TOP_BUILD)/final/$(ECO_TOP).def
+
+eco-utilization:
+	@$(PYTHON_EXE) $(ROOT)/scripts/measure_utilization.py $(ROOT)/scripts/floorplan/iommu_slice.toml --stage routed --def $(ECO_SLICE_DEF)
+
+eco-slvt-slice:
+	@$(PYTHON_EXE) $(ROOT)/scripts/measure_slvt.py $(ROOT)/scripts/floorplan/iommu_slice.toml --def $(ECO_SLICE_DEF)
+
+eco-slvt-top:
+	@$(PYTHON_EXE) $(ROOT)/scripts/measure_slvt.py $(ROOT)/scripts/floorplan/iommu_top.toml --def $(ECO_TOP_DEF)
+
+eco-slvt: eco-slvt-slice eco-slvt-top
+
+.PHONY: eco-top-netlist eco-scan-shift eco-xcheck eco-dft eco-utilization eco-slvt-slice eco-slvt-top eco-slvt
+
 # flat timing, clock report and summed drops on the post-change pair of sign-off runs
 ECO_SIGNOFF := $(ROOT)/build/eco/signoff
 ECO_FLAT := $(MAKE) --no-print-directory -f $(ROOT)/flow/flat.mk SLICE_RUN=$(ECO_SIGNOFF)/iommu_slice_eco \

@@ -39,17 +39,17 @@ step slice_signoff signoff run signoff/iommu_slice.toml --out build/signoff/iomm
 # closed again with it, which need only the frozen layouts; each top-level sign-off takes 7 jobs
 frozen() {
   step top_signoff signoff run signoff/iommu_top.toml --out build/signoff/iommu_top -j 7 "${record[@]}"
-  step scan_shift make -f flow/dft.mk scan-shift
+  step scan_shift make -f flow/dft.mk scan-shift TOP_SCAN_DB="$PWD/build/top/9_eco.odb"
   step flat_timing make -f flow/flat.mk flat-timing
   step clock_report make -f flow/flat.mk clock-report
   step ir_sum make -f flow/flat.mk ir-sum
-  step xcheck make -f flow/dft.mk xcheck
+  step xcheck make -f flow/dft.mk xcheck TOP_SCAN_DB="$PWD/build/top/9_eco.odb"
   step floorplan_slice python3 scripts/check_floorplan.py scripts/floorplan/iommu_slice.toml --stage routed --def build/slice/final/iommu_slice.def
   step floorplan_top python3 scripts/check_floorplan.py scripts/floorplan/iommu_top.toml --stage routed --def build/top/final/iommu_top.def
   step utilization python3 scripts/measure_utilization.py scripts/floorplan/iommu_slice.toml --stage routed --def build/slice/final/iommu_slice.def
   step channels python3 scripts/measure_channels.py scripts/floorplan/iommu_top.toml
-  step slvt_slice python3 scripts/measure_slvt.py scripts/floorplan/iommu_slice.toml
-  step slvt_top python3 scripts/measure_slvt.py scripts/floorplan/iommu_top.toml
+  step slvt_slice python3 scripts/measure_slvt.py scripts/floorplan/iommu_slice.toml --def build/slice/final/iommu_slice.def
+  step slvt_top python3 scripts/measure_slvt.py scripts/floorplan/iommu_top.toml --def build/top/final/iommu_top.def
 }
 
 changed() {
@@ -66,6 +66,11 @@ changed() {
   step eco_ir_sum make -f flow/eco_top.mk eco-ir-sum
   step floorplan_slice_eco python3 scripts/check_floorplan.py scripts/floorplan/iommu_slice.toml --stage routed --def build/eco/slice/final/iommu_slice.def
   step floorplan_top_eco python3 scripts/check_floorplan.py scripts/floorplan/iommu_top.toml --stage routed --def build/eco/top/final/iommu_top.def
+  step scan_shift_eco make -f flow/eco_top.mk eco-scan-shift
+  step xcheck_eco make -f flow/eco_top.mk eco-xcheck
+  step utilization_eco make -f flow/eco_top.mk eco-utilization
+  step slvt_slice_eco make -f flow/eco_top.mk eco-slvt-slice
+  step slvt_top_eco make -f flow/eco_top.mk eco-slvt-top
 }
 
 frozen &

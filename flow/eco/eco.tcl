@@ -3,6 +3,7 @@ if {[info exists ::env(ECO_HOOKS)]} {
     source $::env(ECO_HOOKS)
 }
 source $::env(ECO_FLOW)/dump.tcl
+source $::env(ECO_FLOW)/scan_chains.tcl
 
 read_db $::env(ECO_START)
 
@@ -161,6 +162,17 @@ foreach inst [$block getInsts] {
         lappend new_flops $inst
     }
 }
+
+# chains before the stitching, to hold each one's growth to the flops stitched into it
+set traced [trace_scan_chains $block]
+set chain_of {}
+dict for {chain entry} $traced {
+    foreach flop [lindex $entry 1] {
+        dict set chain_of [$flop getName] $chain
+    }
+}
+set joined {}
+
 set stitched {}
 set report [open $reports/eco_scan.txt w]
 foreach cell $new_flops {
@@ -182,6 +194,10 @@ foreach cell $new_flops {
         error "no chain flop for [$cell getName]"
     }
     set next [lindex $nearest 1]
+    if {![dict exists $chain_of [$next getName]]} {
+        error "[$next getName] takes a scan input but is on no chain"
+    }
+    dict incr joined [dict get $chain_of [$next getName]]
     set chain_net [[$next findITerm SI] getNet]
     set output [scan_output $cell]
     if {[$output getNet] eq "NULL"} {
@@ -203,7 +219,28 @@ foreach cell $new_flops {
         [ord::dbu_to_microns [lindex $nearest 0]]]
 }
 puts $report "[dict size $stitched] new scan flops stitched"
+
+# chains after the stitching, in the stitching stage's own format, which the scan shift reads
+# the line with the length before has no colon after the clock, so that the scan shift's parser passes it by
+set wrong {}
+dict for {chain entry} [trace_scan_chains $block] {
+    lassign $entry clock flops
+    set earlier [llength [lindex [dict get $traced $chain] 1]]
+    set new [expr {[dict exists $joined $chain] ? [dict get $joined $chain] : 0}]
+    set lines [list "scan chain $chain on $clock held $earlier flops before stitching, $new new" \
+        "scan chain $chain on $clock: [llength $flops] flops, ends at [[lindex $flops end] getName]"]
+    foreach line $lines {
+        puts $line
+        puts $report $line
+    }
+    if {[llength $flops] != $earlier + $new} {
+        lappend wrong $chain
+    }
+}
 close $report
+if {[llength $wrong]} {
+    error "scan chains $wrong: the length after stitching is not the length before plus the new flops"
+}
 
 # legalize the new cells alone
 proc lock_unchanged {} {
