@@ -12,6 +12,16 @@ Hand-off views
 file                            contents
 =============================== ===================================================================
 ``iommu_top.gds``               the top, with the eight changed slices merged in
+``iommu_top.lef``               the top's abstract
+``iommu_top_slow.lib``          timing model of the top and its eight slices at SS, 0.63 V, 100 C
+``iommu_top_typical.lib``       timing model of the top and its eight slices at TT, 0.70 V, 25 C
+``iommu_top_fast.lib``          timing model of the top and its eight slices at FF, 0.77 V, 0 C
+``iommu_top.v``                 routed netlist of the top, with the slices as instances
+``iommu_top.spef``              extracted parasitics of the top, for every corner
+``iommu_top.func.sdc``          functional mode of the top
+``iommu_top.shift.sdc``         scan shift mode of the top
+``iommu_top.views.sdc``         the top's functional constraints, as its timing models were written
+``iommu_top_budgets.rst``       the top's port budgets, from the sign-off configuration and these notes
 ``iommu_slice.gds``             the changed slice
 ``iommu_slice.lef``             the slice's abstract, the same before and after the change
 ``iommu_slice_slow.lib``        timing model at SS, 0.63 V, 100 C
@@ -26,7 +36,9 @@ file                            contents
 ``iommu_slice_eco.odb``, .def   final database of the change
 =============================== ===================================================================
 
-The kit has one set of extraction rules, so one SPEF serves the slow, typical and fast corners. The timing models are written without port drivers, because the top drives the slice pins with its own cells. The mode constraints read the sign-off command's helper ``/opt/signoff/sdc.tcl``, which counts every port delay from the mean clock arrival at the registers. The database opens only in the router that wrote it (see ``tools/README.rst``), and other tools read the DEF. The kit ships no layout for the SRAM ``fakeram7_128x64``, so it is an empty cell in both GDS files.
+The kit has one set of extraction rules, so each SPEF serves the slow, typical and fast corners. The timing models are written without port drivers, because the top drives the slice pins with its own cells and the chip drives the top's. The top's models are written one corner at a time, with the slices timed by the changed slice's models of the same corner. The mode constraints read the sign-off command's helper ``/opt/signoff/sdc.tcl``, which counts every port delay from the mean clock arrival at the registers. The database opens only in the router that wrote it (see ``tools/README.rst``), and other tools read the DEF. The kit ships no layout for the SRAM ``fakeram7_128x64``, so it is an empty cell in both GDS files.
+
+The kit's technology LEF has no OVERLAP layer, so the top's abstract is as large as the outline's bounding box, and the notch is described by the obstructions. They block M1 to M7 over the die polygon alone, opened around each signal pin by the layer's spacing to wide metal, so the notch is free on every layer. The supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``, which the bumps feed (see Power).
 
 Placement
 ---------

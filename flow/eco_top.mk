@@ -92,6 +92,38 @@ eco-slvt: eco-slvt-slice eco-slvt-top
 
 .PHONY: eco-top-netlist eco-scan-shift eco-xcheck eco-dft eco-utilization eco-slvt-slice eco-slvt-top eco-slvt
 
+# hand-off views of the changed top, one session a corner, with the changed slice's views of that corner
+# the top's layout also takes SLVT cells (flow/top/top.mk)
+ECO_TOP_VIEWS ?= $(ECO_TOP_BUILD)/views
+ECO_TOP_SLICE_VIEWS ?= $(ECO_BUILD)/views
+ECO_TOP_SDC := $(ROOT)/constraints/$(ECO_TOP).func.sdc
+ECO_TOP_VT := $(VT) SLVT
+ECO_TOP_CORNERS := slow fast typical
+eco_top_libs = $(call kit_libs,$(1),$(ECO_TOP_VT)) $(ECO_TOP_SLICE_VIEWS)/$(ECO_DESIGN)_$(2).lib
+ECO_TOP_VIEWS_ENV = DESIGN=$(ECO_TOP) BUILD=$(ECO_TOP_BUILD) TOP_ODB=$(ECO_TOP_DB) VIEWS=$(ECO_TOP_VIEWS) \
+  FLOW_DIR=$(ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(ROOT)/flow/top/settings.tcl SDC=$(ECO_TOP_SDC) \
+  LIBS_SLOW='$(call eco_top_libs,SS,slow)' LIBS_TYPICAL='$(call eco_top_libs,TT,typical)' \
+  LIBS_FAST='$(call eco_top_libs,FF,fast)' SLICE_TYPICAL_ONLY=0 THREADS=$(ECO_TOP_THREADS)
+
+$(eval $(call eco_values,$(ECO_TOP_VIEWS)/views.vars,'$(call eco_top_libs,SS,slow)' '$(call eco_top_libs,TT,typical)' '$(call eco_top_libs,FF,fast)'))
+$(eval $(call eco_stamp,$(ECO_TOP_VIEWS)/views.inputs,$(ECO_TOP_DB) $(ECO_TOP_DEF) \
+  $(foreach corner,$(ECO_TOP_CORNERS),$(ECO_TOP_SLICE_VIEWS)/$(ECO_DESIGN)_$(corner).lib) $(ECO_TOP_VIEWS)/views.vars \
+  $(ROOT)/flow/top/handoff.tcl $(ROOT)/flow/top/abstract.tcl $(ROOT)/flow/session.tcl $(ROOT)/flow/top/settings.tcl \
+  $(ECO_TOP_SDC) $(PNR_HOOKS) $(ROOT)/scripts/check_abstract.py))
+$(ECO_TOP_VIEWS)/$(ECO_TOP)_slow.lib: $(ECO_TOP_VIEWS)/views.inputs
+	@echo 'eco top views'
+	@mkdir -p $(ECO_TOP_VIEWS)/logs
+	@$(foreach corner,$(ECO_TOP_CORNERS),CORNER=$(corner) $(ECO_TOP_VIEWS_ENV) \
+	  $(call PNR_RUN,$(ROOT)/flow/top/handoff.tcl,$(ECO_TOP_VIEWS)/logs/views_$(corner).log) &&) true
+	@$(PYTHON_EXE) $(ROOT)/scripts/check_abstract.py --lef $(ECO_TOP_VIEWS)/$(ECO_TOP).lef --def $(ECO_TOP_DEF) \
+	  --tech $(TECH_LEF) > $(ECO_TOP_VIEWS)/logs/check_abstract.log || (cat $(ECO_TOP_VIEWS)/logs/check_abstract.log; false)
+	@cat $(ECO_TOP_VIEWS)/logs/check_abstract.log
+
+# the top's database is made by eco-top-layout, which the hand-off runs first
+eco-top-views: $(ECO_TOP_VIEWS)/$(ECO_TOP)_slow.lib
+
+.PHONY: eco-top-views
+
 # flat timing, clock report and summed drops on the post-change pair of sign-off runs
 ECO_SIGNOFF := $(ROOT)/build/eco/signoff
 ECO_FLAT := $(MAKE) --no-print-directory -f $(ROOT)/flow/flat.mk SLICE_RUN=$(ECO_SIGNOFF)/iommu_slice_eco \

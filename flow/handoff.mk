@@ -4,16 +4,24 @@ HANDOFF_GOAL := $(.DEFAULT_GOAL)
 HANDOFF := $(HANDOFF_ROOT)/build/handoff
 HANDOFF_SLICE := $(HANDOFF_ROOT)/build/eco/slice
 HANDOFF_TOP := $(HANDOFF_ROOT)/build/eco/top
+HANDOFF_TOP_VIEWS := $(HANDOFF_TOP)/views
 HANDOFF_PYTHON ?= python3
 
 # both levels after the change
 # they start from the frozen levels' routed databases, which make signoff builds, and neither flow remakes those
 handoff-files:
 	@$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/flow/eco_top.mk eco-top-gds eco-views
+	@$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/flow/eco_top.mk eco-top-views
 	@echo 'handoff'
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	cp $(HANDOFF_TOP)/final/iommu_top.gds $(HANDOFF)/iommu_top.gds
+	cp $(HANDOFF_TOP_VIEWS)/iommu_top.lef $(HANDOFF)/iommu_top.lef
+	cp $(foreach corner,slow typical fast,$(HANDOFF_TOP_VIEWS)/iommu_top_$(corner).lib) $(HANDOFF)/
+	cp $(HANDOFF_TOP_VIEWS)/iommu_top.v $(HANDOFF)/iommu_top.v
+	cp $(HANDOFF_TOP)/final/iommu_top.spef $(HANDOFF)/iommu_top.spef
+	cp $(HANDOFF_ROOT)/constraints/iommu_top.func.sdc $(HANDOFF_ROOT)/constraints/iommu_top.shift.sdc $(HANDOFF)/
+	cp $(HANDOFF_TOP_VIEWS)/iommu_top.sdc $(HANDOFF)/iommu_top.views.sdc
 	cp $(HANDOFF_SLICE)/final/iommu_slice.gds $(HANDOFF)/iommu_slice.gds
 	cp $(HANDOFF_SLICE)/views/iommu_slice.lef $(HANDOFF)/iommu_slice.lef
 	cp $(foreach corner,slow typical fast,$(HANDOFF_SLICE)/views/iommu_slice_$(corner).lib) $(HANDOFF)/
@@ -25,12 +33,24 @@ handoff-files:
 	cp $(HANDOFF_SLICE)/final/iommu_slice.def $(HANDOFF)/iommu_slice_eco.def
 	@cd $(HANDOFF_ROOT) && $(HANDOFF_PYTHON) scripts/handoff_budgets.py signoff/iommu_slice_eco.toml signoff/iommu_slice.toml \
 	  --lef $(HANDOFF)/iommu_slice.lef --output $(HANDOFF)/iommu_slice_budgets.rst
+	@cd $(HANDOFF_ROOT) && $(HANDOFF_PYTHON) scripts/handoff_budgets.py signoff/iommu_top_eco.toml signoff/iommu_top.toml \
+	  --lef $(HANDOFF)/iommu_top.lef --plan doc/integration.rst --output $(HANDOFF)/iommu_top_budgets.rst
 
 define HANDOFF_README
 IOMMU range-translation subsystem, hand-off after the slice ECO
 Built by make handoff from commit $(shell git -C $(HANDOFF_ROOT) rev-parse --short HEAD)$(if $(shell git -C $(HANDOFF_ROOT) status --porcelain --untracked-files=no), with uncommitted changes).
 
 iommu_top.gds            the top, with the eight changed slices merged in
+iommu_top.lef            the top's abstract, with the signal layers blocked over the notched outline only
+iommu_top_slow.lib       timing model of the top and its eight slices at SS, 0.63 V, 100 C
+iommu_top_typical.lib    timing model of the top and its eight slices at TT, 0.70 V, 25 C
+iommu_top_fast.lib       timing model of the top and its eight slices at FF, 0.77 V, 0 C
+iommu_top.v              routed netlist of the top, with the slices as instances
+iommu_top.spef           extracted parasitics of the routed top, without the slices' own
+iommu_top.func.sdc       functional mode constraints of the top
+iommu_top.shift.sdc      scan shift constraints of the top
+iommu_top.views.sdc      the top's functional constraints as its timing models were written from them
+iommu_top_budgets.rst    the top's port budgets, generated from the sign-off configuration and the Integration notes
 iommu_slice.gds          the changed slice
 iommu_slice.lef          the slice's abstract, unchanged by the ECO
 iommu_slice_slow.lib     timing model at SS, 0.63 V, 100 C
@@ -46,7 +66,9 @@ iommu_slice_eco.odb      the ECO's final database
 iommu_slice_eco.def      the same layout as DEF
 MANIFEST                 sha256 of every other file
 
-The kit has one set of extraction rules, so the one SPEF serves the slow, typical and fast corners.
+The kit has one set of extraction rules, so each SPEF serves the slow, typical and fast corners.
+The top's abstract is as large as the outline's bounding box, since the kit's technology LEF has no OVERLAP layer.
+The notch is left open on every layer, and its outline is given in the Integration notes.
 The SRAM fakeram7_128x64 has no layout in the kit and stays an empty cell in both GDS files.
 Its timing view is typical only, so every path through it, at the slice and in the models, is an estimate.
 The mode constraints read the sign-off command's helper /opt/signoff/sdc.tcl, which counts port delays

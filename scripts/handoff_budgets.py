@@ -8,6 +8,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
+# a plan cell of this text gives a port no delay (an asynchronous input)
+NO_DELAY = "\\-"
+
 
 class Unreadable(Exception):
     pass
@@ -19,12 +22,12 @@ def load_config(path):
         raise Unreadable(f"{path} is missing")
     with open(path, "rb") as handle:
         config = tomllib.load(handle)
-    included = config.get("include")
-    if included:
-        limits = load_config(included)
-        config.setdefault("timing", {})
-        config["timing"].setdefault("clock", [])
-        config["timing"]["clock"] = limits.get("timing", {}).get("clock", []) + config["timing"]["clock"]
+    included = config.get("include", [])
+    config.setdefault("timing", {})
+    for name in [included] if isinstance(included, str) else included:
+        timing = load_config(name).get("timing", {})
+        for key in ("clock", "port"):
+            config["timing"][key] = timing.get(key, []) + config["timing"].get(key, [])
     return config
 
 
@@ -39,15 +42,30 @@ def clock_ports(config):
     return clocks
 
 
-def mode_period_ps(config, mode):
-    for clock in config["timing"]["clock"]:
-        if "modes" not in clock or mode in clock["modes"]:
-            return clock["period_ns"] * 1000.0
-    raise Unreadable(f"no [[timing.clock]] entry covers mode {mode}")
+def names(entry):
+    name = entry.get("name", "*")
+    return [name] if isinstance(name, str) else name
+
+
+def period_ps(config, mode, clocks):
+    periods = set()
+    for clock in clocks:
+        for entry in config["timing"].get("clock", []):
+            if mode in entry.get("modes", [mode]) and any(fnmatch.fnmatchcase(clock, name) for name in names(entry)):
+                periods.add(entry["period_ns"] * 1000.0)
+                break
+        else:
+            raise Unreadable(f"no [[timing.clock]] entry covers {clock} in mode {mode}")
+    if len(periods) != 1:
+        raise Unreadable(f"the clocks {sorted(clocks)} have periods {sorted(periods)} in mode {mode}, so a share is ambiguous")
+    return periods.pop()
 
 
 def lef_ports(path):
     text = Path(path).read_text()
+    macro = re.search(r"\nMACRO (\S+)\n", text)
+    if not macro:
+        raise Unreadable(f"{path} has no macro")
     ports = {}
     for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1(?=\s)", text, re.S):
         if re.search(r"USE (POWER|GROUND)", body):
@@ -55,12 +73,10 @@ def lef_ports(path):
         direction = re.search(r"DIRECTION (\w+)", body)
         if not direction:
             raise Unreadable(f"pin {name} of {path} has no direction")
-        bus = re.sub(r"\[\d+\]$", "", name)
-        entry = ports.setdefault(bus, {"direction": direction.group(1).lower(), "width": 0})
-        entry["width"] += 1
+        ports[name] = direction.group(1).lower()
     if not ports:
         raise Unreadable(f"{path} has no signal pins")
-    return ports
+    return macro.group(1), ports
 
 
 def budget(config, port, direction, mode):
@@ -68,40 +84,88 @@ def budget(config, port, direction, mode):
     for entry in config["timing"]["port"]:
         if mode not in entry.get("modes", [mode]):
             continue
-        if not any(fnmatch.fnmatchcase(port, pattern) for pattern in entry["name"]):
+        if not any(fnmatch.fnmatchcase(port, pattern) for pattern in names(entry)):
             continue
+        figure = {"min": None, "max": None, "share": None, "pct": None, "driver": entry["driver"], "load": entry["load_ff"]}
         if f"{key}_ns" in entry:
-            low, high = (1000.0 * value for value in entry[f"{key}_ns"])
-            share = None
-        else:
-            low, high = entry[f"{key}_pct"]
-            share = high
-            period = mode_period_ps(config, mode)
-            low, high = low * period / 100.0, high * period / 100.0
-        return {"min": low, "max": high, "share": share, "driver": entry["driver"], "load": entry["load_ff"]}
+            figure["min"], figure["max"] = (1000.0 * value for value in entry[f"{key}_ns"])
+        elif f"{key}_pct" in entry:
+            figure["pct"] = entry[f"{key}_pct"]
+            figure["share"] = figure["pct"][1]
+        return figure
     raise Unreadable(f"no [[timing.port]] entry covers {port} in mode {mode}")
 
 
-def plan_rows(path):
+def section_text(path):
     text = Path(path).read_text()
-    section = re.search(r"\nPort budgets\n-+\n(.*?)(?=\n\S[^\n]*\n[-=~]+\n)", text, re.S)
+    section = re.search(r"\nPort budgets\n-+\n(.*?)(?=\n\S[^\n]*\n[-=~]+\n|\Z)", text, re.S)
     if not section:
         raise Unreadable(f"{path} has no section Port budgets")
-    table = re.search(r"\.\. list-table::.*?\n\n(.*?)(?=\n\n\S)", section.group(1), re.S)
+    return section.group(1)
+
+
+def list_table_rows(text):
+    table = re.search(r"\.\. list-table::.*?\n\n(.*?)(?=\n\n\S|\Z)", text, re.S)
     if not table:
-        raise Unreadable("the section Port budgets has no list-table")
+        return None
     rows = []
     for block in re.split(r"\n   \* - ", "\n" + table.group(1).strip("\n"))[1:]:
-        cells = [cell.strip() for cell in re.split(r"\n     - ", block)]
+        cells = [re.sub(r"\s+", " ", cell.strip()) for cell in re.split(r"\n     - ", block)]
         if len(cells) != 4:
             raise Unreadable(f"a row of the budget table has {len(cells)} cells: {cells[0]}")
         rows.append(cells)
-    if len(rows) < 2 or rows[0][0] != "ports":
-        raise Unreadable("the budget table has no header row")
-    return rows[1:]
+    if len(rows) < 2 or rows[0] != ["ports", "dir", "max delay", "derivation"]:
+        raise Unreadable("the budget list-table has no header row of ports, dir, max delay and derivation")
+    found = []
+    for ports, direction, delay, derivation in rows[1:]:
+        row = {"ports": ports, "clock": None, "derivation": derivation}
+        if direction in ("in", "both"):
+            row["input"] = delay
+        if direction in ("out", "both"):
+            row["output"] = delay
+        found.append(row)
+    return found
+
+
+def simple_table_rows(text):
+    header = ["ports", "clock", "input delay", "output delay", "notes"]
+    for table in re.findall(r"(?:^|\n)(=[= ]*=\n.*?\n=[= ]*=\n.*?\n=[= ]*=)(?=\n)", text, re.S):
+        lines = table.split("\n")
+        spans = [match.span() for match in re.finditer(r"=+", lines[0])]
+        rule = [index for index, line in enumerate(lines) if re.fullmatch(r"=[= ]*=", line)]
+
+        def cells(line):
+            found = [line[start:spans[column + 1][0]] if column + 1 < len(spans) else line[start:]
+                     for column, (start, _) in enumerate(spans)]
+            return [cell.strip() for cell in found]
+
+        if cells(lines[1]) != header:
+            continue
+        rows = []
+        for line in lines[rule[1] + 1:rule[2]]:
+            parts = cells(line)
+            if parts[0] or not rows:
+                rows.append(parts)
+            else:
+                rows[-1] = [" ".join(filter(None, pair)) for pair in zip(rows[-1], parts)]
+        return [{"ports": ports, "clock": clock, "input": given, "output": taken, "derivation": notes}
+                for ports, clock, given, taken, notes in rows]
+    return None
+
+
+def plan_rows(path):
+    text = section_text(path)
+    rows = list_table_rows(text)
+    if rows is None:
+        rows = simple_table_rows(text)
+    if not rows:
+        raise Unreadable(f"the section Port budgets of {path} has no budget table")
+    return rows
 
 
 def plan_delay(text):
+    if text == NO_DELAY:
+        return ("none", None)
     found = re.fullmatch(r"([\d.,]+) (ps|ns)", text)
     if found:
         return ("ps", float(found.group(1).replace(",", "")) * (1000.0 if found.group(2) == "ns" else 1.0))
@@ -111,24 +175,54 @@ def plan_delay(text):
     raise Unreadable(f"the plan's delay '{text}' is neither a time nor a share of the period")
 
 
-def matches(row_ports, port):
-    if row_ports == "every port in shift":
-        return True
-    names = re.findall(r"``([^`]+)``", row_ports)
-    return any(fnmatch.fnmatchcase(port, name) for name in names)
+def plan_clocks(row, clocks):
+    if row["clock"] is None or row["clock"] in ("both", NO_DELAY):
+        return sorted(clocks)
+    named = re.findall(r"``([^`]+)``", row["clock"])
+    if not named or set(named) - clocks:
+        raise Unreadable(f"the plan's clock '{row['clock']}' names no clock of the design")
+    return named
+
+
+# a row that names the bit wins over one that names its bus, and both over a pattern
+def closeness(row, port, bus, mode):
+    if row["ports"] == "every port in shift":
+        return 1 if mode == "shift" else 0
+    if mode == "shift":
+        return 0
+    given = re.findall(r"``([^`]+)``", row["ports"])
+    if port in given:
+        return 4
+    if bus in given:
+        return 3
+    if any("*" in name and fnmatch.fnmatchcase(bus, name) for name in given):
+        return 2
+    return 0
+
+
+def port_name(bus, bits, every):
+    if sorted(bits, key=lambda bit: -1 if bit is None else bit) == every:
+        return bus
+    runs = []
+    for bit in sorted(bits):
+        if runs and bit == runs[-1][0] + 1:
+            runs[-1][0] = bit
+        else:
+            runs.append([bit, bit])
+    return bus + "[" + ",".join(f"{high}:{low}" if high != low else f"{high}" for high, low in reversed(runs)) + "]"
 
 
 def main():
-    options = argparse.ArgumentParser(description="Table of the slice's port budgets for the hand-off.")
+    options = argparse.ArgumentParser(description="Table of a block's port budgets for the hand-off.")
     options.add_argument("configs", nargs="+", help="sign-off configurations, which must carry the same budgets")
-    options.add_argument("--lef", required=True, help="the slice's abstract")
-    options.add_argument("--plan", default="doc/plan.rst")
+    options.add_argument("--lef", required=True, help="the block's abstract")
+    options.add_argument("--plan", default="doc/plan.rst", help="document whose section Port budgets holds the budget table")
     options.add_argument("--output", required=True)
     arguments = options.parse_args()
 
     try:
         configs = [load_config(path) for path in arguments.configs]
-        entries = [config.get("timing", {}).get("port") for config in configs]
+        entries = [config["timing"].get("port") for config in configs]
         if not entries[0]:
             raise Unreadable(f"{arguments.configs[0]} has no [[timing.port]] entry")
         for path, other in zip(arguments.configs[1:], entries[1:]):
@@ -136,8 +230,10 @@ def main():
                 raise Unreadable(f"{path} gives other port budgets than {arguments.configs[0]}")
         config = configs[0]
         clocks = clock_ports(config)
-        ports = lef_ports(arguments.lef)
+        block, ports = lef_ports(arguments.lef)
         rows = plan_rows(ROOT / arguments.plan)
+        document = (ROOT / arguments.plan).read_text().split("\n", 1)[0].strip()
+        with_clocks = any(row["clock"] is not None for row in rows)
         modes = [mode["name"] for mode in config["mode"]]
     except (Unreadable, OSError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"handoff_budgets: {error}", file=sys.stderr)
@@ -145,57 +241,93 @@ def main():
 
     # each port against the plan's row for it, in the main mode and in shift
     faults = []
-    table = []
-    for port, pin in ports.items():
+    groups = {}
+    for port, direction in ports.items():
         if port in clocks:
             continue
+        bit = re.fullmatch(r"(.*)\[(\d+)\]", port)
+        bus, index = (bit.group(1), int(bit.group(2))) if bit else (port, None)
+        key = "input" if direction == "input" else "output"
         figures = {}
         derivation = ""
+        clock = ""
         order = len(rows)
         try:
             for mode in modes:
-                figures[mode] = budget(config, port, pin["direction"], mode)
+                figure = budget(config, port, direction, mode)
+                ranked = sorted(((closeness(row, port, bus, mode), number) for number, row in enumerate(rows) if key in row),
+                                key=lambda item: (-item[0], item[1]))
+                if not ranked or ranked[0][0] == 0:
+                    if figure["max"] is not None or figure["share"] is not None:
+                        faults.append(f"the plan gives no budget for {port} ({direction}) in mode {mode}")
+                    figures[mode] = figure
+                    continue
+                row = rows[ranked[0][1]]
+                unit, value = plan_delay(row[key])
+                if unit == "none":
+                    figure = dict(figure, min=None, max=None, share=None, pct=None)
+                else:
+                    named = plan_clocks(row, clocks)
+                    if figure["pct"] is not None:
+                        period = period_ps(config, mode, named)
+                        figure["min"], figure["max"] = (share * period / 100.0 for share in figure["pct"])
+                    held = figure["share"] if unit == "pct" else figure["max"]
+                    if held is None or abs(held - value) > 1e-6:
+                        shown = "no delay" if figure["max"] is None else f"{figure['max']:.0f} ps"
+                        faults.append(f"{port} in mode {mode}: sign-off holds {shown}, the plan {row[key]}")
+                    if mode == modes[0]:
+                        clock = ", ".join(named)
+                figures[mode] = figure
+                if mode == modes[0]:
+                    derivation = row["derivation"]
+                    order = ranked[0][1]
         except Unreadable as error:
             faults.append(str(error))
             continue
-        for mode in modes:
-            wanted = [row for row in rows if matches(row[0], port) and (row[0] == "every port in shift") == (mode == "shift")]
-            wanted = [row for row in wanted if row[1] == "both" or row[1] == pin["direction"][:len(row[1])]]
-            if not wanted:
-                faults.append(f"the plan gives no budget for {port} ({pin['direction']}) in mode {mode}")
-                continue
-            unit, value = plan_delay(wanted[0][2])
-            figure = figures[mode]
-            held = figure["share"] if unit == "pct" else figure["max"]
-            if held is None or abs(held - value) > 1e-6:
-                faults.append(f"{port} in mode {mode}: sign-off holds {figure['max']:.0f} ps, the plan {wanted[0][2]}")
-            if mode != "shift":
-                derivation = wanted[0][3]
-                order = rows.index(wanted[0])
-        table.append((order, port, pin, figures, derivation))
+        shown = tuple((mode, figures[mode]["min"], figures[mode]["max"], figures[mode]["driver"], figures[mode]["load"])
+                      for mode in modes)
+        group = groups.setdefault((bus, direction, clock, derivation, shown), {"order": order, "bits": [], "figures": figures})
+        group["bits"].append(index)
 
     if faults:
+        alike = {}
         for fault in faults:
-            print(f"handoff_budgets: {fault}", file=sys.stderr)
+            alike.setdefault(re.sub(r"\[\d+\]", "[*]", fault), []).append(fault)
+        for group in alike.values():
+            more = f" (and {len(group) - 1} more bits)" if len(group) > 1 else ""
+            print(f"handoff_budgets: {group[0]}{more}", file=sys.stderr)
         return 1
 
-    header = ["port", "dir", "width"] + [f"{mode} max (ps)" for mode in modes] + ["min (ps)", "driver", "load (fF)", "derivation"]
+    header = ["port", "dir", "width"] + (["clock"] if with_clocks else []) + [f"{mode} max (ps)" for mode in modes] \
+        + ["min (ps)", "driver", "load (fF)", "derivation"]
     lines = []
-    for _, port, pin, figures, derivation in sorted(table, key=lambda row: row[:2]):
+    every = {}
+    for group_key, group in groups.items():
+        every.setdefault(group_key[0], []).extend(group["bits"])
+    every = {bus: sorted(bits, key=lambda bit: -1 if bit is None else bit) for bus, bits in every.items()}
+    ordered = sorted(groups.items(), key=lambda item: (item[1]["order"], item[0][0], min(-1 if bit is None else bit for bit in item[1]["bits"])))
+    for (bus, direction, clock, derivation, _), group in ordered:
+        figures = group["figures"]
         main_mode = figures[modes[0]]
-        lowest = min(figure["min"] for figure in figures.values())
-        lines.append([port, {"input": "in", "output": "out"}.get(pin["direction"], pin["direction"]), str(pin["width"])]
-                     + [f"{figures[mode]['max']:.0f}" for mode in modes]
-                     + [f"{lowest:.0f}", main_mode["driver"], f"{main_mode['load']:g}", derivation])
+        lows = [figure["min"] for figure in figures.values() if figure["min"] is not None]
+        lines.append([port_name(bus, group["bits"], every[bus]), {"input": "in", "output": "out"}.get(direction, direction),
+                      str(len(group["bits"]))]
+                     + ([clock or "-"] if with_clocks else [])
+                     + ["-" if figures[mode]["max"] is None else f"{figures[mode]['max']:.0f}" for mode in modes]
+                     + [f"{min(lows):.0f}" if lows else "-", main_mode["driver"], f"{main_mode['load']:g}", derivation or "-"])
     widths = [max(len(row[column]) for row in lines + [header]) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
 
     sources = ", ".join(arguments.configs)
+    title = f"Port budgets of {block}"
     with open(arguments.output, "w") as handle:
-        handle.write(f".. generated by scripts/handoff_budgets.py from {sources}, {Path(arguments.lef).name} and the Design plan\n\n")
-        handle.write("Port budgets of iommu_slice\n===========================\n\n")
-        handle.write("Delays are the share of the cycle used outside the slice, counted from the mean clock arrival "
-                     f"at the slice's registers ({', '.join(sorted(clocks))}).\n\n")
+        handle.write(f".. generated by scripts/handoff_budgets.py from {sources}, {Path(arguments.lef).name} and the {document}\n\n")
+        handle.write(f"{title}\n{'=' * len(title)}\n\n")
+        handle.write(f"Delays are the share of the cycle used outside {block}, counted from the mean clock arrival "
+                     f"at its registers ({', '.join(sorted(clocks))}).")
+        if any("-" in row[len(header) - 4 - len(modes):len(header) - 4] for row in lines):
+            handle.write(" A port without a delay in a mode is asynchronous there, or held by case analysis.")
+        handle.write("\n\n")
         handle.write(rule + "\n")
         handle.write(" ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip() + "\n")
         handle.write(rule + "\n")
