@@ -46,6 +46,26 @@ set core [list $edge $edge [expr {$die_width - $edge}] $edge [expr {$die_width -
 initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
 source $platform/openRoad/make_tracks.tcl
 
+# notch obstruction
+# the die polygon fills the notch with obstructions that abut its walls and floor, and the router reads
+# each as wide metal, so every pin on those edges is a short and an end-of-line miss. On the pins' two
+# layers they are drawn back from the die by the layer's spacing to wide metal, which pins ending on the
+# edge keep exactly and no wire can reach past the edge without breaking
+set outline [$block getDieArea]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {![$obstruction isSystemReserved] || [$layer getName] ni [list $floorplan(floor_layer) $floorplan(wall_layer)]} continue
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set clearance [$layer getSpacing [expr {min($x1 - $x0, $y1 - $y0)}] [expr {max($x1 - $x0, $y1 - $y0)}]]
+    if {$x0 > [$outline xMin]} { incr x0 $clearance }
+    if {$y0 > [$outline yMin]} { incr y0 $clearance }
+    if {$x1 < [$outline xMax]} { incr x1 -$clearance }
+    if {$y1 < [$outline yMax]} { incr y1 -$clearance }
+    odb::dbObstruction_destroy $obstruction
+    [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1] setIsSystemReserved 1
+}
+
 # rows
 # the slices fill the band above the spine, and the channels between them are too narrow for taps,
 # so only the spine band and the port strip above the slices keep their rows
