@@ -156,6 +156,24 @@ foreach bterm [$block getBTerms] {
 }
 puts $report "north ports: $removed hold buffers taken out, $added delay cells added, $kept_short short of the hold margin for their setup"
 
+# hold on the routed wires
+# earlier repairs judged hold on estimated wires, and paths behind the walker's clock gates can read
+# several ps short once extracted, so every other endpoint under the margin gets delay cells here, in
+# both modes and at both corners, never at the cost of the setup margin
+set before [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+set cells_before [llength [$block getInsts]]
+set strip_nets [strip_nets]
+set spine [spine_nets]
+unset_dont_touch $spine
+set_dont_touch $strip_nets
+unset_case_analysis [get_ports $scan(test_ports)]
+repair_timing -hold -hold_margin $eco(inner_hold_margin) -setup_margin $eco(inner_setup_margin)
+source $::env(FLOW_DIR)/constrain.tcl
+unset_dont_touch $strip_nets
+set_dont_touch $spine
+puts $report [format "hold: worst %.1f ps before, %d delay cells added" $before \
+    [expr {[llength [$block getInsts]] - $cells_before}]]
+
 # slew on the routed wires
 # the spine chains were planned on placement estimates, and a few of their repeaters' inputs read over the
 # slew limit once routed, so the driver of each pin that leaves less than the margin is sized up a step of
@@ -172,6 +190,8 @@ proc slew_violators {} {
 }
 
 set_max_transition [expr {$eco(slew_limit) * (1 - $eco(slew_margin) / 100.0)}] [current_design]
+# sign-off judges slew on the test ports' trees too, which case analysis would leave without a transition
+unset_case_analysis [get_ports $scan(test_ports)]
 set resized 0
 set unsized {}
 for {set round 0} {$round < 3} {incr round} {

@@ -24,21 +24,7 @@ file mkdir $reports
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/top/timing.tcl
 
-# the north ports' nets, on both sides of their buffers in the port strip, which hold repair leaves alone
-set strip_top [[$block getDieArea] yMax]
-set strip_nets {}
-foreach bterm [$block getBTerms] {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    if {[$box yMax] < $strip_top || [$bterm getNet] eq "NULL"} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-        foreach pin [[$iterm getInst] getITerms] {
-            if {[$pin isInputSignal] || [$pin isOutputSignal]} {
-                lappend strip_nets [string map {[ \\[ ] \\]} [[$pin getNet] getName]]
-            }
-        }
-    }
-}
-set strip_nets [get_nets [lsort -unique $strip_nets]]
+set strip_nets [strip_nets]
 
 # pins on their tracks
 # the floorplan leaves the notch pins between tracks, where the router reaches them only with markers,

@@ -96,6 +96,10 @@ set eco(hold_cell) BUFx2_ASAP7_75t_R
 # than its margin is not added
 set eco(hold_margin) 12
 set eco(setup_margin) 10
+# every other endpoint is judged at the top alone, where sign-off reads hold up to 5 ps worse than the
+# routed wires here; its delay cells keep more setup, since repair sees only estimates of their new wires
+set eco(inner_hold_margin) 6
+set eco(inner_setup_margin) 25
 # the kit's slew limit (ps), and the percent of it kept in hand on the routed wires; a driver that leaves
 # less is sized up through its buffer family
 set eco(slew_limit) 320

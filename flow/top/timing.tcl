@@ -110,6 +110,25 @@ proc strip_path {bterm} {
 }
 
 
+# the north ports' nets, on both sides of their buffers in the port strip, which hold repair leaves alone
+proc strip_nets {} {
+    set block [ord::get_db_block]
+    set strip_top [[$block getDieArea] yMax]
+    set names {}
+    foreach bterm [$block getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        if {[$box yMax] < $strip_top || [$bterm getNet] eq "NULL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            foreach pin [[$iterm getInst] getITerms] {
+                if {[$pin isInputSignal] || [$pin isOutputSignal]} {
+                    lappend names [string map {[ \\[ ] \\]} [[$pin getNet] getName]]
+                }
+            }
+        }
+    }
+    get_nets [lsort -unique $names]
+}
+
 # the spine chains planned at placement, held by dont_touch from setup repair
 proc spine_nets {} {
     set names {}
