@@ -27,8 +27,12 @@ top-route-3 J          sign-off slack and electrical           +33.1          0 
 signoff-all-3          make signoff, top FAIL (gatesim)        +33.1          0         +0.1     0         0         1419.88 x 118.26 um      signoff_all_3.rst
 signoff-all-4          make signoff, every level PASS          +33.1          0         +0.1     0         0         1419.88 x 118.26 um      signoff_all_4.rst
 release-1-0            release bars, changed levels PASS       +33.1          0         +0.1     0         0         1419.88 x 118.26 um      release_1_0.rst
+top-route-4 N1         fix stage, obstruction drawn back       +12.9          0         -7.2     0         0         1419.88 x 118.26 um      top_route_4.rst
+top-route-4 N2         fix stage, hold repair 12 ps            +3.2           0         +14.5    0         0         1419.88 x 118.26 um      top_route_4.rst
+top-route-4 D          sign-off slack, pins' layers, 6 ps      +28.7          0         +8.6     0         0         1419.88 x 118.26 um      top_route_4.rst
+top-route-4 D3         sign-off slack and electrical           +28.7          0         +8.2     0         0         1419.88 x 118.26 um      top_route_4.rst
 ====================== ======================================= ============== ========= ======== ========= ========= ======================== ============================
 
-(1) Ideal clocks, before hold repair. (2) Trial global route at placement. (3) All at the notch walls' pins, each of which touches the notch's obstruction at the die's edge; sign-off's own routing check finds none.
+(1) Ideal clocks, before hold repair. (2) Trial global route at placement. (3) All at the notch's pins, each of which touched the notch's obstruction at the die's edge; sign-off's own routing check found none. From top-route-4 the obstruction is drawn back and the router reports none.
 
 The testbench's first runs are recorded in bench_first_runs.rst.
