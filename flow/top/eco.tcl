@@ -156,6 +156,43 @@ foreach bterm [$block getBTerms] {
 }
 puts $report "north ports: $removed hold buffers taken out, $added delay cells added, $kept_short short of the hold margin for their setup"
 
+# notch outputs of clk
+# flat timing counts their delays from a register inside a slice, whose tree shares only the clock port with
+# the top's, so no reconvergence credit takes off the derates; each output of clk on the notch gets delay
+# cells at its port buffer until its earliest arrival at FF clears the slices' mean register arrival, late,
+# by the margin, while its setup allows
+set notch_target [expr {[lindex $aim 1] * $eco(late_derate) + $eco(notch_hold_margin)}]
+set notch_added 0
+set notch_short {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMax] >= $strip_top} continue
+    set port [get_ports [escaped [$bterm getName]]]
+    set path [find_timing_paths -to $port -path_delay min -scenes fast]
+    if {![llength $path] || [get_full_name [get_property $path endpoint_clock]] ne "clk"} continue
+    while {[get_property $path arrival] < $notch_target} {
+        if {[get_property $port slack_max] < $eco(setup_margin)} {
+            lappend notch_short [$bterm getName]
+            break
+        }
+        set driver [[lindex [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+        lassign [$driver getLocation] x y
+        set held [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
+        set buffer [insert_buffer -buffer_cell $eco(hold_cell) -load_pins [get_pins [escaped "[$driver getName]/A"]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold -net_name eco_hold]
+        $driver setDoNotTouch $held
+        foreach side {A Y} {
+            lappend touched [[net_of "[get_full_name $buffer]/$side"] getName]
+        }
+        incr notch_added
+        set path [find_timing_paths -to $port -path_delay min -scenes fast]
+    }
+}
+puts $report [format "notch outputs of clk: %d delay cells added, earliest arrival aimed at %.1f ps, %d short for their setup (%s)" \
+    $notch_added $notch_target [llength $notch_short] $notch_short]
+
 # hold on the routed wires
 # earlier repairs judged hold on estimated wires, and paths behind the walker's clock gates can read
 # several ps short once extracted, so every other endpoint under the margin gets delay cells here, in

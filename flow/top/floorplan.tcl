@@ -46,26 +46,6 @@ set core [list $edge $edge [expr {$die_width - $edge}] $edge [expr {$die_width -
 initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
 source $platform/openRoad/make_tracks.tcl
 
-# notch obstruction
-# the die polygon fills the notch with obstructions that abut its walls and floor, and the router reads
-# each as wide metal, so every pin on those edges is a short and an end-of-line miss. On the pins' two
-# layers they are drawn back from the die by the layer's spacing to wide metal, which pins ending on the
-# edge keep exactly and no wire can reach past the edge without breaking
-set outline [$block getDieArea]
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    set layer [$box getTechLayer]
-    if {![$obstruction isSystemReserved] || [$layer getName] ni [list $floorplan(floor_layer) $floorplan(wall_layer)]} continue
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    set clearance [$layer getSpacing [expr {min($x1 - $x0, $y1 - $y0)}] [expr {max($x1 - $x0, $y1 - $y0)}]]
-    if {$x0 > [$outline xMin]} { incr x0 $clearance }
-    if {$y0 > [$outline yMin]} { incr y0 $clearance }
-    if {$x1 < [$outline xMax]} { incr x1 -$clearance }
-    if {$y1 < [$outline yMax]} { incr y1 -$clearance }
-    odb::dbObstruction_destroy $obstruction
-    [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1] setIsSystemReserved 1
-}
-
 # rows
 # the slices fill the band above the spine, and the channels between them are too narrow for taps,
 # so only the spine band and the port strip above the slices keep their rows
@@ -151,6 +131,88 @@ foreach side {west east} names [list $west_wall $east_wall] x [list [expr {$notc
         set y [expr {$y + $pitch}]
     }
 }
+
+# pins on their tracks
+# place_pin leaves the notch pins between tracks, where the router reaches them only with markers, so each
+# pin moves across to its nearest track
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            set grid [$block findTrackGrid $layer]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            set across [expr {[$layer getDirection] eq "HORIZONTAL" ? "Y" : "X"}]
+            lassign [$grid getGridPattern$across 0] origin count step
+            set centre [expr {$across eq "Y" ? ($y0 + $y1) / 2 : ($x0 + $x1) / 2}]
+            set shift [expr {$origin + round(double($centre - $origin) / $step) * $step - $centre}]
+            if {$shift == 0} continue
+            odb::dbBox_destroy $box
+            if {$across eq "Y"} {
+                odb::dbBox_create $bpin $layer $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]
+            } else {
+                odb::dbBox_create $bpin $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1
+            }
+        }
+    }
+}
+
+# notch obstruction
+# the die polygon fills the notch with obstructions on every layer that abut its walls and floor, and the
+# router reads each as wide metal, so every pin ending on those edges is a short and an end-of-line miss.
+# On the pins' layers the obstruction is cut back in front of each pin by the layer's spacing to wide
+# metal, which the pin keeps and no other wire can use
+proc subtract {boxes cut} {
+    lassign $cut cx0 cy0 cx1 cy1
+    set kept {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+            lappend kept $box
+            continue
+        }
+        set bottom [expr {max($y0, $cy0)}]
+        set top [expr {min($y1, $cy1)}]
+        if {$cy0 > $y0} { lappend kept [list $x0 $y0 $x1 $cy0] }
+        if {$cy1 < $y1} { lappend kept [list $x0 $cy1 $x1 $y1] }
+        if {$cx0 > $x0} { lappend kept [list $x0 $bottom $cx0 $top] }
+        if {$cx1 < $x1} { lappend kept [list $cx1 $bottom $x1 $top] }
+    }
+    return $kept
+}
+
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            dict lappend pin_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+set cut 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    set name [$layer getName]
+    if {![$obstruction isSystemReserved] || $name ni [list $floorplan(floor_layer) $floorplan(wall_layer)]} continue
+    set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set clearance [$layer getSpacing [$box getDY] [$box getDX]]
+    set pieces [list $notch]
+    foreach pin [dict get $pin_boxes $name] {
+        lassign $pin x0 y0 x1 y1
+        set pieces [subtract $pieces [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] \
+            [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]]
+    }
+    if {[llength $pieces] == 1} continue
+    odb::dbObstruction_destroy $obstruction
+    foreach piece $pieces {
+        [odb::dbObstruction_create $block $layer {*}$piece] setIsSystemReserved 1
+    }
+    incr cut
+}
+if {$cut != 2} {
+    error "the notch obstruction was cut on $cut layers, not on $floorplan(floor_layer) and $floorplan(wall_layer)"
+}
+
 set unplaced [lmap bterm [$block getBTerms] {
     expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}
 }]

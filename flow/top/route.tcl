@@ -26,37 +26,6 @@ source $::env(FLOW_DIR)/top/timing.tcl
 
 set strip_nets [strip_nets]
 
-# pins on their tracks
-# the floorplan leaves the notch pins between tracks, where the router reaches them only with markers,
-# so each pin moves across to its nearest track
-set moved 0
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set layer [$box getTechLayer]
-            set grid [$block findTrackGrid $layer]
-            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-            if {[$layer getDirection] eq "HORIZONTAL"} {
-                lassign [$grid getGridPatternY 0] origin count step
-                set centre [expr {($y0 + $y1) / 2}]
-            } else {
-                lassign [$grid getGridPatternX 0] origin count step
-                set centre [expr {($x0 + $x1) / 2}]
-            }
-            set shift [expr {$origin + round(double($centre - $origin) / $step) * $step - $centre}]
-            if {$shift == 0} continue
-            odb::dbBox_destroy $box
-            if {[$layer getDirection] eq "HORIZONTAL"} {
-                odb::dbBox_create $bpin $layer $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]
-            } else {
-                odb::dbBox_create $bpin $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1
-            }
-            incr moved
-        }
-    }
-}
-puts "pins moved onto tracks $moved"
-
 # global route
 # without -allow_congestion the stage stops here on overflow
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose

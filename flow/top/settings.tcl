@@ -100,6 +100,10 @@ set eco(setup_margin) 10
 # routed wires here; its delay cells keep more setup, since repair sees only estimates of their new wires
 set eco(inner_hold_margin) 6
 set eco(inner_setup_margin) 25
+# flat timing reads the clk outputs on the notch from a slice register up to about 25 ps after the slices'
+# mean, late by the constraints' derate, with the hold uncertainty of 8 ps
+set eco(late_derate) 1.05
+set eco(notch_hold_margin) 38
 # the kit's slew limit (ps), and the percent of it kept in hand on the routed wires; a driver that leaves
 # less is sized up through its buffer family
 set eco(slew_limit) 320
