@@ -60,4 +60,25 @@ hold, FF, sign-off                      +0.1 ps        not run      not run     
 slew over the limit, sign-off           none           not run      not run      not run      not run      20 pins      none
 ======================================= ============== ============ ============ ============ ============ ============ ============
 
-The flow of D3 is that of commits 8c2f02c and 1512114. The whole run on it, from a clean checkout, is recorded in release_1_0_1.rst; its top was the same layout as D3 to the last figure of the fix stage.
+The flow of D3 is that of commits 8c2f02c and 1512114.
+
+The clean run on D3's flow
+--------------------------
+
+``make signoff`` from a clean checkout of commit 1512114 (run signoff-all-5) built the same top as D3 to the last figure of the fix stage. The slice, the changed slice and every own check of the frozen pair but flat timing passed, and the top failed sign-off on ``routing`` alone (28 checks passed):
+
+.. code-block:: text
+
+   FAIL  routing      5 of 7 items passed
+         fail rules/Metal_Spacing/M4: 195 ... _06930_ and obstruction ... at 761.895 38.310 um ...
+         fail rules/Metal_Spacing/M5: 13 ... _07224_ and obstruction ... at 701.676 38.316 um ...
+   SIGNOFF FAIL iommu_top (not signed off): 28 passed; failed: routing
+   FAIL flat timing shift FF: hold slack -6.5 ps
+
+On the changed pair the same run passed the changed slice's sign-off and every new own check (the scan shift through the changed slice's 4 chains of 1,738 to 1,739 flops and the changed top's 36, the four-state start on both routed netlists, utilization 54.31%, SLVT 0% and 9.61%), and the changed top failed sign-off on ``routing`` and flat timing on the same port at FF in both modes (-6.6 ps), for the same causes.
+
+Sign-off holds every wire to the spacing to wide metal from the die's own outline, which the router had kept while the obstruction abutted the notch. Drawn back along the whole floor and walls, the obstruction let the router run M4 wires along the floor 18 nm below it and end M5 wires at it. Only the pins need the room, so the floorplan now cuts the obstruction on the pins' two layers by a pocket in front of each pin, the pin's shape bloated by the layer's spacing to wide metal, and leaves it abutting the edges everywhere else. The pins must be on their tracks for their pockets to stand where they are routed, so the floorplan now moves them there, which the route stage did before.
+
+Flat timing's miss was ``scan_out[32]``, the end of top chain 32 on the notch floor. Flat timing counts the clk ports' delays from the register nearest the mean arrival of every register, which lies inside a slice, and that register's clock path shares only the clock port with the top's tree, so the 5% derates count in full. The top's own timing took a top register as its reference and read the port's hold at +53.4 ps, flat timing read -6.5 ps (required 383.9 ps, earliest arrival 377.3 ps). The fix stage now gives every clk output on the notch delay cells at its port buffer until its earliest arrival at FF reaches the slices' mean register arrival, late, plus 38 ps (the hold uncertainty of 8 ps and the 25 ps by which the reference register can follow the mean, with a few ps to spare), while setup allows.
+
+Trial F (pockets, notch outputs) routed with 0 markers at the route and fix stages. The fix stage added 92 delay cells at the north ports, 57 at the notch's clk outputs (aim 396.4 ps, none short for setup) and 762 at other endpoints, and ended at +14.4 ps of setup at SS (worst ``out_ready[4]``, after the clock trim moved the top's registers 18 ps later at SS) and +7.9 ps of hold at FF in its own timing. Its sign-off figures are those of the whole run on its flow (commit 43cb7ab), recorded in release_1_0_1.rst.
