@@ -91,10 +91,10 @@ set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L 
 
 # fixes on the routed wires
 set eco(hold_cell) BUFx2_ASAP7_75t_R
-# a north port's delay cells are judged on the routed wires, which sign-off reads up to 5 ps worse, and
-# inside the slice, where flat timing reads a few ps worse again; a cell that would leave less setup
-# than its margin is not added
-set eco(hold_margin) 12
+# a north port's delay cells are judged on the routed wires before they are routed again, which took up
+# to 4 ps, and sign-off read the ports up to 10 ps worse than the flow's final timing (signoff-all-6); a
+# cell that would leave less setup than its margin is not added
+set eco(hold_margin) 24
 set eco(setup_margin) 10
 # every other endpoint is judged at the top alone, where sign-off reads hold up to 5 ps worse than the
 # routed wires here; its delay cells keep more setup, since repair sees only estimates of their new wires
