@@ -81,4 +81,18 @@ Sign-off holds every wire to the spacing to wide metal from the die's own outlin
 
 Flat timing's miss was ``scan_out[32]``, the end of top chain 32 on the notch floor. Flat timing counts the clk ports' delays from the register nearest the mean arrival of every register, which lies inside a slice, and that register's clock path shares only the clock port with the top's tree, so the 5% derates count in full. The top's own timing took a top register as its reference and read the port's hold at +53.4 ps, flat timing read -6.5 ps (required 383.9 ps, earliest arrival 377.3 ps). The fix stage now gives every clk output on the notch delay cells at its port buffer until its earliest arrival at FF reaches the slices' mean register arrival, late, plus 38 ps (the hold uncertainty of 8 ps and the 25 ps by which the reference register can follow the mean, with a few ps to spare), while setup allows.
 
-Trial F (pockets, notch outputs) routed with 0 markers at the route and fix stages. The fix stage added 92 delay cells at the north ports, 57 at the notch's clk outputs (aim 396.4 ps, none short for setup) and 762 at other endpoints, and ended at +14.4 ps of setup at SS (worst ``out_ready[4]``, after the clock trim moved the top's registers 18 ps later at SS) and +7.9 ps of hold at FF in its own timing. Its sign-off figures are those of the whole run on its flow (commit 43cb7ab), recorded in release_1_0_1.rst.
+Trial F (pockets, notch outputs) routed with 0 markers at the route and fix stages. The fix stage added 92 delay cells at the north ports, 57 at the notch's clk outputs (aim 396.4 ps, none short for setup) and 762 at other endpoints, and ended at +14.4 ps of setup at SS (worst ``out_ready[4]``, after the clock trim moved the top's registers 18 ps later at SS) and +7.9 ps of hold at FF in its own timing.
+
+The clean run on 43cb7ab
+------------------------
+
+``make signoff`` from a clean checkout of commit 43cb7ab (run signoff-all-6) built trial F's top again to the last figure. The slice and the changed slice gave SIGNOFF PASS, and the top's sign-off failed ``slack`` on hold at the north ports:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.001518 ns (at least 0), req_vaddr[365] to u_slice_7/req_vaddr[29]; 9 of 15187 endpoints miss, by 0.007239 ns in all
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+
+Setup was +23.4 ps at SS. The run was stopped once this was read, and the process of one tile of the ``routing`` check was ended with it, so that check reported an error and its verdict on the pockets is not known from this run. The nine ports (``req_vaddr`` and ``req_len`` of slices 0 and 7) had been taken to the fix stage's margin of 12 ps, lost up to 4 ps when their cells were routed (8.3 ps in the flow's final timing for ``u_slice_7/req_vaddr[29]``), and sign-off read them 6.7 to 9.8 ps worse than that. The fix stage's north-port margin is now 24 ps (trial G, the fix stage alone on F's route): 543 delay cells at the north ports, 21 ports short of the margin for their setup (``req_stream`` and ``out_ready``, 9.8 ps and more in the flow, where F's sign-off read the same ports at +0.5 ps and more), setup +14.3 ps at SS and hold +9.8 ps at FF in the flow. The whole run on G's flow (commit a0f8503) is recorded in release_1_0_1.rst.
