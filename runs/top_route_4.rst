@@ -77,7 +77,7 @@ The clean run on D3's flow
 
 On the changed pair the same run passed the changed slice's sign-off and every new own check (the scan shift through the changed slice's 4 chains of 1,738 to 1,739 flops and the changed top's 36, the four-state start on both routed netlists, utilization 54.31%, SLVT 0% and 9.61%), and the changed top failed sign-off on ``routing`` and flat timing on the same port at FF in both modes (-6.6 ps), for the same causes.
 
-Sign-off holds every wire to the spacing to wide metal from the die's own outline, which the router had kept while the obstruction abutted the notch. Drawn back along the whole floor and walls, the obstruction let the router run M4 wires along the floor 18 nm below it and end M5 wires at it. Only the pins need the room, so the floorplan now cuts the obstruction on the pins' two layers by a pocket in front of each pin, the pin's shape bloated by the layer's spacing to wide metal, and leaves it abutting the edges everywhere else. The pins must be on their tracks for their pockets to stand where they are routed, so the floorplan now moves them there, which the route stage did before.
+Sign-off holds every wire to the spacing to wide metal from the die's own outline, which the router had kept while the obstruction abutted the notch. Drawn back along the whole floor and walls, the obstruction let the router run M4 wires along the floor 18 nm below it and end M5 wires at it. Only the pins need the room, so the floorplan now cuts the obstruction on the pins' two layers by a pocket in front of each pin, the pin's shape bloated by the layer's spacing to wide metal, and leaves it abutting the edges everywhere else. On the walls, where the pins stand 0.192 um apart, this leaves only 24 nm of obstruction between two pockets, which signoff-all-7 showed to be too little (signoff_all_7.rst). The pins must be on their tracks for their pockets to stand where they are routed, so the floorplan now moves them there, which the route stage did before.
 
 Flat timing's miss was ``scan_out[32]``, the end of top chain 32 on the notch floor. Flat timing counts the clk ports' delays from the register nearest the mean arrival of every register, which lies inside a slice, and that register's clock path shares only the clock port with the top's tree, so the 5% derates count in full. The top's own timing took a top register as its reference and read the port's hold at +53.4 ps, flat timing read -6.5 ps (required 383.9 ps, earliest arrival 377.3 ps). The fix stage now gives every clk output on the notch delay cells at its port buffer until its earliest arrival at FF reaches the slices' mean register arrival, late, plus 38 ps (the hold uncertainty of 8 ps and the 25 ps by which the reference register can follow the mean, with a few ps to spare), while setup allows.
 
