@@ -19,6 +19,8 @@ Cause
 
 Both wires serve pins on the notch's east wall (x = 779.922 um), and both come within about 50 nm of the wall inside the die: ``cfg_rdata[0]`` reaches its pin at y = 42.012 um from below, by an M4 end at x = 779.985 um, y = 40.236 um and an M3 run along the wall. The wall pins stand 0.192 um apart, so the pockets cut in front of them (each pin bloated by 72 nm) leave only 24 nm of obstruction between two pockets. The router reads those teeth as narrow metal and keeps a wire only 24 nm from them, while sign-off holds every wire to the spacing to wide metal from the outline itself. The floor pins stand 0.576 um apart, their teeth are wide, and sign-off found nothing there. A wall pocket can keep neither a tooth wide nor the pin's clearance at this pitch, so the walls need another remedy, which has not been found. A pocket only as deep as the end-of-line spacing was begun as a trial and stopped, because it leaves the narrow teeth as they are.
 
+A candidate remedy is to give the pocketed obstruction an effective width (the database's design-rule width of an obstruction) of the whole notch, so that the router reads the teeth as wide metal too. A trial build of the top with it (trial I, not committed) routed with 0 markers at the route and fix stages, with setup +13.8 ps at SS and hold +9.9 ps at FF in the flow; it has not been through sign-off.
+
 Own checks
 ----------
 
