@@ -204,8 +204,14 @@ foreach obstruction [$block getObstructions] {
     }
     if {[llength $pieces] == 1} continue
     odb::dbObstruction_destroy $obstruction
+    lassign $notch nx0 ny0 nx1 ny1
     foreach piece $pieces {
-        [odb::dbObstruction_create $block $layer {*}$piece] setIsSystemReserved 1
+        set made [odb::dbObstruction_create $block $layer {*}$piece]
+        $made setIsSystemReserved 1
+        # the teeth left between pockets at the walls' pin pitch are narrower than the layer's wide metal,
+        # and read as narrow they let the router bring wires closer than sign-off's check allows: each
+        # piece keeps the width of the whole notch
+        $made setEffectiveWidth [expr {min($nx1 - $nx0, $ny1 - $ny0)}]
     }
     incr cut
 }
