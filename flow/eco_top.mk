@@ -122,7 +122,12 @@ $(ECO_TOP_VIEWS)/$(ECO_TOP)_slow.lib: $(ECO_TOP_VIEWS)/views.inputs
 # the top's database is made by eco-top-layout, which the hand-off runs first
 eco-top-views: $(ECO_TOP_VIEWS)/$(ECO_TOP)_slow.lib
 
-.PHONY: eco-top-views
+# the abstract's check passes the built abstract and fails on each bad copy of it
+eco-top-abstract-test: $(ECO_TOP_VIEWS)/$(ECO_TOP)_slow.lib
+	@$(PYTHON_EXE) $(ROOT)/scripts/test_check_abstract.py --lef $(ECO_TOP_VIEWS)/$(ECO_TOP).lef --def $(ECO_TOP_DEF) \
+	  --tech $(TECH_LEF) --out $(ECO_TOP_VIEWS)/abstract_cases
+
+.PHONY: eco-top-views eco-top-abstract-test
 
 # flat timing, clock report and summed drops on the post-change pair of sign-off runs
 ECO_SIGNOFF := $(ROOT)/build/eco/signoff
