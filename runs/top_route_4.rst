@@ -95,4 +95,17 @@ The clean run on 43cb7ab
    PASS  electrical   13 of 13 items passed
    PASS  drc          3 of 3 items passed
 
-Setup was +23.4 ps at SS. The run was stopped once this was read, and the process of one tile of the ``routing`` check was ended with it, so that check reported an error and its verdict on the pockets is not known from this run. The nine ports (``req_vaddr`` and ``req_len`` of slices 0 and 7) had been taken to the fix stage's margin of 12 ps, lost up to 4 ps when their cells were routed (8.3 ps in the flow's final timing for ``u_slice_7/req_vaddr[29]``), and sign-off read them 6.7 to 9.8 ps worse than that. The fix stage's north-port margin is now 24 ps (trial G, the fix stage alone on F's route): 543 delay cells at the north ports, 21 ports short of the margin for their setup (``req_stream`` and ``out_ready``, 9.8 ps and more in the flow, where F's sign-off read the same ports at +0.5 ps and more), setup +14.3 ps at SS and hold +9.8 ps at FF in the flow. The whole run on G's flow (commit a0f8503) is recorded in release_1_0_1.rst.
+Setup was +23.4 ps at SS. The run was stopped once this was read, and the process of one tile of the ``routing`` check was ended with it, so that check reported an error and its verdict on the pockets is not known from this run. The nine ports (``req_vaddr`` and ``req_len`` of slices 0 and 7) had been taken to the fix stage's margin of 12 ps, lost up to 4 ps when their cells were routed (8.3 ps in the flow's final timing for ``u_slice_7/req_vaddr[29]``), and sign-off read them 6.7 to 9.8 ps worse than that. The fix stage's north-port margin is now 24 ps (trial G, the fix stage alone on F's route): 543 delay cells at the north ports, 21 ports short of the margin for their setup (``req_stream`` and ``out_ready``, 9.8 ps and more in the flow, where F's sign-off read the same ports at +0.5 ps and more), setup +14.3 ps at SS and hold +9.8 ps at FF in the flow. The whole run on G's flow (commit a0f8503) is recorded in signoff_all_7.rst.
+
+Trial I: the notch's width on every piece
+-----------------------------------------
+
+signoff-all-7 failed ``routing`` on two wires near the east wall, where the 24 nm teeth between the pockets read as narrow metal to the router (signoff_all_7.rst). The database lets an obstruction carry an effective width apart from its shape, so trial I gave every piece of the pocketed obstruction on M4 and M5 the width of the whole notch (its smaller side), and the router then keeps wires from each tooth by the spacing to wide metal, as sign-off keeps them from the outline. The pockets, the pins and the notch keep their places. The DEF carries no blockage for the notch, so the change touches only what the router keeps clear, not what sign-off checks against.
+
+Trial I (the whole top flow, with the other settings of commit a0f8503) read all 329 pieces back with their effective width from its floorplan database, routed with 0 markers at the route and fix stages, and ended at +13.8 ps of setup at SS and +9.9 ps of hold at FF in the flow's own timing. Sign-off's ``routing`` check alone on trial I's routed DEF (``signoff run --only routing``, 6 jobs, 523 s; a partial run, not a sign-off):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 523 s
+
+The change is commit 2fa511a, and the clean run on it is recorded in release_1_0_1.rst.
