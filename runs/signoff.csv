@@ -32,32 +32,32 @@ iommu_slice_eco,wire_length_um,177627
 iommu_top,bench_hit_latency_cycles,4
 iommu_top,bench_invalidation_cycles,3
 iommu_top,bench_translations_per_kcycle,1000
-iommu_top,cell_area_um2,6037.17
+iommu_top,cell_area_um2,5773.67
 iommu_top,core_area_um2,164597
 iommu_top,die_area_um2,167915
 iommu_top,excepted_endpoints,4
 iommu_top,exceptions,8
-iommu_top,hold_slack_ns,0.000123
+iommu_top,hold_slack_ns,0.000912
 iommu_top,max_delays_ns,3
 iommu_top,period_ns,1
-iommu_top,power_mw,216.797
-iommu_top,setup_slack_ns,0.033092
+iommu_top,power_mw,216.668
+iommu_top,setup_slack_ns,0.020553
 iommu_top,synth_cells,18937
 iommu_top,timed_endpoints,31610
-iommu_top,wire_length_um,592104
+iommu_top,wire_length_um,579442
 iommu_top_eco,bench_hit_latency_cycles,4
 iommu_top_eco,bench_invalidation_cycles,3
 iommu_top_eco,bench_translations_per_kcycle,1000
-iommu_top_eco,cell_area_um2,6037.17
+iommu_top_eco,cell_area_um2,5773.67
 iommu_top_eco,core_area_um2,164597
 iommu_top_eco,die_area_um2,167915
 iommu_top_eco,excepted_endpoints,4
 iommu_top_eco,exceptions,8
-iommu_top_eco,hold_slack_ns,0.000123
+iommu_top_eco,hold_slack_ns,0.000765
 iommu_top_eco,max_delays_ns,3
 iommu_top_eco,period_ns,1
-iommu_top_eco,power_mw,216.836
-iommu_top_eco,setup_slack_ns,0.033099
+iommu_top_eco,power_mw,216.707
+iommu_top_eco,setup_slack_ns,0.020476
 iommu_top_eco,synth_cells,18937
 iommu_top_eco,timed_endpoints,31610
-iommu_top_eco,wire_length_um,592104
+iommu_top_eco,wire_length_um,579428
