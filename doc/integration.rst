@@ -137,14 +137,14 @@ The top's own registers on ``clk`` and on ``cfg_clk`` have balanced trees of the
 ===================================== ============= ============= ===============================
 mean clock arrival, flat              SS            FF            source
 ===================================== ============= ============= ===============================
-all registers of both levels          543.4 ps      348.4 ps      clock report, signoff-all-3
-``clk`` registers of the top          544.4 ps      344.8 ps      the top's extracted wires
-``cfg_clk`` registers of the top      538.5 ps      346.4 ps      the top's extracted wires
-port registers, worst from the mean   26.0 ps       12.6 ps       bound 50 ps
-slice boundary registers, worst       29.0 ps       28.4 ps       bound 50 ps
+all registers of both levels          554.6 ps      355.3 ps      clock report, signoff-all-8
+``clk`` registers of the top          564.9 ps      335.2 ps      clock report, signoff-all-8
+``cfg_clk`` registers of the top      567.3 ps      371.3 ps      clock report, signoff-all-8
+port registers, worst from the mean   22.0 ps       32.0 ps       bound 50 ps
+slice boundary registers, worst       39.1 ps       34.7 ps       bound 50 ps
 ===================================== ============= ============= ===============================
 
-These are the flat clock report's figures on the changed pair in run signoff-all-3, which reads the slice's netlist and parasitics under the top.
+These are the flat clock report's figures on the changed pair in run signoff-all-8, which reads the slice's netlist and parasitics under the top. The top's ``clk`` registers stand on average 10 ps after the mean of all registers at SS and 20 ps before it at FF; the port registers stay within the bound at both.
 
 Port budgets
 ------------
@@ -180,7 +180,7 @@ every port in shift                                                         2.0 
 
 One set holds at all eight positions for three reasons. Every slice stands R0 at one height under one port strip, so the DMA ports of each slice lie the same 4.3 um of strip below their top ports, with the same port buffer between. The trunk reaches every slice pin through the same buffers and wire, and the top's registers are delayed to the slices' mean register arrival, so a delay counted from the mean arrival at the top is counted from the same instant inside every slice. The spine ports are registered at both ends, so their budget is set by the farthest slices (0 and 7, about 640 um of repeated wire from the walker) and the nearer slices have more margin. The minimum delays rest on the balanced clocks. The on-chip variation of the clock paths that the two levels do not share is covered on setup by the 40 ps in each north budget (5% each way of about 370 ps at SS from the clock port to the slice pin), and on hold (5% of about 330 ps each way at FF) by a minimum delay of -20 ps at the slice's north inputs, which the slice's own hold repair meets, and by hold delay in the strip where the top's timing asks for it.
 
-The changed slice signs off against these budgets with +31.1 ps of setup at SS and +10.4 ps of hold at FF (signoff-all-3). Flat timing across both levels of the changed pair, which checks the budgets at all eight positions with the slice's extracted parasitics, passes in both modes: +33.8 ps of setup at SS and +0.1 ps of hold at FF, the latter on a scan path inside the walker.
+The changed slice signs off against these budgets with +31.1 ps of setup at SS and +10.4 ps of hold at FF (signoff-all-8). Flat timing across both levels of the changed pair, which checks the budgets at all eight positions with the slice's extracted parasitics, passes in both modes: +30.8 ps of setup at SS and +9.6 ps of hold at FF (signoff-all-8), the latter between two of the top's configuration registers.
 
 Power
 -----
@@ -238,4 +238,4 @@ The SRAM's timing view is typical only, so it is derated by 10% each way in plac
 Status
 ------
 
-Every level signs off (SIGNOFF PASS in signoff-all-4): the slice and the top before the change, the changed slice, and the top closed again with the eight changed slices. Flat timing, the clock report and the sum of the IR drops pass on the final layouts of both pairs. Release 1.0 is cut: the release bars pass on both changed levels (Runs, release-1-0).
+Every level signs off (SIGNOFF PASS in signoff-all-8): the slice and the top before the change, the changed slice, and the top closed again with the eight changed slices. Flat timing, the clock report, the sum of the IR drops, the scan shift and the four-state start pass on the final layouts of both pairs, and the router reports no marker on either top. Release 1.0.1 is cut: the release bars pass on both changed levels, and the hand-off views of this section were built from that run (Runs, release-1-0-1).
