@@ -7,3 +7,6 @@ SIM_CHECK = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -
 # netlists run on the kit's cell models with their timing left out
 SIM_GATE_CHECK = $(SIM) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3) \
   $(addprefix +define+,$(4)) > $(5) 2>&1 || (tail -20 $(5); false)
+
+# one run of a bench, $(4) its plusargs, passing only where the simulator exits 0
+SIM_BENCH = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
