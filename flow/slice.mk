@@ -20,7 +20,8 @@ SLICE_ENV = DESIGN=$(SLICE) BUILD=$(SLICE_BUILD) FLOW_DIR=$(ROOT)/flow PLATFORM_
   LIBS_SLOW='$(LIBS_SLOW)' LIBS_FAST='$(LIBS_FAST)' LIBS_TYPICAL='$(LIBS_TYPICAL)' \
   DONT_USE='$(DONT_USE_LAYOUT)'
 
-SLICE_COMMON = $(ROOT)/flow/session.tcl $(ROOT)/flow/constrain.tcl $(SLICE_SETTINGS) $(SLICE_SDC) \
+# a grade's settings source the level's own, so both are inputs of every stage
+SLICE_COMMON = $(ROOT)/flow/session.tcl $(ROOT)/flow/constrain.tcl $(sort $(SLICE_SETTINGS) $(SLICE_FLOW)/settings.tcl) $(SLICE_SDC) \
   $(PNR_HOOKS) $(SLICE_BUILD)/layout.vars
 
 .DELETE_ON_ERROR:

@@ -432,6 +432,8 @@ class Netlist:
 def read_settings(path):
     values = {}
     pattern = re.compile(r"set\s+(\w+\(\w+\)|\w+)\s+(\{.*\}|\S+)\s*$")
+    # a grade's settings start from the level's own, sourced from the same folder, and override some
+    base = re.compile(r"source\s+\[file join \[file dirname \[info script\]\]\s+([\w.]+)\]")
     try:
         lines = resolve(path).read_text().splitlines()
     except OSError as error:
@@ -439,6 +441,12 @@ def read_settings(path):
     for number, line in enumerate(lines, 1):
         text = line.strip()
         if not text or text.startswith("#"):
+            continue
+        sourced = base.fullmatch(text)
+        if sourced:
+            if values:
+                raise Unreadable(f"{path}:{number}: the base settings must be sourced before any setting")
+            values.update(read_settings(str(Path(path).parent / sourced.group(1))))
             continue
         match = pattern.fullmatch(text)
         if not match:

@@ -95,6 +95,25 @@ foreach bterm [$block getBTerms] {
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     insert_buffer -buffer_cell $cts(port_buffer) -net [[$bterm getNet] getName] -buffer_name port_buffer -net_name port_net
 }
+
+# hold delay behind the data inputs named in the settings
+# a north data input that meets a select from req_stream in front of a register would otherwise get its
+# hold delay at the register's pin, where it also slows the select
+set delayed 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || ![llength [lmap pattern $ports(hold_delay) { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
+    set driver [lindex [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    set loads [lmap iterm [[[$driver findITerm Y] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}
+    }]
+    for {set stage 0} {$stage < $ports(hold_delay_count)} {incr stage} {
+        set_dont_touch [insert_buffer -buffer_cell $ports(hold_delay_cell) -load_pins [get_pins $loads] \
+            -buffer_name hold_delay -net_name hold_delay]
+    }
+    incr delayed
+}
+puts "hold delay on $delayed inputs, $ports(hold_delay_count) cells each"
 detailed_placement
 
 # sram clock pins off the tree

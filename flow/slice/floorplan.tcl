@@ -41,6 +41,15 @@ set die_width [expr {$core_width + 2 * $margin}]
 puts [format "outline: cells %.0f um2 (x %.2f), macros %.0f um2, die %.3f x %.3f um" \
     $cell_area $floorplan(growth) $macro_area $die_width $die_height]
 
+# a level that must keep another's outline names its die, which then replaces the sized one
+if {[llength $floorplan(die)]} {
+    lassign $floorplan(die) die_width die_height
+    set core_width [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+    puts [format "outline: kept at die %.3f x %.3f um, %.0f%% of the core for the synthesized cells" \
+        $die_width $die_height [expr {100 * ($cell_area * $floorplan(growth) + $macro_area) / $core_width / $core_height}]]
+}
+
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -5,6 +5,8 @@ set floorplan(utilization) 0.54
 set floorplan(growth) 1.29
 set floorplan(aspect) 2.0
 set floorplan(margin) 2.16
+# the die is sized from the synthesized area where none is named here (width and height in um)
+set floorplan(die) {}
 set floorplan(sram) fakeram7_128x64
 set floorplan(stack_gap) 2.16
 set floorplan(pin_layer) M3
@@ -39,6 +41,14 @@ set spares(tie) TIELOx1_ASAP7_75t_R
 # placement
 set place(density) 0.62
 set place(setup_margin) 20
+
+# ports
+# data inputs that get hold delay behind their port buffers, with its cell and count
+set ports(hold_delay) {}
+set ports(hold_delay_cell) BUFx2_ASAP7_75t_R
+set ports(hold_delay_count) 0
+# picoseconds beyond the north inputs' budgets that repair closes them to, where the constraints read it
+set ports(north_setup_margin) 0
 
 # clock tree
 # clock wires are estimated on m5, which has about a third of the platform's default clock resistance

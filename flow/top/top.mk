@@ -28,7 +28,8 @@ TOP_ENV = DESIGN=$(TOP) BUILD=$(TOP_BUILD) FLOW_DIR=$(ROOT)/flow PLATFORM_DIR=$(
   LIBS_SLOW='$(TOP_LIBS_SLOW)' DONT_USE='$(DONT_USE_LAYOUT)' NETLIST=$(TOP_NETLIST) \
   SLICE_TYPICAL_ONLY=$(SLICE_TYPICAL_ONLY) THREADS=4
 
-TOP_COMMON = $(ROOT)/flow/session.tcl $(ROOT)/flow/constrain.tcl $(TOP_SETTINGS) $(TOP_SDC) \
+# a grade's settings source the level's own, so both are inputs of every stage
+TOP_COMMON = $(ROOT)/flow/session.tcl $(ROOT)/flow/constrain.tcl $(sort $(TOP_SETTINGS) $(TOP_FLOW)/settings.tcl) $(TOP_SDC) \
   $(PNR_HOOKS) $(TOP_BUILD)/layout.vars
 
 FORCE:
