@@ -14,6 +14,8 @@ FLAT_VT := $(VT) SLVT
 FLAT_LIBS_SS = $(call kit_libs,SS,$(FLAT_VT)) $(MACRO_LIBS)
 FLAT_LIBS_FF = $(call kit_libs,FF,$(FLAT_VT)) $(MACRO_LIBS)
 FLAT_MODES := func shift
+FLAT_SDC_func ?= $(ROOT)/constraints/iommu_top.func.sdc
+FLAT_SDC_shift ?= $(ROOT)/constraints/iommu_top.shift.sdc
 FLAT_CORNERS := SS FF
 
 FLAT_ENV = TOP=iommu_top SLICE=iommu_slice SLICE_COPIES=8 THREADS=$(FLAT_THREADS) \
@@ -22,7 +24,7 @@ FLAT_ENV = TOP=iommu_top SLICE=iommu_slice SLICE_COPIES=8 THREADS=$(FLAT_THREADS
 # flat timing, one session for each mode and corner
 # every session runs, and the target fails after the last one if any failed
 flat_session = { FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(FLAT_LIBS_$(2))' \
-  FLAT_SDC=$(ROOT)/constraints/iommu_top.$(1).sdc FLAT_REPORTS=$(FLAT_BUILD)/timing/$(1)/$(2) \
+  FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_REPORTS=$(FLAT_BUILD)/timing/$(1)/$(2) \
   TOP_SPEF=$(TOP_RUN)/parasitics/$(2).spef SLICE_SPEF=$(SLICE_RUN)/parasitics/$(2).spef $(FLAT_ENV) \
   $(call PNR_RUN,$(ROOT)/scripts/flat_timing.tcl,$(FLAT_BUILD)/logs/timing_$(1)_$(2).log) && \
   grep -h '^FIGURE\|^PASS' $(FLAT_BUILD)/logs/timing_$(1)_$(2).log; } || failed=1;
@@ -34,7 +36,7 @@ flat-timing:
 .PHONY: flat-timing
 
 # clock insertion and skew at both levels, one session a corner in the functional mode
-clock_session = { FLAT_CORNER=$(1) FLAT_LIBS='$(FLAT_LIBS_$(1))' FLAT_SDC=$(ROOT)/constraints/iommu_top.func.sdc \
+clock_session = { FLAT_CORNER=$(1) FLAT_LIBS='$(FLAT_LIBS_$(1))' FLAT_SDC=$(FLAT_SDC_func) \
   FLAT_REPORTS=$(FLAT_BUILD)/clocks/$(1) TOP_SPEF=$(TOP_RUN)/parasitics/$(1).spef SLICE_SPEF=$(SLICE_RUN)/parasitics/$(1).spef \
   MACROS=fakeram7_128x64 SLICE_CLOCK=clk $(FLAT_ENV) \
   $(call PNR_RUN,$(ROOT)/scripts/clock_report.tcl,$(FLAT_BUILD)/logs/clocks_$(1).log) && \
