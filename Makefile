@@ -52,7 +52,15 @@ readme-picture: top-routed-picture slice-routed-picture
 signoff:
 	bash scripts/signoff_all.sh
 
-.PHONY: ci bench model designs check-floorplan test-check-floorplan scan-shift xcheck flat-timing clock-report ir-sum readme-picture signoff
+# the 1,100 MHz grade of both levels, its sign-off and the project's own checks on the pair
+signoff-1100:
+	bash scripts/signoff_1100.sh
+
+# the grade's layouts and checks, stage by stage
+grade-%:
+	$(MAKE) -f flow/grade_1100.mk $@
+
+.PHONY: ci bench model designs check-floorplan test-check-floorplan scan-shift xcheck flat-timing clock-report ir-sum readme-picture signoff signoff-1100
 
 # the change of the slice and the top closed again with it
 include flow/eco_top.mk

@@ -343,6 +343,61 @@ channels between slices         project                               at most 12
 top die area                    ``die_area_um2``                      at most 168,000 um2   167,915 um2   167,915 um2           signoff-all-3
 =============================== ===================================== ===================== ============= ===================== =================
 
+Speed grade: 1,100 MHz
+----------------------
+
+The 1,100 MHz grade is a second implementation of the changed design, with the changed slice's RTL (``RANGE_ENTRIES`` = 16) in both levels, ``iommu_slice_1100`` and ``iommu_top_1100``. It keeps the 1,000 MHz levels' outlines, pins, SRAM places, grid, notch, port strip and bumps, so it drops into the chip's floorplan in place of the 1,000 MHz macro. Eight slices at one burst a cycle carry 8 x 256 B x 1.1 GHz = 2.25 TB/s. Every cycle figure is that of 1,000 MHz.
+
+``clk`` has a period of 0.909 ns and ``cfg_clk`` 1.818 ns, so the chip's AXI4-Lite master runs at ``clk``/2 = 550 MHz. The design times the crossing between the two clocks as synchronous, with no synchronizer, and needs the 2:1 relation at the source that 500 MHz against 1,100 MHz (11:5) would not give. Scan shift stays at 10 ns. Corners, OCV and uncertainty are those of 1,000 MHz.
+
+The top's port budgets are the requirements' delays outside the block, unchanged in picoseconds, because the grade sits beside the same neighbours and wires. The slice's budgets follow as at 1,000 MHz (Port budgets). Of the 909 ps period less the 30 ps uncertainty, the slice keeps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 14 14 30
+
+   * - ports
+     - dir
+     - max delay
+     - in the slice
+     - derivation
+   * - ``req_valid``, ``req_vaddr``, ``req_len``, ``req_write``, ``req_stream``, ``req_ready``
+     - both
+     - 490 ps
+     - 389 ps
+     - 400 ps plus 50 ps for the port buffer and its wire, plus 40 ps for the on-chip variation of the clock path outside the slice, as at 1,000 MHz
+   * - ``out_*``
+     - both
+     - 540 ps
+     - 339 ps
+     - 450 ps plus 50 ps plus 40 ps
+   * - ``miss_*``, ``fill_*``, ``inv_*``, ``ctl_prefetch``, ``rst_n``
+     - in
+     - 650 ps
+     - 229 ps
+     - the walker's flop and the repeated wire to the farthest slice, as at 1,000 MHz
+   * - ``miss_*``, ``inv_ack``
+     - out
+     - 560 ps
+     - 319 ps
+     - the wire from the farthest slice to the walker's registers, which is shorter than the other direction
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - both
+     - 20% of the period
+     - \-
+     - 182 ps in func
+   * - every port in shift
+     - both
+     - 20% of the period
+     - \-
+     - 2.0 ns
+
+The north budgets hold at all eight positions for the reasons given in Port budgets: every slice is placed R0 under the same 4.3 um of strip with the same port buffer, and the trunk reaches every slice's clock pin through the same buffers and wire length. The spine budgets are set by the farthest slices, 0 and 7, about 640 um from the walker, and a nearer slice has more margin.
+
+The spine split is taken from the released 1,000 MHz layouts timed flat at 0.909 ns (run grade-1100-start). The worst path from the walker into a slice, ``inv_index[8]`` into slice 0, met its 650 ps with +83.6 ps, and the slice's input side (input buffer, hold cells and setup) took about 140 ps of its 229 ps. In the other direction the slice's clock-to-output and output buffer took about 234 ps (``miss_vpn`` of slice 0), more than the 229 ps that a split of 650 ps would leave, while the wire from slice 7 to the walker took about 310 ps and the worst path from a slice into the walker had +239.9 ps. The outputs are therefore given 560 ps outside and 319 ps inside the slice.
+
+Two figures of the grade's layouts are not in the budgets. The top's registers were clocked about 18 ps after the slices' mean register at SS and about 17 ps before it at FF in release 1.0.1, since the top's tree and the slice trunk scale differently between the corners, and the top adds hold delay cells on the north ports, which take from their setup. The slice's flow therefore closes its north inputs 30 ps beyond their budgets (``ports(north_setup_margin)`` in the grade's slice settings), while sign-off, which has no such setting, times them at the budgets. The hold delay of ``req_vaddr``, ``req_len`` and ``req_write`` stands behind their port buffers in the slice (``ports(hold_delay)``), so that it does not also slow the P0 slot select from ``req_stream``, which passes through the same registers.
+
 RTL freeze
 ----------
 
