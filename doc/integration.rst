@@ -8,35 +8,35 @@ Hand-off views
 
 ``make handoff`` builds both levels after the change through their own make targets and collects the views in ``build/handoff/``, with a README and a MANIFEST that gives the sha256 of every file.
 
-=============================== ===================================================================
-file                            contents
-=============================== ===================================================================
-``iommu_top.gds``               the top, with the eight changed slices merged in
-``iommu_top.lef``               the top's abstract
-``iommu_top_slow.lib``          timing model of the top and its eight slices at SS, 0.63 V, 100 C
-``iommu_top_typical.lib``       timing model of the top and its eight slices at TT, 0.70 V, 25 C
-``iommu_top_fast.lib``          timing model of the top and its eight slices at FF, 0.77 V, 0 C
-``iommu_top.v``                 routed netlist of the top, with the slices as instances
-``iommu_top.spef``              extracted parasitics of the top, for every corner
-``iommu_top.func.sdc``          functional mode of the top
-``iommu_top.shift.sdc``         scan shift mode of the top
-``iommu_top.views.sdc``         the top's functional constraints, as its timing models were written
-``iommu_top_budgets.rst``       the top's port budgets, from the sign-off configuration and these notes
-``iommu_slice.gds``             the changed slice
-``iommu_slice.lef``             the slice's abstract, the same before and after the change
-``iommu_slice_slow.lib``        timing model at SS, 0.63 V, 100 C
-``iommu_slice_typical.lib``     timing model at TT, 0.70 V, 25 C
-``iommu_slice_fast.lib``        timing model at FF, 0.77 V, 0 C
-``iommu_slice.v``               routed netlist
-``iommu_slice.spef``            extracted parasitics, for every corner
-``iommu_slice.func.sdc``        functional mode
-``iommu_slice.shift.sdc``       scan shift mode
-``iommu_slice.views.sdc``       the functional constraints from which the timing models were written
-``iommu_slice_budgets.rst``     port budgets, generated from the sign-off configuration and the plan
-``iommu_slice_eco.odb``, .def   final database of the change
-=============================== ===================================================================
+================================= ===================================================================
+file                              contents
+================================= ===================================================================
+``iommu_top.gds``                 the top, with the eight changed slices merged in
+``iommu_top.lef``                 the top's abstract
+``iommu_top_slow.lib``            timing model of the top and its eight slices at SS, 0.63 V, 100 C
+``iommu_top_typical.lib``         timing model of the top and its eight slices at TT, 0.70 V, 25 C
+``iommu_top_fast.lib``            timing model of the top and its eight slices at FF, 0.77 V, 0 C
+``iommu_top.v``                   routed netlist of the top, with the slices as instances
+``iommu_top.spef``                extracted parasitics of the top, for every corner
+``iommu_top.func.CORNER.sdc``     functional mode of the top at one corner (slow, typical, fast)
+``iommu_top.shift.CORNER.sdc``    scan shift mode of the top at one corner
+``iommu_top.views.sdc``           the top's functional constraints, as its timing models were written
+``iommu_top_budgets.rst``         the top's port budgets, from the sign-off configuration and these notes
+``iommu_slice.gds``               the changed slice
+``iommu_slice.lef``               the slice's abstract, the same before and after the change
+``iommu_slice_slow.lib``          timing model at SS, 0.63 V, 100 C
+``iommu_slice_typical.lib``       timing model at TT, 0.70 V, 25 C
+``iommu_slice_fast.lib``          timing model at FF, 0.77 V, 0 C
+``iommu_slice.v``                 routed netlist
+``iommu_slice.spef``              extracted parasitics, for every corner
+``iommu_slice.func.CORNER.sdc``   functional mode at one corner
+``iommu_slice.shift.CORNER.sdc``  scan shift mode at one corner
+``iommu_slice.views.sdc``         the functional constraints from which the timing models were written
+``iommu_slice_budgets.rst``       port budgets, generated from the sign-off configuration and the plan
+``iommu_slice_eco.odb``, ``.def`` final database of the change
+================================= ===================================================================
 
-The kit has one set of extraction rules, so each SPEF serves the slow, typical and fast corners. The timing models are written without port drivers, because the top drives the slice pins with its own cells and the chip drives the top's. The top's models are written one corner at a time, with the slices timed by the changed slice's models of the same corner. The mode constraints read the sign-off command's helper ``/opt/signoff/sdc.tcl``, which counts every port delay from the mean clock arrival at the registers. The database opens only in the router that wrote it (see ``tools/README.rst``), and other tools read the DEF. The kit ships no layout for the SRAM ``fakeram7_128x64``, so it is an empty cell in both GDS files.
+The kit has one set of extraction rules, so each SPEF serves the slow, typical and fast corners. The timing models are written without port drivers, because the top drives the slice pins with its own cells and the chip drives the top's. The top's models are written one corner at a time, with the slices timed by the changed slice's models of the same corner. Every SDC of the hand-off stands alone and reads no other file. The project's mode constraints count each port delay from the mean clock arrival at the registers through the sign-off command's helper, so for the hand-off the timer reads them on the routed level after the clock tree, one corner to a session as sign-off does, and writes each port delay out as a number against its clock, with ``-reference_pin`` at the clock pin of the register nearest that mean. The register differs between corners, so each mode has one file a corner, and the integrator's timer must take ``-reference_pin``. Timed alone in a fresh session, each file gives the worst setup and hold slack of the mode constraints at its corner, overall and on the port paths, to within 0.5 ps (0.000 ps in release 1.1). ``make handoff`` checks that no SDC of the folder reads a file, runs a command other than a constraint, or gives a delay by a variable or the helper, and that the check refuses ten bad copies of each file. The database opens only in the router that wrote it (see ``tools/README.rst``), and other tools read the DEF. The kit ships no layout for the SRAM ``fakeram7_128x64``, so it is an empty cell in both GDS files.
 
 The kit's technology LEF has no OVERLAP layer, so the top's abstract is as large as the outline's bounding box, and the notch is described by the obstructions. They block M1 to M7 over the die polygon alone, opened around each signal pin by the layer's spacing to wide metal, so the notch is free on every layer. The supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``, which the bumps feed (see Power).
 
@@ -235,7 +235,36 @@ Estimates
 
 The SRAM's timing view is typical only, so it is derated by 10% each way in place of 5%. Every figure on a path through the SRAM is an estimate: the slice's TLB read path, the slice's timing models where they include it, and the slice's power, in which each SRAM is taken at 3 mW. The top is built and timed with the slice's abstract and timing models, so the top's own setup and hold, its clock balance against the slices and its IR drop are estimates as well. Only flat timing, which reads the slice's netlist and SPEF under the top, checks the boundary without the models.
 
-Status
-------
+Speed grade: 1,100 MHz
+----------------------
+
+The macro comes in a second speed grade, a new implementation of the same changed design at 1,100 MHz, which takes the 1,000 MHz macro's place in the chip's floorplan. Its outline, notch, pins, pin layers and pin order are those of the 1,000 MHz macro: sign-off compares them with the 1,000 MHz floorplans at both levels (its frozen check, which keeps ports, pins, pin order and outline), and the slice keeps its SRAM places and grid, the top its port strip, bumps and grid. The cells in the grade's GDS and LEF keep the names ``iommu_top`` and ``iommu_slice``, so a chip library holds one grade or the other. The hand-off files of the grade carry ``_1100`` in their names (``iommu_top_1100.gds``, ``iommu_top_1100_slow.lib``, ``iommu_top_1100.func.slow.sdc`` and so on) and stand beside the 1,000 MHz ones in ``build/handoff/``.
+
+============= =========== =========== ==============================================================
+port          func        shift       relation
+============= =========== =========== ==============================================================
+``clk``       1.1 GHz     100 MHz     core clock, 0.909 ns
+``cfg_clk``   550 MHz     100 MHz     ``clk``/2, 1.818 ns, from the same source as ``clk``
+============= =========== =========== ==============================================================
+
+The chip's AXI4-Lite master must run at ``clk``/2, 550 MHz, and not at the 500 MHz of the 1,000 MHz grade. Each rising edge of ``cfg_clk`` must coincide with every second rising edge of ``clk`` at the macro's pins, as at 1,000 MHz, because the paths between the clocks are timed as synchronous paths of one ``clk`` period and have no synchronizer. At 500 MHz against 1,100 MHz the edges would not line up (11:5). The testbench runs the grade with ``cfg_clk`` at ``clk``/2: every run of the grade's design file passes ``+period_ns=0.909``, and the bench's clock source toggles ``cfg_clk`` at every rising edge of ``clk``.
+
+The port budgets are the 1,000 MHz grade's delays in picoseconds, since the grade sits beside the same neighbours and wires. The scan ports keep 20% of the period.
+
+====================================== ============= ================== ================== =============================================
+ports                                  clock         input delay        output delay       notes
+====================================== ============= ================== ================== =============================================
+``req_*``                              ``clk``       400 ps             400 ps             DMA requests, and ``req_ready`` out
+``out_*``                              ``clk``       450 ps             450 ps             translated requests, and ``out_ready`` in
+``mem_*``                              ``clk``       350 ps             350 ps             AXI4 read port to the memory interconnect
+``cfg_*``                              ``cfg_clk``   900 ps             900 ps             AXI4-Lite port and ``cfg_irq``
+``scan_in``, ``scan_out``, ``scan_en`` ``clk``       20% of the period  20% of the period  182 ps (chains 0 to 34)
+``scan_in[35]``, ``scan_out[35]``      ``cfg_clk``   20% of the period  20% of the period  364 ps (chain 35)
+every port in shift                    both          2.0 ns             2.0 ns             20% of the 10 ns period
+``rst_n``, ``cfg_rst_n``               \-            \-                 \-                 asynchronous
+====================================== ============= ================== ================== =============================================
+
+The slice's budgets at this grade, 490 and 540 ps at the north ports, 650 ps into the slice and 560 ps out of it on the spine, are derived in the Design plan, section Speed grade: 1,100 MHz, and hold at all eight positions for the reasons given above.
+
 
 Every level signs off (SIGNOFF PASS in signoff-all-8): the slice and the top before the change, the changed slice, and the top closed again with the eight changed slices. Flat timing, the clock report, the sum of the IR drops, the scan shift and the four-state start pass on the final layouts of both pairs, and the router reports no marker on either top. Release 1.0.1 is cut: the release bars pass on both changed levels, and the hand-off views of this section were built from that run (Runs, release-1-0-1).

@@ -96,11 +96,11 @@ def budget(config, port, direction, mode):
     raise Unreadable(f"no [[timing.port]] entry covers {port} in mode {mode}")
 
 
-def section_text(path):
+def section_text(path, title):
     text = Path(path).read_text()
-    section = re.search(r"\nPort budgets\n-+\n(.*?)(?=\n\S[^\n]*\n[-=~]+\n|\Z)", text, re.S)
+    section = re.search(r"\n" + re.escape(title) + r"\n-+\n(.*?)(?=\n\S[^\n]*\n[-=~]+\n|\Z)", text, re.S)
     if not section:
-        raise Unreadable(f"{path} has no section Port budgets")
+        raise Unreadable(f"{path} has no section {title}")
     return section.group(1)
 
 
@@ -111,13 +111,17 @@ def list_table_rows(text):
     rows = []
     for block in re.split(r"\n   \* - ", "\n" + table.group(1).strip("\n"))[1:]:
         cells = [re.sub(r"\s+", " ", cell.strip()) for cell in re.split(r"\n     - ", block)]
-        if len(cells) != 4:
-            raise Unreadable(f"a row of the budget table has {len(cells)} cells: {cells[0]}")
         rows.append(cells)
-    if len(rows) < 2 or rows[0] != ["ports", "dir", "max delay", "derivation"]:
+    # other columns may stand between these four, such as the time left inside the block
+    wanted = ["ports", "dir", "max delay", "derivation"]
+    if len(rows) < 2 or any(name not in rows[0] for name in wanted):
         raise Unreadable("the budget list-table has no header row of ports, dir, max delay and derivation")
+    columns = [rows[0].index(name) for name in wanted]
     found = []
-    for ports, direction, delay, derivation in rows[1:]:
+    for cells in rows[1:]:
+        if len(cells) != len(rows[0]):
+            raise Unreadable(f"a row of the budget table has {len(cells)} cells, not {len(rows[0])}: {cells[0]}")
+        ports, direction, delay, derivation = (cells[column] for column in columns)
         row = {"ports": ports, "clock": None, "derivation": derivation}
         if direction in ("in", "both"):
             row["input"] = delay
@@ -153,13 +157,13 @@ def simple_table_rows(text):
     return None
 
 
-def plan_rows(path):
-    text = section_text(path)
+def plan_rows(path, title):
+    text = section_text(path, title)
     rows = list_table_rows(text)
     if rows is None:
         rows = simple_table_rows(text)
     if not rows:
-        raise Unreadable(f"the section Port budgets of {path} has no budget table")
+        raise Unreadable(f"the section {title} of {path} has no budget table")
     return rows
 
 
@@ -217,6 +221,7 @@ def main():
     options.add_argument("configs", nargs="+", help="sign-off configurations, which must carry the same budgets")
     options.add_argument("--lef", required=True, help="the block's abstract")
     options.add_argument("--plan", default="doc/plan.rst", help="document whose section Port budgets holds the budget table")
+    options.add_argument("--section", default="Port budgets", help="title of the section that holds the budget table")
     options.add_argument("--output", required=True)
     arguments = options.parse_args()
 
@@ -231,7 +236,7 @@ def main():
         config = configs[0]
         clocks = clock_ports(config)
         block, ports = lef_ports(arguments.lef)
-        rows = plan_rows(ROOT / arguments.plan)
+        rows = plan_rows(ROOT / arguments.plan, arguments.section)
         document = (ROOT / arguments.plan).read_text().split("\n", 1)[0].strip()
         with_clocks = any(row["clock"] is not None for row in rows)
         modes = [mode["name"] for mode in config["mode"]]
