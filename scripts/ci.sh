@@ -36,6 +36,7 @@ signoff_step() {
 
 # design files
 step designs python3 scripts/design_json.py --check
+step grade_designs python3 scripts/grade_design_json.py --grade 1100 --period 0.909 --check
 
 # testbench, coverage and mutants at both levels
 signoff_step slice_function signoff/iommu_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice -j 8
@@ -53,6 +54,11 @@ step top_place make -f flow/top/top.mk top-place
 # constraints before routing
 signoff_step slice_early signoff/iommu_slice.toml --early build/slice/5_global.def --out build/signoff/ci_slice_early
 signoff_step top_early signoff/iommu_top.toml --early build/top/6_placed.def --out build/signoff/ci_top_early
+
+# the 1,100 MHz grade's slice through placement, its constraints before routing, and the change's run
+step grade_slice_place make -f flow/grade_1100.mk grade-slice-place
+signoff_step grade_slice_early signoff/iommu_slice_1100.toml --early build/grade_1100/slice/5_global.def --out build/signoff/ci_grade_slice_early
+step grade_change_test make -f flow/grade_1100.mk grade-change-test
 
 # floorplan and scan rules
 step floorplan_slice python3 scripts/check_floorplan.py scripts/floorplan/iommu_slice.toml
