@@ -14,6 +14,21 @@ iommu_slice,setup_slack_ns,0.032148
 iommu_slice,synth_cells,17434
 iommu_slice,timed_endpoints,28772
 iommu_slice,wire_length_um,176956
+iommu_slice_1100,bench_hit_latency_cycles,4
+iommu_slice_1100,bench_invalidation_cycles,3
+iommu_slice_1100,bench_translations_per_kcycle,1000
+iommu_slice_1100,cell_area_um2,4225.84
+iommu_slice_1100,core_area_um2,10469.6
+iommu_slice_1100,die_area_um2,11430.7
+iommu_slice_1100,excepted_endpoints,0
+iommu_slice_1100,exceptions,4
+iommu_slice_1100,hold_slack_ns,0.00606
+iommu_slice_1100,period_ns,0.909
+iommu_slice_1100,power_mw,28.9492
+iommu_slice_1100,setup_slack_ns,0.026072
+iommu_slice_1100,synth_cells,17625
+iommu_slice_1100,timed_endpoints,28788
+iommu_slice_1100,wire_length_um,176575
 iommu_slice_eco,bench_hit_latency_cycles,4
 iommu_slice_eco,bench_invalidation_cycles,3
 iommu_slice_eco,bench_translations_per_kcycle,1000
@@ -45,6 +60,22 @@ iommu_top,setup_slack_ns,0.020553
 iommu_top,synth_cells,18937
 iommu_top,timed_endpoints,31610
 iommu_top,wire_length_um,579442
+iommu_top_1100,bench_hit_latency_cycles,4
+iommu_top_1100,bench_invalidation_cycles,3
+iommu_top_1100,bench_translations_per_kcycle,1000
+iommu_top_1100,cell_area_um2,6040.07
+iommu_top_1100,core_area_um2,164597
+iommu_top_1100,die_area_um2,167915
+iommu_top_1100,excepted_endpoints,4
+iommu_top_1100,exceptions,8
+iommu_top_1100,hold_slack_ns,0.005308
+iommu_top_1100,max_delays_ns,2.727
+iommu_top_1100,period_ns,0.909
+iommu_top_1100,power_mw,239.747
+iommu_top_1100,setup_slack_ns,0.025109
+iommu_top_1100,synth_cells,19132
+iommu_top_1100,timed_endpoints,31610
+iommu_top_1100,wire_length_um,581002
 iommu_top_eco,bench_hit_latency_cycles,4
 iommu_top_eco,bench_invalidation_cycles,3
 iommu_top_eco,bench_translations_per_kcycle,1000
