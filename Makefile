@@ -48,6 +48,11 @@ readme-picture: top-routed-picture slice-routed-picture
 	convert build/top/iommu_top_routed.png -resize 1400x doc/images/iommu_top.png
 	convert build/slice/iommu_slice_routed.png -resize 700x -colors 128 doc/images/iommu_slice.png
 
+# the picture of the 1,100 MHz grade's routed top, for the README
+readme-picture-1100:
+	$(MAKE) -f flow/grade_1100.mk grade-top-routed-picture
+	convert build/grade_1100/top/iommu_top_routed.png -resize 1400x doc/images/iommu_top_1100.png
+
 # every level to GDS, then sign-off and the project's own checks
 signoff:
 	bash scripts/signoff_all.sh
@@ -60,7 +65,7 @@ signoff-1100:
 grade-%:
 	$(MAKE) -f flow/grade_1100.mk $@
 
-.PHONY: ci bench model designs check-floorplan test-check-floorplan scan-shift xcheck flat-timing clock-report ir-sum readme-picture signoff signoff-1100
+.PHONY: ci bench model designs check-floorplan test-check-floorplan scan-shift xcheck flat-timing clock-report ir-sum readme-picture readme-picture-1100 signoff signoff-1100
 
 # the change of the slice and the top closed again with it
 include flow/eco_top.mk
