@@ -247,3 +247,28 @@ The engineering change, which drops a prefetch fill that returns after an invali
      - minor
      - ``ctl_prefetch`` can change at any time and only decides whether a range hit asks for a prefetch. A prefetch already asked for is still sent, and every prefetch fill follows the same rules whatever its value.
      - testbench runs that clear PREFETCH_ENABLE while prefetch reads are out, before they change a descriptor. No run checks the install of such a fill.
+
+Review of the 1,100 MHz speed grade
+-----------------------------------
+
+The Design plan's section Speed grade: 1,100 MHz and the grade's limits were reviewed against the requirements before the grade was built, hunting failures against the budgets and at the limits. Its two rows are S1 and S2 of this review, apart from S1 to S6 of the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The first limits gave the top's ports a share of the period (40%, 45%, 35% and 45% of ``cfg_clk``), 364, 409, 318 and 818 ps at 0.909 ns, which hands the block 32 to 82 ps of its neighbours' time, although their logic and wires do not get shorter with the block's clock. ``out_ready`` into slice 4, the top's worst path at 1,000 MHz (+20.6 ps), would start the grade at about -29 ps under the shares against about -70 ps under the requirements' delays.
+     - serious
+     - The limits keep the requirements' 400, 450, 350 and 900 ps. The slice's north budgets stay 490 and 540 ps, which leaves 389 and 339 ps inside the slice.
+     - sign-off's sdc and slack checks of ``iommu_top_1100`` with the requirements' port delays, and flat timing at 0.909 ns through every north port of all eight slices (run signoff-1100-1); the released pair timed at 0.909 ns missed by -69.4 ps at ``out_ready[4]`` (run grade-1100-start)
+   * - S2
+     - The requirements give AXI4-Lite at 500 MHz, synchronous 2:1. At 1,100 MHz a 500 MHz clock would be an 11:5 ratio, while the design times the crossing as synchronous with no synchronizer.
+     - serious
+     - The plan states that the grade needs ``cfg_clk`` = ``clk``/2 = 550 MHz from the chip, and the limits set 1.818 ns.
+     - the grade's design files give every testbench run ``+period_ns=0.909``, and the bench's clock source toggles ``cfg_clk`` at each rising edge of ``clk``, so sign-off's bench check of both grade levels runs the configuration at ``clk``/2 (run signoff-1100-1); the Integration notes, section Speed grade: 1,100 MHz, state the grade's ``cfg_clk``

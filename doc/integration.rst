@@ -264,7 +264,34 @@ every port in shift                    both          2.0 ns             2.0 ns  
 ``rst_n``, ``cfg_rst_n``               \-            \-                 \-                 asynchronous
 ====================================== ============= ================== ================== =============================================
 
-The slice's budgets at this grade, 490 and 540 ps at the north ports, 650 ps into the slice and 560 ps out of it on the spine, are derived in the Design plan, section Speed grade: 1,100 MHz, and hold at all eight positions for the reasons given above.
+The slice's budgets at this grade, 490 and 540 ps at the north ports, 650 ps into the slice and 560 ps out of it on the spine, are derived in the Design plan, section Speed grade: 1,100 MHz, and hold at all eight positions for the reasons given above. Flat timing across both levels at 0.909 ns, which reads every slice's netlist and parasitics under the top and so checks the budgets at all eight positions, passes with +27.0 ps of setup at SS and +5.3 ps of hold at FF (run signoff-1100-1).
+
+The clock structure is that of 1,000 MHz. The grade slice's mean register latency from its ``clk`` pin is 181.1 ps at SS, 135.2 ps at TT and 109.0 ps at FF (its views' ``.clock`` files), against 179.7, 132.8 and 106.0 ps in the changed 1,000 MHz slice.
+
+===================================== ============= ============= ===============================
+mean clock arrival, flat              SS            FF            source
+===================================== ============= ============= ===============================
+all registers of both levels          555.6 ps      358.0 ps      clock report, signoff-1100-1
+``clk`` registers of the top          559.7 ps      355.9 ps      clock report, signoff-1100-1
+``cfg_clk`` registers of the top      568.7 ps      368.1 ps      clock report, signoff-1100-1
+port registers, worst from the mean   10.7 ps       13.4 ps       bound 45.5 ps (5% of the period)
+slice boundary registers, worst       30.0 ps       21.4 ps       bound 45.5 ps
+===================================== ============= ============= ===============================
+
+=============== ========== ========================== =================================
+level           budget     measured                   source
+=============== ========== ========================== =================================
+``iommu_slice`` 0.8%       0.32% VDD, 0.35% VSS       sign-off of the grade's slice, signoff-1100-1
+``iommu_top``   2.2%       1.04% VDD, 0.98% VSS       sign-off of the grade's top, signoff-1100-1
+both            3%         1.36% VDD, 1.33% VSS       sum of the two, own check, signoff-1100-1
+=============== ========== ========================== =================================
+
+Each SRAM is taken at 3.3 mW, its 3 mW at 1,000 MHz scaled with the clock. The grade's slice draws 28.9 mW in the testbench's workload run, and the top with its eight slices 239.7 mW. SLVT cells are 6.97% of the slice's cells and 15.12% of the top's, within the 28% of each level. Test, resets and power pins are those of 1,000 MHz, and the grade's scan chains have the same lengths within two flops.
 
 
-Every level signs off (SIGNOFF PASS in signoff-all-8): the slice and the top before the change, the changed slice, and the top closed again with the eight changed slices. Flat timing, the clock report, the sum of the IR drops, the scan shift and the four-state start pass on the final layouts of both pairs, and the router reports no marker on either top. Release 1.0.1 is cut: the release bars pass on both changed levels, and the hand-off views of this section were built from that run (Runs, release-1-0-1).
+Status
+------
+
+Every 1,000 MHz level signs off (SIGNOFF PASS in signoff-all-8): the slice and the top before the change, the changed slice, and the top closed again with the eight changed slices. Flat timing, the clock report, the sum of the IR drops, the scan shift and the four-state start pass on the final layouts of both pairs, and the router reports no marker on either top. Release 1.0.1 cut the changed levels' views (Runs, release-1-0-1).
+
+Both levels of the 1,100 MHz grade sign off (SIGNOFF PASS in signoff-1100-1), and every own check of the project passes on the grade's pair. Release 1.1 adds the grade's views to the hand-off beside the 1,000 MHz ones, and every SDC of the hand-off now stands alone (Runs, release-1-1).

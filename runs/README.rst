@@ -39,6 +39,13 @@ signoff-all-7          make signoff, top FAIL (routing)        +23.1          0 
 top-route-4 I          flow, notch width on the pieces (7)     +13.8          0         +9.9     0         0         1419.88 x 118.26 um      top_route_4.rst
 signoff-all-8          make signoff, every level PASS          +20.6          0         +0.9     0         0         1419.88 x 118.26 um      release_1_0_1.rst
 release-1-0-1          release bars, changed levels PASS       +20.5          0         +0.8     0         0         1419.88 x 118.26 um      release_1_0_1.rst
+grade-1100-start       released pair timed at 0.909 ns         -69.4          \-        +1.0     \-        \-        1419.88 x 118.26 um      grade_1100_start.rst
+grade-1100-build A     fix stage, outline kept, SLVT           -8.5           -49.1     +8.1     0         0         1419.88 x 118.26 um      grade_1100_build.rst
+grade-1100-build B     fix stage, hold delay, north 20 ps      -41.5          -77.4     +6.7     0         0         1419.88 x 118.26 um      grade_1100_build.rst
+grade-1100-build C     fix stage, 100 ps after the tree        +16.0          0         +6.5     0         0         1419.88 x 118.26 um      grade_1100_build.rst
+grade-1100-build D     fix stage, slice hold margin 6 ps       +0.9           0         +7.0     0         0         1419.88 x 118.26 um      grade_1100_build.rst
+grade-1100-build E     fix stage, north margin 30 ps           +23.4          0         +7.0     0         0         1419.88 x 118.26 um      grade_1100_build.rst
+signoff-1100-1         make signoff-1100, both levels PASS     +25.1          0         +5.3     0         0         1419.88 x 118.26 um      release_1_1.rst
 ====================== ======================================= ============== ========= ======== ========= ========= ======================== ============================
 
 (1) Ideal clocks, before hold repair. (2) Trial global route at placement. (3) All at the notch's pins, each of which touched the notch's obstruction at the die's edge; sign-off's own routing check found none. From top-route-4 the router reports none. (4) Sign-off's routing check, wires within 72 nm of the notch floor once the obstruction was drawn back along the whole edge; the router reported none. (5) The router's markers; sign-off's routing check was ended with the run and gave no verdict. (6) The router's markers; sign-off's routing check found 2 wires within 72 nm of the notch's east wall. (7) Sign-off's routing check alone on its routed DEF passed (a partial run).
