@@ -10,7 +10,7 @@ HANDOFF_PYTHON ?= python3
 # both levels after the change
 # they start from the frozen levels' routed databases, which make signoff builds, and neither flow remakes those
 handoff-files:
-	@$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/flow/eco_top.mk eco-top-gds eco-views
+	@$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/flow/eco_top.mk eco-top-gds eco-views eco-top-netlist
 	@$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/flow/eco_top.mk eco-top-views eco-top-abstract-test
 	@echo 'handoff'
 	@rm -rf $(HANDOFF)
