@@ -3,6 +3,8 @@ Interface specification
 
 The IOMMU range-translation subsystem translates the virtual addresses of DMA bursts into physical addresses for one pair of HBM3 stacks. It consists of eight identical translation slices (``iommu_slice``, instances ``u_slice_0`` to ``u_slice_7``) and the top level ``iommu_top``, which holds the shared walker, the configuration registers, the reset synchronizers and the spine registers. This document gives what is seen at the ports and registers of both levels. The plan (Design plan) gives the structure, floorplan and clocking behind it.
 
+The design exists in two steppings. Stepping A0 is the released design, including the engineering change. Stepping A1 changes only how a slice handles a prefetch fill that arrives while prefetching is off. Where the steppings differ, the text names the stepping. Everything else holds for both.
+
 Addresses and formats
 ---------------------
 
@@ -118,7 +120,7 @@ inv_kind       in    2     0 all, 1 by descriptor index, 2 by page
 inv_index      in    12    descriptor index (by index)
 inv_set        in    7     TLB set, VPN[6:0] (by page)
 inv_ack        out   1     one cycle, once for each command, when the slice has drained it
-ctl_prefetch   in    1     stream predictors enabled, can change at any time
+ctl_prefetch   in    1     stream predictors enabled, can change at any time; at A1 also decides whether a prefetch fill is kept
 ============== ===== ===== =====================================================
 
 Miss credits. After reset a slice holds two credits. Each miss, demand or prefetch, uses one, and each ``miss_credit`` pulse returns one. A slice sends no miss without a credit, so no miss is lost or repeated. The walker resets together with the slices, so both ends start with the same count.
@@ -127,9 +129,9 @@ Demand misses. A slice keeps at most one demand miss outstanding for each stream
 
 Prefetch. Each stream remembers the range entry of its last range hit, and whether it has sent a prefetch for that entry. When a range hit of that stream has (VPN - base) >= (limit - base) - ((limit - base) >> 2), and ``ctl_prefetch`` is 1, and the stream has no prefetch outstanding and has sent none for this entry, the stream asks for a prefetch miss with ``miss_index`` = the entry's descriptor index. The slice sends it once it holds a credit and no demand miss is waiting. A prefetch is sent at the edge after which ``miss_valid`` is high with ``miss_kind`` = 1 and ``miss_stream`` = the stream, and each cycle in which ``miss_valid`` is high is one miss, so misses can follow back to back. Until it is sent, the request follows the remembered entry. A range hit on another entry replaces it by that entry's request, or withdraws it where that hit asks for none. The walker reads descriptor ``miss_index`` + 1 when that is below ``DESC_COUNT``, and answers with a fill of kind 2. Otherwise it reads nothing and answers with a fill of kind 2 and ``fill_fault``, so no index past the array (and no wrap of 4,095 + 1 to 0) is ever installed.
 
-The stream's prefetch outstanding flag is set at the edge at which it sends a prefetch. It clears only at the edge at which that prefetch's fill takes its turn in the fill queue, or at a clearing edge that drops the fill as a held fill (Invalidation). The stream sends no other prefetch while the flag is set. A prefetch fill with ``fill_fault`` installs nothing at its turn, and neither does a late one (Prefetch fills after an invalidation). The stream forgets its entry and its sent flag when that entry is replaced or invalidated, and a prefetch that it has asked for and not yet sent is then withdrawn. Forgetting leaves the outstanding flag as it is.
+The stream's prefetch outstanding flag is set at the edge at which it sends a prefetch. It clears only at the edge at which that prefetch's fill takes its turn in the fill queue, or at a clearing edge that drops the fill as a held fill (Invalidation). The stream sends no other prefetch while the flag is set. A prefetch fill with ``fill_fault`` installs nothing at its turn. Neither does a late one (Prefetch fills after an invalidation), nor, at stepping A1, one that arrived while prefetching was off (Prefetch fills while prefetching is off). The stream forgets its entry and its sent flag when that entry is replaced or invalidated, and a prefetch that it has asked for and not yet sent is then withdrawn. Forgetting leaves the outstanding flag as it is.
 
-``ctl_prefetch`` can change at any time, since PREFETCH_ENABLE can be written while the core runs. It only decides whether a range hit asks for a prefetch. A prefetch asked for before it falls is still sent, and every prefetch fill is handled by the same rules whatever its value.
+``ctl_prefetch`` can change at any time, since PREFETCH_ENABLE can be written while the core runs. At both steppings it decides whether a range hit asks for a prefetch, and a prefetch asked for before it falls is still sent. At stepping A0 that is all it does, and every prefetch fill is handled by the same rules whatever its value. At stepping A1 it also decides, for each prefetch fill, whether the fill can install (Prefetch fills while prefetching is off).
 
 Fills. Fills are installed in arrival order, one a cycle. A range fill (kind 0 or 2) is installed in the range cache unless a valid entry already holds its descriptor index. The victim is the lowest invalid entry, else the entry that a round-robin pointer gives. A page fill writes one TLB way, in a cycle in which no request reads the TLB. It waits for such a cycle for at most 8 cycles, and then takes one input cycle from every stream. The way is the lowest invalid one of the set, else the one that a round-robin pointer gives. Where two ways of a set hold one page, the lowest way is used. A demand fill with ``fill_fault`` retires the head of its stream's replay queue with ``out_fault``. After a demand fill the stream's replay queue is replayed ahead of new input.
 
@@ -174,6 +176,23 @@ A fill registered at the pin at the same edge as the command (edge *c* - 1) is t
 After the drop the stream follows the rules of Prefetch, in which the late prefetch counts as sent for the entry that sent it. A stream that forgot its entry at the command (kind all, or by index of that entry) sends a new prefetch at its next range hit in the last quarter of a range. A stream that kept its entry sends none again for that entry. A request of the stream in the next range then misses, unless another fill has installed that range, and its demand fill reads the descriptor after the command.
 
 Demand fills, every other effect of the clearing edge, the invalidation bound and the ``inv_ack`` rule are unchanged. ``inv_ack`` does not wait for a late fill, which can arrive after INV_DONE is set.
+
+Prefetch fills while prefetching is off (stepping A1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At stepping A0 a prefetch that was sent before software cleared PREFETCH_ENABLE still installs its range entry when its fill arrives, and that entry can evict one that demand traffic uses. Stepping A1 drops such a fill. The walker, the fill bus, the pins and the configuration registers are the same at both steppings.
+
+At stepping A1, a prefetch fill (kind 2) that is registered at the pin at an edge at which ``ctl_prefetch`` is registered as 0 is held in the fill queue as a faulted fill. Both pins are registered at the same edge. The fill takes its turn in arrival order like any other fill and installs nothing, as a fill with ``fill_fault`` installs nothing. Its stream's prefetch outstanding flag and late flag clear at that turn, and it stalls no stream. A prefetch fill registered while ``ctl_prefetch`` is registered as 1 is handled as at stepping A0, whatever ``ctl_prefetch`` does while the fill waits in the queue. A clearing edge drops a held fill in the same way at both steppings.
+
+=================================================================== =========================================== ==============================================
+prefetch fill                                                       stepping A0                                 stepping A1
+=================================================================== =========================================== ==============================================
+registered at the pin with ``ctl_prefetch`` registered as 1          installed unless faulted or late            the same
+registered at the pin with ``ctl_prefetch`` registered as 0          installed unless faulted or late            installs nothing; its flags clear at its turn
+for a prefetch asked for before ``ctl_prefetch`` fell                still sent and read; installed as above     still sent and read; handled as above
+=================================================================== =========================================== ==============================================
+
+Seen from the configuration port, the bound after which no prefetch fill installs is given under PREFETCH_ENABLE (Configuration port and registers).
 
 Test and clock
 ~~~~~~~~~~~~~~
@@ -288,7 +307,9 @@ Bits not named read 0 and ignore writes. Every register resets to 0 with ``cfg_r
 
 ENABLE. The walker starts a lookup only while ENABLE is 1. Misses that arrive while it is 0 stay in the walker's queues (and hold their credits) until it is set. Hits are translated from the caches whatever ENABLE is. Each lookup takes ``DESC_BASE``, ``DESC_COUNT`` and ``ROOT`` at its start and keeps them to its end, so a later write, or a configuration reset, changes no lookup in progress.
 
-PREFETCH_ENABLE reaches the slices as ``ctl_prefetch`` through one register stage at the walker and one in each slice.
+PREFETCH_ENABLE reaches the slices as ``ctl_prefetch`` through one register stage at the walker and one in each slice. Counted in ``clk`` edges from the write edge (edge 0), the walker takes the new value at edge 1, and every slice registers it at edge 2 at its ``ctl_prefetch`` pin.
+
+At stepping A1 a prefetch fill follows the value that its slice registers at the same edge as the fill (Prefetch fills while prefetching is off). After a write that clears PREFETCH_ENABLE, a prefetch fill registered at a slice's pin at edge 1 or earlier is handled as before, and one registered at edge 2 or later installs nothing. No prefetch fill installs a range entry after edge 27, so the bound that software can rely on is 27 ``clk`` cycles, or 14 ``cfg_clk`` cycles, from the write edge. The latest install is that of a fill registered at edge 1 behind demand page fills of three streams, registered at edges -2 to 0. Each of them waits the full 8 cycles for an idle TLB cycle, because the fourth stream sends a request every cycle. With a demand page fill of all four streams in the queue no request can enter P0, so that case ends sooner. Prefetch misses asked for before the write may still be sent after it, and their reads and fills still take place, but every fill registered at edge 2 or later is dropped. After a write that sets PREFETCH_ENABLE, fills registered at edge 2 or later are handled as usual and earlier ones are dropped. At stepping A0 there is no such bound, since a prefetch fill installs whenever it arrives.
 
 Invalidation command. Writing INV_CMD with kind 0, 1 or 2 sets INV_BUSY at the write edge. The command uses INV_INDEX or INV_PAGE as they stand then. INV_BUSY stays set until the eighth slice has acknowledged this same command, and INV_DONE (and ``cfg_irq`` if IRQ_ENABLE) is then set. A write to INV_CMD, INV_INDEX, INV_PAGE_LO or INV_PAGE_HI while INV_BUSY is 1 is answered with SLVERR and changes nothing, so the pending command is never overwritten. A write of kind 3 is answered with SLVERR. Writes of INV_DONE, INV_ABORTED, FAULT or MEM_ERROR with 1 clear those bits.
 
@@ -315,7 +336,7 @@ Both resets are asynchronous, active low, and are synchronized into their own do
 
 Core reset (``rst_n``). It resets the walker, the spine registers and all eight slices: every cache, queue, credit and predictor is cleared. The walker's reset passes through two register stages of the same kind as the slices' (the spine register and the slice's own reset register), so the walker and the slices leave reset at the same edge. Number the rising ``clk`` edges from the first one at which the ``rst_n`` pin is sampled high, after a reset, as edge 1. The synchronizer's output rises after edge 3, the spine register's after edge 4, and the slices' and the walker's reset registers' after edge 5. Edge 6 is the first at which the logic is not held in reset. Every ``req_ready`` bit and ``mem_rready`` are low up to edge 6, since they come from registers that the reset clears, and the first transfer on those ports can be taken at edge 7. Likewise the logic enters reset at the sixth edge after ``rst_n`` is first sampled low. ``mem_arvalid`` can therefore stay high for up to five cycles after ``rst_n`` falls, while the interconnect, which is reset by the pin itself, ignores it. The memory interconnect is reset with ``rst_n``. The configuration registers keep their values. An invalidation that has been launched is aborted: INV_BUSY falls and INV_ABORTED is set. A command written while the core is in reset, and not yet launched, stays pending and is launched after the reset ends.
 
-Configuration reset (``cfg_rst_n``). It resets the configuration registers and the AXI4-Lite port, whose ready outputs are low while it lasts. The AXI4-Lite master must be reset with it. The core domain runs on. ENABLE is 0 after it, so no new lookup starts until software sets it again. Lookups in progress end normally with the values that they took at their start. An invalidation that the walker has launched runs to its end. INV_BUSY is the OR of the configuration domain's own pending flag and the walker's busy flag, so it reads 1 until then, but that completion sets no status bit.
+Configuration reset (``cfg_rst_n``). It resets the configuration registers and the AXI4-Lite port, whose ready outputs are low while it lasts. The AXI4-Lite master must be reset with it. The core domain runs on. ENABLE is 0 after it, so no new lookup starts until software sets it again. PREFETCH_ENABLE is 0 after it too. The registers take their reset values at the fourth ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low, counting the first as one. At stepping A1 that edge starts the same bound as a write that clears PREFETCH_ENABLE, taken as edge 0 (Configuration port and registers). Prefetch fills of lookups in progress still arrive and follow the same rule. Lookups in progress end normally with the values that they took at their start. An invalidation that the walker has launched runs to its end. INV_BUSY is the OR of the configuration domain's own pending flag and the walker's busy flag, so it reads 1 until then, but that completion sets no status bit.
 
 Minimum lengths. ``rst_n`` must be low for at least 8 ``clk`` cycles, and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. The logic enters reset five edges after the interconnect does, so ``rst_n`` must stay low until the walker is held in reset, or the interconnect could take a read from the walker's old state and return its data after the reset (6 cycles). Two more cycles allow for the synchronizer's capture of the asynchronous edge. For ``cfg_rst_n`` the first two cycles let the synchronizer capture the edge, and the rest keep every register in reset for at least one edge, including the handshakes between the clocks, which hold each event for two ``clk`` cycles. The first access after a reset may come in the first cycle in which the port's ready is high.
 
@@ -332,6 +353,7 @@ two slices miss on one page or one descriptor                   independent look
 a prefetch and a demand miss for one descriptor                 both are served; whichever fill arrives second finds the index cached and is not installed
 an invalidation and a fill for one entry                        a fill installed before the clearing edge is cleared by it; a fill held in the slice at the clearing edge is dropped and its stream misses again; a demand lookup that the command makes stale starts again in the walker
 an invalidation and an outstanding prefetch                     the prefetch's fill is dropped, whether it is held in the slice at the clearing edge or arrives later, and the stream sends no other prefetch before the drop (Prefetch fills after an invalidation)
+a prefetch fill and a PREFETCH_ENABLE write                     A0: the fill is handled alike whatever the write. A1: with the write edge as edge 0, a fill registered at the slice's pin at edge 1 or earlier follows the old value and one registered at edge 2 or later the new value; a fill that follows 0 installs nothing, so after a clearing write no prefetch install comes later than the bound (PREFETCH_ENABLE); a configuration reset acts as a clearing write (Resets)
 an invalidation and a request on one entry                      a request accepted at or after edge 3 uses the new state; one accepted before may use the old one, and is drained before ``inv_ack``
 two invalidation commands                                       the second is refused with SLVERR while the first is busy
 a configuration write and a read of one register                a read whose address handshake is at the write edge or earlier returns the old value, and a later one the new value

@@ -8,26 +8,32 @@ Message model
 
 The model contains the walker with two lookup engines and the prefetch engine, two slices with one stream each, and the spine between them. Each slice has two miss credits and the walker two queue slots for it. Memory holds two objects that software can change, descriptor 1 and one page outside every range, each in an old and a new version. The new version of the page is unmapped, so a walk that reads it returns a fault fill. A read returns the version that memory held when the read was issued, and the reads of one engine return in order. A lookup is one read. Software changes one object and then writes one invalidation command (all, by index or by page) that covers it.
 
+Software can also write PREFETCH_ENABLE a set number of times (``ENABLE_WRITES``), starting from 1. The write and the walker's ``ctl_prefetch`` register taking it are one step, because nothing else in the model reads the register. A prefetch fill carries the walker's value at the moment it leaves the walker. ``ctl_prefetch`` and the fill bus pass the same register stages to a slice, so that value is the one that the slice's own register holds when the fill enters the fill queue. At stepping A1 (``STEPPING_A1``) a prefetch fill that carries 0 installs nothing at its turn and clears its stream's outstanding and late flags, as a late fill does. At stepping A0 the value has no effect.
+
 Every message that a state does not expect is an error: a miss into a full walker queue, a credit to a slice that holds two, a demand fill that does not answer the stream's replay head, a prefetch fill without a prefetch outstanding, and an ``inv_ack`` without a command.
 
-========================== ==================================================================================
-property                   check
-========================== ==================================================================================
-credits conserved          credits in the slice, misses in the walker queue and credits on the spine add up to 2
-demand data current        no range or TLB entry installed by a demand fill is older than the last completed command
-prefetch data current      the same for entries installed by a prefetch fill (see Known counterexample)
-every demand miss answered liveness: from every state, a state is reachable in which no stream waits
-invalidation completes     liveness: from every state, a state is reachable in which INV_BUSY is 0
-deadlock                   a state with no enabled rule is an error, except the one in which all work is done
-========================== ==================================================================================
+============================================== ======================================================================================================================
+property                                       check
+============================================== ======================================================================================================================
+credits conserved                              credits in the slice, misses in the walker queue and credits on the spine add up to 2
+demand data current                            no range or TLB entry installed by a demand fill is older than the last completed command
+prefetch data current                          the same for entries installed by a prefetch fill (see Known counterexample)
+prefetch install follows ctl_prefetch at entry no range entry was installed by a prefetch fill that entered the fill queue while ``ctl_prefetch`` was 0 (stepping A1)
+every demand miss answered                     liveness: from every state, a state is reachable in which no stream waits
+invalidation completes                         liveness: from every state, a state is reachable in which INV_BUSY is 0
+deadlock                                       a state with no enabled rule is an error, except the one in which all work is done
+============================================== ======================================================================================================================
 
 The model leaves out the gap cache, the walk cache, the steps of the binary search and of the walk, memory errors, both resets, ENABLE and the configuration clock. A slice's range cache holds both descriptors, so no victim is chosen. The predictor is reduced to one prefetch of descriptor 1 for each remembered entry, sent at any time, because its trigger arithmetic has no bearing on the protocol. Only one invalidation command is issued in a run. With two commands the model runs past five minutes. The drain in the slice takes no time here, because the cycle model checks it.
+
+For stepping A1 the predictor sends its prefetch at any time, whatever ``ctl_prefetch`` is. This includes a prefetch asked for before the value falls and sent after it. The model has no time, so the bound on the last prefetch install after a write (Interface specification, Configuration port and registers) is not checked here. That bound rests on the cycle counts of the fill queue. The configuration reset is left out. For prefetch fills it acts as a write of 0, and the ENABLE = 0 that comes with it only holds back lookups. With one command and two writes the model runs past five minutes. The A1 runs are therefore cut down in two ways. The run with a command has one write (1 to 0) and leaves out the two liveness checks (``CHECK_LIVENESS``), whose pass takes longer than the five minutes that remain after its safety pass. The run with two writes (1 to 0 to 1) issues no command and keeps every check.
 
 Decisions in the message model:
 
 * Fills and invalidations to one slice arrive in the order in which the walker sent them. The specification must state that the fill bus and the invalidation bus have the same number of register stages from the walker to every slice, because a fill that an invalidation passes is installed after its clearing edge (see Counterexamples).
 * A miss frees its walker slot, and returns its credit, when an engine takes it.
 * A restarted engine issues its read again at once and discards by count the data of its earlier reads.
+* At stepping A1 a prefetch fill is judged by the ``ctl_prefetch`` value of the edge at which it enters the fill queue, not by the value at its turn. The specification must say that a fill that entered while the value was 1 is handled as before, whatever the value does while it waits. A gate read at the turn would install a fill that entered at 0 once the value rises again before its turn (see Counterexamples).
 
 Cycle model
 -----------
@@ -63,37 +69,43 @@ Decisions in the cycle model:
 Results
 -------
 
-Both models pass as the specification stands, with the fix below for the range select. The figures were measured with two threads.
+Both models pass as the specification stands, with the fix below for the range select. The figures are from one run of ``model/run.sh`` with two threads, after stepping A1 was added to the message model. The A1 constants left at their defaults change none of the earlier runs, and those runs give the same state counts as before.
 
-==================== ============ ======== ======================================================
-run                  states       time (s) result
-==================== ============ ======== ======================================================
-messages             5,121,129    172      pass
-messages, ECO        4,748,526    150      pass, with late prefetch fills dropped and checked
-pipeline             3,337,969    214      pass
-pipeline, ECO        3,321,812    220      pass, with late prefetch fills dropped, and a held late fill clearing the late flag with the outstanding one
-==================== ============ ======== ======================================================
+======================= ============ ======== ======================================================
+run                     states       time (s) result
+======================= ============ ======== ======================================================
+messages                5,121,129    167      pass
+messages, ECO           4,748,526    164      pass, with late prefetch fills dropped and checked
+messages, A1            13,594,165   197      pass, with late fills dropped, one PREFETCH_ENABLE write and one command, liveness left out
+messages, A1, 2 writes  352,281      11       pass, with PREFETCH_ENABLE written to 0 and back to 1, no command
+pipeline                3,337,969    212      pass
+pipeline, ECO           3,321,812    215      pass, with late prefetch fills dropped, and a held late fill clearing the late flag with the outstanding one
+======================= ============ ======== ======================================================
 
 Each counterexample below is run with its switch by ``model/run.sh`` and must fail with its named property, so each check is seen to fail.
 
 Counterexamples
 ---------------
 
-============================= =================================== =============================================
-switch                        property that fails                 testbench case
-============================= =================================== =============================================
-``CHECK_PREFETCH_DATA``       prefetch data current               late prefetch fill after an invalidation
-``SPINE_IN_ORDER`` = false    demand data current                 demand fill at the launch edge
-``DISCARD_BY_COUNT`` = false  demand data current                 invalidation during an outstanding read
-``FILL_CLEARS_MATCH`` = false output translated under another     range fill replacing a matched entry
-                              entry
-``READY_COUNTS_QUEUES`` =     stream accepted past its depth      stream backpressure during a miss
-false
-============================= =================================== =============================================
+======================================= ============================================== ==================================================
+switch                                  property that fails                            testbench case
+======================================= ============================================== ==================================================
+``CHECK_PREFETCH_DATA``                 prefetch data current                          late prefetch fill after an invalidation
+``SPINE_IN_ORDER`` = false              demand data current                            demand fill at the launch edge
+``DISCARD_BY_COUNT`` = false            demand data current                            invalidation during an outstanding read
+``FILL_CLEARS_MATCH`` = false           output translated under another entry          range fill replacing a matched entry
+``READY_COUNTS_QUEUES`` = false         stream accepted past its depth                 stream backpressure during a miss
+``STEPPING_A1`` = false, one write      prefetch install follows ctl_prefetch at entry prefetch fill entering the queue after ``ctl_prefetch`` falls
+``GATE_AT_ENTRY`` = false, two writes   prefetch install follows ctl_prefetch at entry prefetch fill waiting in the queue while ``ctl_prefetch`` rises
+======================================= ============================================== ==================================================
 
 Late prefetch fill (known). The prefetch engine reads the old descriptor 1 for slice 1. Software changes descriptor 1 and invalidates all entries, both slices clear and acknowledge, and INV_BUSY falls. The prefetch fill then arrives and is installed with the old data, which is live after the command has completed. In the cycle model the prefetch fill reaches the pin at the clearing edge, is not dropped, and a later request of stream 0 to descriptor 1 leaves after ``inv_ack`` with the old translation. This is the base design as specified, in which prefetch lookups are not marked stale. The engineering change sets a late flag for every prefetch outstanding at the clearing edge and drops the fill that answers it (``DROP_LATE_PREFETCH``), and both models pass with it. A fill that is held at a later clearing edge is dropped as a held fill, which clears the late flag with the outstanding one.
 
 Invalidation passing a fill. Slice 0 misses on the page and the walker sends a page fill built from the old entry. Software unmaps the page and invalidates all entries. If the invalidation reaches slice 0 ahead of the fill, slice 0 clears and acknowledges, and the fill is installed afterwards with the old mapping. The fill left the walker before the launch, so stale marking does not cover it. The spine must therefore give both buses the same latency. This is a requirement on the spine registers that the specification does not yet state.
+
+Prefetch fill after PREFETCH_ENABLE is cleared (stepping A1). Slice 1 sends a prefetch, and the prefetch engine reads descriptor 1. Software then clears PREFETCH_ENABLE and the walker's register takes the new value, and only after that does the fill leave the walker. With the gate removed, which is stepping A0 under the A1 check (``STEPPING_A1`` = false), the slice installs the fill. The resulting range entry comes from a fill that entered the queue after the slice's register fell. This is the released behaviour that stepping A1 replaces, and the A1 runs pass with the gate in place.
+
+Gate read at the turn. Slice 0's prefetch fill leaves the walker after PREFETCH_ENABLE is cleared, so it enters the queue at 0. Software sets PREFETCH_ENABLE again before the fill's turn. A gate that reads ``ctl_prefetch`` at the turn (``GATE_AT_ENTRY`` = false) then installs the fill. The slice's gate sets the fault bit that the queue stores at the push, so the value at entry is the one that counts. This confirms the rule that a fill is judged by its entry, whatever the value does while it waits.
 
 Engine restart without discard. An engine issues a read of descriptor 1, and the command restarts it. Without discard by count, the engine takes the first beat that returns, which is the old read's data, and sends a fill built from it after the launch. This confirms the fix for finding R3 of the design review.
 

@@ -5,10 +5,15 @@ const
   SPINE_DEPTH: 3;
   COMMANDS: 1;
   PREFETCH_ENABLE: true;
+  ENABLE_WRITES: 0;
 
   -- switches that run.sh flips to show each known counterexample
   DROP_LATE_PREFETCH: false;
   CHECK_PREFETCH_DATA: false;
+  STEPPING_A1: false;
+  GATE_AT_ENTRY: true;
+  CHECK_PREFETCH_OFF: false;
+  CHECK_LIVENESS: true;
   SPINE_IN_ORDER: true;
   DISCARD_BY_COUNT: true;
 
@@ -32,6 +37,7 @@ type
     target: object_t;
     fault: boolean;
     version: version_t;
+    enabled: boolean;
   end;
 
   message_t: record
@@ -44,6 +50,7 @@ type
     valid: boolean;
     version: version_t;
     from_prefetch: boolean;
+    entered_off: boolean;
   end;
 
   slice_state_t: record
@@ -87,6 +94,8 @@ var
   inv_acked: array [slice_t] of boolean;
   done_version: array [object_t] of version_t;
   commands: 0..COMMANDS;
+  ctl_prefetch: boolean;
+  enable_writes: 0..ENABLE_WRITES;
 
 function range_object(x: object_t): boolean;
 begin
@@ -116,6 +125,7 @@ begin
   e.valid := false;
   undefine e.version;
   undefine e.from_prefetch;
+  undefine e.entered_off;
 end;
 
 procedure forget_prediction(s: slice_t);
@@ -149,6 +159,11 @@ begin
   m.fill.fault := fault;
   if !fault then
     m.fill.version := e.data;
+  end;
+  -- ctl_prefetch and the fill bus pass the same register stages to the slice, so the walker's value
+  -- now is the one that the slice's register holds when this fill enters the fill queue
+  if kind = FILL_PREFETCH then
+    m.fill.enabled := ctl_prefetch;
   end;
   spine[e.slice][spine_count[e.slice]] := m;
   spine_count[e.slice] := spine_count[e.slice] + 1;
@@ -263,6 +278,7 @@ begin
         slice[s].range[f.target].valid := true;
         slice[s].range[f.target].version := f.version;
         slice[s].range[f.target].from_prefetch := true;
+        slice[s].range[f.target].entered_off := !f.enabled;
       end;
     case FILL_RANGE:
       slice[s].demand_out := false;
@@ -273,6 +289,7 @@ begin
         slice[s].range[f.target].valid := true;
         slice[s].range[f.target].version := f.version;
         slice[s].range[f.target].from_prefetch := false;
+        slice[s].range[f.target].entered_off := false;
       end;
     case FILL_PAGE:
       slice[s].demand_out := false;
@@ -283,6 +300,7 @@ begin
         slice[s].tlb.valid := true;
         slice[s].tlb.version := f.version;
         slice[s].tlb.from_prefetch := false;
+        slice[s].tlb.entered_off := false;
       end;
   end;
 end;
@@ -327,6 +345,8 @@ begin
   inv_busy := false;
   undefine inv_kind;
   commands := 0;
+  ctl_prefetch := true;
+  enable_writes := 0;
 end;
 
 -- stream
@@ -389,11 +409,20 @@ ruleset s: slice_t do
     spine_count[s] > 0 & spine[s][0].kind = MSG_FILL
   ==>
   var f: fill_t;
+  var stored_off: boolean;
   begin
     f := spine[s][0].fill;
     pop_spine(s, 0);
     expect_fill(s, f);
-    if f.kind = FILL_PREFETCH & slice[s].prefetch_late then
+    stored_off := false;
+    if STEPPING_A1 & f.kind = FILL_PREFETCH then
+      if GATE_AT_ENTRY then
+        stored_off := !f.enabled;
+      else
+        stored_off := !ctl_prefetch;
+      end;
+    end;
+    if f.kind = FILL_PREFETCH & (slice[s].prefetch_late | stored_off) then
       slice[s].prefetch_out := false;
       slice[s].prefetch_late := false;
     else
@@ -519,6 +548,15 @@ end;
 
 -- software
 
+-- nothing else reads PREFETCH_ENABLE, so the write and the walker's register taking it are one step
+rule "write PREFETCH_ENABLE"
+  enable_writes < ENABLE_WRITES
+==>
+begin
+  ctl_prefetch := !ctl_prefetch;
+  enable_writes := enable_writes + 1;
+end;
+
 -- software changes the object in memory and then writes the command that covers it
 ruleset kind: inv_kind_t; x: object_t do
   rule "update and invalidate"
@@ -581,10 +619,18 @@ invariant "prefetch data current"
       -> slice[s].range[D1].version >= done_version[D1]
   end;
 
+invariant "prefetch install follows ctl_prefetch at entry"
+  CHECK_PREFETCH_OFF ->
+  forall s: slice_t do
+    slice[s].range[D1].valid & slice[s].range[D1].from_prefetch
+      -> !slice[s].range[D1].entered_off
+  end;
+
 liveness "every demand miss answered"
+  CHECK_LIVENESS ->
   forall s: slice_t do
     !slice[s].busy
   end;
 
 liveness "invalidation completes"
-  !inv_busy;
+  CHECK_LIVENESS -> !inv_busy;

@@ -14,6 +14,10 @@ messages            messages        -                                           
 messages_prefetch   messages        CHECK_PREFETCH_DATA=true                    prefetch_data_current
 messages_eco        messages        CHECK_PREFETCH_DATA=true,DROP_LATE_PREFETCH=true pass
 messages_spine      messages        SPINE_IN_ORDER=false                        demand_data_current
+messages_a1         messages        CHECK_PREFETCH_DATA=true,DROP_LATE_PREFETCH=true,STEPPING_A1=true,CHECK_PREFETCH_OFF=true,ENABLE_WRITES=1,CHECK_LIVENESS=false pass
+messages_a1_writes  messages        CHECK_PREFETCH_DATA=true,DROP_LATE_PREFETCH=true,STEPPING_A1=true,CHECK_PREFETCH_OFF=true,ENABLE_WRITES=2,COMMANDS=0 pass
+messages_a1_gate    messages        CHECK_PREFETCH_DATA=true,DROP_LATE_PREFETCH=true,CHECK_PREFETCH_OFF=true,ENABLE_WRITES=1 prefetch_install_follows_ctl_prefetch_at_entry
+messages_a1_turn    messages        CHECK_PREFETCH_DATA=true,DROP_LATE_PREFETCH=true,STEPPING_A1=true,GATE_AT_ENTRY=false,CHECK_PREFETCH_OFF=true,ENABLE_WRITES=2,COMMANDS=0 prefetch_install_follows_ctl_prefetch_at_entry
 messages_discard    messages        DISCARD_BY_COUNT=false                      demand_data_current
 pipeline            slice_pipeline  -                                           pass
 pipeline_prefetch   slice_pipeline  CHECK_PREFETCH_DATA=true                    prefetch_fill_installed_after_inv_ack
