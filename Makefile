@@ -61,11 +61,15 @@ signoff:
 signoff-1100:
 	bash scripts/signoff_1100.sh
 
+# stepping A1 of both grades, the sign-off of its four levels and the project's own checks on each pair
+signoff-a1:
+	bash scripts/signoff_a1.sh
+
 # the grade's layouts and checks, stage by stage
 grade-%:
 	$(MAKE) -f flow/grade_1100.mk $@
 
-.PHONY: ci bench model designs check-floorplan test-check-floorplan scan-shift xcheck flat-timing clock-report ir-sum readme-picture readme-picture-1100 signoff signoff-1100
+.PHONY: ci bench model designs check-floorplan test-check-floorplan scan-shift xcheck flat-timing clock-report ir-sum readme-picture readme-picture-1100 signoff signoff-1100 signoff-a1
 
 # the change of the slice and the top closed again with it
 include flow/eco_top.mk

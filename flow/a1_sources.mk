@@ -31,7 +31,12 @@ $(A1_SOURCES)/applied: $(A1_ROOT)/build/a1/src.inputs
 	@rm -f $(A1_SOURCES)/patch.log
 	@(cat $(ECO_SOURCES)/applied; printf 'a1/%s\n' $(notdir $(A1_PATCHES))) > $@
 
+# runs side by side name the copy made beforehand, so that none of them makes it again while another reads it
+ifeq ($(A1_SOURCES_MADE),1)
+a1-sources: ;
+else
 a1-sources: $(A1_SOURCES)/applied
+endif
 
 .PHONY: a1-sources
 

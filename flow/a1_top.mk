@@ -42,7 +42,12 @@ $(A1_TOP_BUILD)/synth/$(A1_TOP).v: $(A1_TOP_START)/synth/$(A1_TOP).v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-A1_TOP_COPIES := $(A1_TOP_BUILD)/9_eco.odb $(A1_TOP_BUILD)/final/$(A1_TOP).def $(A1_TOP_BUILD)/synth/$(A1_TOP).v
+$(A1_TOP_BUILD)/final/$(A1_TOP).spef: $(A1_TOP_START)/final/$(A1_TOP).spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+A1_TOP_COPIES := $(A1_TOP_BUILD)/9_eco.odb $(A1_TOP_BUILD)/final/$(A1_TOP).def $(A1_TOP_BUILD)/synth/$(A1_TOP).v \
+  $(A1_TOP_BUILD)/final/$(A1_TOP).spef
 
 # gds with the top's merge rule and the A1 slice's layout
 A1_TOP_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/flow/top/top.mk -o $(A1_TOP_BUILD)/9_eco.odb \
@@ -132,6 +137,34 @@ a1-masks-top:
 
 .PHONY: a1-flat-timing a1-clock-report a1-ir-sum a1-scan-shift a1-xcheck a1-floorplan-slice a1-floorplan-top \
   a1-utilization a1-channels a1-slvt-slice a1-slvt-top a1-masks-slice a1-masks-top
+
+# hand-off views of the A1 top, one session a corner, with the A1 slice's views of that corner
+A1_TOP_VIEWS := $(A1_TOP_BUILD)/views
+A1_TOP_VT := $(VT) SLVT
+A1_TOP_CORNERS := slow fast typical
+a1_top_libs = $(call kit_libs,$(1),$(A1_TOP_VT)) $(A1_BUILD)/views/$(A1_DESIGN)_$(2).lib
+A1_TOP_VIEWS_ENV = DESIGN=$(A1_TOP) BUILD=$(A1_TOP_BUILD) TOP_ODB=$(A1_TOP_BUILD)/9_eco.odb VIEWS=$(A1_TOP_VIEWS) \
+  FLOW_DIR=$(ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(A1_TOP_SETTINGS) SDC=$(A1_TOP_SDC) \
+  LIBS_SLOW='$(call a1_top_libs,SS,slow)' LIBS_TYPICAL='$(call a1_top_libs,TT,typical)' \
+  LIBS_FAST='$(call a1_top_libs,FF,fast)' SLICE_TYPICAL_ONLY=0 THREADS=4
+
+$(eval $(call a1_values,$(A1_TOP_VIEWS)/views.vars,'$(call a1_top_libs,SS,slow)' '$(call a1_top_libs,TT,typical)' '$(call a1_top_libs,FF,fast)'))
+$(eval $(call a1_stamp,$(A1_TOP_VIEWS)/views.inputs,$(A1_TOP_BUILD)/9_eco.odb $(A1_TOP_DEF) \
+  $(foreach corner,$(A1_TOP_CORNERS),$(A1_BUILD)/views/$(A1_DESIGN)_$(corner).lib) $(A1_TOP_VIEWS)/views.vars \
+  $(ROOT)/flow/top/handoff.tcl $(ROOT)/flow/top/abstract.tcl $(ROOT)/flow/session.tcl $(A1_TOP_SETTINGS) $(ROOT)/flow/top/settings.tcl \
+  $(A1_TOP_SDC) $(PNR_HOOKS) $(ROOT)/scripts/check_abstract.py))
+$(A1_TOP_VIEWS)/$(A1_TOP)_slow.lib: $(A1_TOP_VIEWS)/views.inputs
+	@echo 'a1 top views, $(A1_GRADE) MHz'
+	@mkdir -p $(A1_TOP_VIEWS)/logs
+	@$(foreach corner,$(A1_TOP_CORNERS),CORNER=$(corner) $(A1_TOP_VIEWS_ENV) \
+	  $(call PNR_RUN,$(ROOT)/flow/top/handoff.tcl,$(A1_TOP_VIEWS)/logs/views_$(corner).log) &&) true
+	@$(PYTHON_EXE) $(ROOT)/scripts/check_abstract.py --lef $(A1_TOP_VIEWS)/$(A1_TOP).lef --def $(A1_TOP_DEF) \
+	  --tech $(TECH_LEF) > $(A1_TOP_VIEWS)/logs/check_abstract.log || (cat $(A1_TOP_VIEWS)/logs/check_abstract.log; false)
+	@cat $(A1_TOP_VIEWS)/logs/check_abstract.log
+
+a1-top-views: $(A1_TOP_COPIES) $(A1_TOP_VIEWS)/$(A1_TOP)_slow.lib
+
+.PHONY: a1-top-views
 
 # an include leaves the including file's default goal as it was
 .DEFAULT_GOAL := $(A1_TOP_GOAL)
