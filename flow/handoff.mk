@@ -58,6 +58,44 @@ handoff-grade-files: handoff-files
 	  --lef $(HANDOFF)/iommu_top_1100.lef --plan doc/integration.rst --section "Speed grade: 1,100 MHz" \
 	  --output $(HANDOFF)/iommu_top_1100_budgets.rst
 
+# stepping A1 of both grades, built by make signoff-a1, under names of their own; the cells inside keep the
+# names iommu_top and iommu_slice, since each A1 macro takes its A0 macro's place
+HANDOFF_A1_SLICE := $(HANDOFF_ROOT)/build/a1/slice
+HANDOFF_A1_TOP := $(HANDOFF_ROOT)/build/a1/top
+HANDOFF_A1_GRADE_SLICE := $(HANDOFF_ROOT)/build/a1_1100/slice
+HANDOFF_A1_GRADE_TOP := $(HANDOFF_ROOT)/build/a1_1100/top
+
+# one A1 pair: $(1) the slice's build, $(2) the top's build, $(3) the slice's level, $(4) the top's level
+define handoff_a1_pair
+cp $(2)/final/iommu_top.gds $(HANDOFF)/$(4).gds
+cp $(2)/views/iommu_top.lef $(HANDOFF)/$(4).lef
+$(foreach corner,slow typical fast,cp $(2)/views/iommu_top_$(corner).lib $(HANDOFF)/$(4)_$(corner).lib;)
+cp $(2)/views/iommu_top.v $(HANDOFF)/$(4).v
+cp $(2)/final/iommu_top.spef $(HANDOFF)/$(4).spef
+cp $(1)/final/iommu_slice.gds $(HANDOFF)/$(3).gds
+cp $(1)/views/iommu_slice.lef $(HANDOFF)/$(3).lef
+$(foreach corner,slow typical fast,cp $(1)/views/iommu_slice_$(corner).lib $(HANDOFF)/$(3)_$(corner).lib;)
+cp $(1)/final/iommu_slice.v $(HANDOFF)/$(3).v
+cp $(1)/final/iommu_slice.spef $(HANDOFF)/$(3).spef
+cp $(1)/10_a1.odb $(HANDOFF)/$(3).odb
+cp $(1)/final/iommu_slice.def $(HANDOFF)/$(3).def
+endef
+
+handoff-a1-files: handoff-grade-files
+	@$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/flow/a1_top.mk A1_GRADE=1000 a1-slice a1-top-gds a1-top-views
+	@$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/flow/a1_top.mk A1_GRADE=1100 A1_SOURCES_MADE=1 a1-slice a1-top-gds a1-top-views
+	$(call handoff_a1_pair,$(HANDOFF_A1_SLICE),$(HANDOFF_A1_TOP),iommu_slice_a1,iommu_top_a1)
+	$(call handoff_a1_pair,$(HANDOFF_A1_GRADE_SLICE),$(HANDOFF_A1_GRADE_TOP),iommu_slice_1100_a1,iommu_top_1100_a1)
+	@cd $(HANDOFF_ROOT) && $(HANDOFF_PYTHON) scripts/handoff_budgets.py signoff/iommu_slice_a1.toml signoff/iommu_slice_eco.toml \
+	  --lef $(HANDOFF)/iommu_slice_a1.lef --output $(HANDOFF)/iommu_slice_a1_budgets.rst
+	@cd $(HANDOFF_ROOT) && $(HANDOFF_PYTHON) scripts/handoff_budgets.py signoff/iommu_top_a1.toml signoff/iommu_top_eco.toml \
+	  --lef $(HANDOFF)/iommu_top_a1.lef --plan doc/integration.rst --output $(HANDOFF)/iommu_top_a1_budgets.rst
+	@cd $(HANDOFF_ROOT) && $(HANDOFF_PYTHON) scripts/handoff_budgets.py signoff/iommu_slice_1100_a1.toml signoff/iommu_slice_1100.toml \
+	  --lef $(HANDOFF)/iommu_slice_1100_a1.lef --section "Speed grade: 1,100 MHz" --output $(HANDOFF)/iommu_slice_1100_a1_budgets.rst
+	@cd $(HANDOFF_ROOT) && $(HANDOFF_PYTHON) scripts/handoff_budgets.py signoff/iommu_top_1100_a1.toml signoff/iommu_top_1100.toml \
+	  --lef $(HANDOFF)/iommu_top_1100_a1.lef --plan doc/integration.rst --section "Speed grade: 1,100 MHz" \
+	  --output $(HANDOFF)/iommu_top_1100_a1_budgets.rst
+
 # stand-alone constraints
 # the mode sdcs count port delays from the mean clock arrival through the sign-off helper, which the chip's
 # timer lacks, so the timer resolves them on the routed level and writes them out with plain numbers
@@ -69,6 +107,8 @@ handoff_top_libs = $(call kit_libs,$(1),$(VT) SLVT) $(HANDOFF_SLICE)/views/iommu
 handoff_slice_libs = $(call kit_libs,$(1),$(VT)) $(LIB_DIR)/fakeram7_128x64.lib
 handoff_grade_top_libs = $(call kit_libs,$(1),$(VT) SLVT) $(HANDOFF_GRADE_SLICE)/views/iommu_slice_$(call handoff_view,$(1)).lib
 handoff_grade_slice_libs = $(call kit_libs,$(1),$(VT) SLVT) $(LIB_DIR)/fakeram7_128x64.lib
+handoff_a1_top_libs = $(call kit_libs,$(1),$(VT) SLVT) $(HANDOFF_A1_SLICE)/views/iommu_slice_$(call handoff_view,$(1)).lib
+handoff_a1_grade_top_libs = $(call kit_libs,$(1),$(VT) SLVT) $(HANDOFF_A1_GRADE_SLICE)/views/iommu_slice_$(call handoff_view,$(1)).lib
 
 # one mode of one level: $(1) design, $(2) mode sdc, $(3) routed netlist, $(4) its spef, $(5) the name of a function
 # from a corner to its libraries, $(6) the stand-alone sdcs' path without the corner and .sdc (for example
@@ -97,10 +137,15 @@ handoff_grade_sdc = $(HANDOFF_ROOT)/constraints/$(1)$(if $(filter func,$(2)),_11
 define handoff_sdc_steps
 @mkdir -p $(HANDOFF) $(HANDOFF_SDC_WORK)/logs
 rm -f $(HANDOFF)/iommu_top.*.sdc $(HANDOFF)/iommu_slice.*.sdc $(HANDOFF)/iommu_top_1100.*.sdc $(HANDOFF)/iommu_slice_1100.*.sdc
+rm -f $(HANDOFF)/iommu_top_a1.*.sdc $(HANDOFF)/iommu_slice_a1.*.sdc $(HANDOFF)/iommu_top_1100_a1.*.sdc $(HANDOFF)/iommu_slice_1100_a1.*.sdc
 cp $(HANDOFF_TOP_VIEWS)/iommu_top.sdc $(HANDOFF)/iommu_top.views.sdc
 cp $(HANDOFF_SLICE)/final/iommu_slice.sdc $(HANDOFF)/iommu_slice.views.sdc
 cp $(HANDOFF_GRADE_TOP_VIEWS)/iommu_top.sdc $(HANDOFF)/iommu_top_1100.views.sdc
 cp $(HANDOFF_GRADE_SLICE)/final/iommu_slice.sdc $(HANDOFF)/iommu_slice_1100.views.sdc
+cp $(HANDOFF_A1_TOP)/views/iommu_top.sdc $(HANDOFF)/iommu_top_a1.views.sdc
+cp $(HANDOFF_A1_SLICE)/final/iommu_slice.sdc $(HANDOFF)/iommu_slice_a1.views.sdc
+cp $(HANDOFF_A1_GRADE_TOP)/views/iommu_top.sdc $(HANDOFF)/iommu_top_1100_a1.views.sdc
+cp $(HANDOFF_A1_GRADE_SLICE)/final/iommu_slice.sdc $(HANDOFF)/iommu_slice_1100_a1.views.sdc
 @failed=0; \
   $(foreach mode,func shift,$(call resolve_sdc,iommu_top,$(HANDOFF_ROOT)/constraints/iommu_top.$(mode).sdc,\
   $(HANDOFF_TOP)/final/iommu_top.v,$(HANDOFF_TOP)/final/iommu_top.spef,handoff_top_libs,$(HANDOFF)/iommu_top.$(mode))) \
@@ -110,6 +155,14 @@ cp $(HANDOFF_GRADE_SLICE)/final/iommu_slice.sdc $(HANDOFF)/iommu_slice_1100.view
   $(HANDOFF_GRADE_TOP_VIEWS)/iommu_top.v,$(HANDOFF_GRADE_TOP)/final/iommu_top.spef,handoff_grade_top_libs,$(HANDOFF)/iommu_top_1100.$(mode))) \
   $(foreach mode,func shift,$(call resolve_sdc,iommu_slice,$(call handoff_grade_sdc,iommu_slice,$(mode)),\
   $(HANDOFF_GRADE_SLICE)/final/iommu_slice.v,$(HANDOFF_GRADE_SLICE)/final/iommu_slice.spef,handoff_grade_slice_libs,$(HANDOFF)/iommu_slice_1100.$(mode))) \
+  $(foreach mode,func shift,$(call resolve_sdc,iommu_top,$(HANDOFF_ROOT)/constraints/iommu_top.$(mode).sdc,\
+  $(HANDOFF_A1_TOP)/views/iommu_top.v,$(HANDOFF_A1_TOP)/final/iommu_top.spef,handoff_a1_top_libs,$(HANDOFF)/iommu_top_a1.$(mode))) \
+  $(foreach mode,func shift,$(call resolve_sdc,iommu_slice,$(HANDOFF_ROOT)/constraints/iommu_slice.$(mode).sdc,\
+  $(HANDOFF_A1_SLICE)/final/iommu_slice.v,$(HANDOFF_A1_SLICE)/final/iommu_slice.spef,handoff_slice_libs,$(HANDOFF)/iommu_slice_a1.$(mode))) \
+  $(foreach mode,func shift,$(call resolve_sdc,iommu_top,$(call handoff_grade_sdc,iommu_top,$(mode)),\
+  $(HANDOFF_A1_GRADE_TOP)/views/iommu_top.v,$(HANDOFF_A1_GRADE_TOP)/final/iommu_top.spef,handoff_a1_grade_top_libs,$(HANDOFF)/iommu_top_1100_a1.$(mode))) \
+  $(foreach mode,func shift,$(call resolve_sdc,iommu_slice,$(call handoff_grade_sdc,iommu_slice,$(mode)),\
+  $(HANDOFF_A1_GRADE_SLICE)/final/iommu_slice.v,$(HANDOFF_A1_GRADE_SLICE)/final/iommu_slice.spef,handoff_grade_slice_libs,$(HANDOFF)/iommu_slice_1100_a1.$(mode))) \
   exit $$failed
 endef
 
@@ -128,7 +181,7 @@ handoff-sdc-check:
 	$(handoff_sdc_check_steps)
 
 define HANDOFF_README
-IOMMU range-translation subsystem, hand-off after the slice ECO
+IOMMU range-translation subsystem, hand-off of steppings A0 and A1
 Built by make handoff from commit $(shell git -C $(HANDOFF_ROOT) rev-parse --short HEAD)$(if $(shell git -C $(HANDOFF_ROOT) status --porcelain --untracked-files=no), with uncommitted changes).
 
 iommu_top.gds                  the top, with the eight changed slices merged in
@@ -168,11 +221,21 @@ iommu_top_1100_budgets.rst     the grade's port budgets at the top
 iommu_slice_1100.*             the 1,100 MHz grade of the slice, the same set of files as iommu_slice.*
 iommu_slice_1100.odb, .def     the grade slice's final database and its DEF
 iommu_slice_1100_budgets.rst   the grade slice's port budgets, from the Design plan's section on the grade
+iommu_top_a1.*                 stepping A1 of the top, holding eight A1 slices, the same set of files as iommu_top.*
+iommu_slice_a1.*               stepping A1 of the slice, the same set of files as iommu_slice.*
+iommu_slice_a1.odb, .def       the A1 slice's final database, after its spares were rewired, and its DEF
+iommu_top_1100_a1.*            stepping A1 of the 1,100 MHz top, the same set of files as iommu_top.*
+iommu_slice_1100_a1.*          stepping A1 of the 1,100 MHz slice, the same set of files as iommu_slice.*
+iommu_slice_1100_a1.odb, .def  the A1 grade slice's final database and its DEF
 MANIFEST                       sha256 of every other file
 
 The 1,100 MHz grade runs clk at 0.909 ns and cfg_clk at clk/2 (550 MHz), and takes the 1,000 MHz macro's
 place: outline, notch, pins, pin layers and pin order are the same, and its cells keep the names iommu_top
 and iommu_slice, so a library holds one grade or the other. Its shift mode is that of 1,000 MHz.
+
+Stepping A1 changes the slice's function in metal and vias only. Each A1 macro has the cells, places, outline,
+pins and pin order of its A0 macro, and takes the A0 macro's place with the same port budgets. The masks that
+A1 makes again are listed in the Integration notes.
 
 The kit has one set of extraction rules, so each SPEF serves the slow, typical and fast corners.
 The top's abstract is as large as the outline's bounding box, since the kit's technology LEF has no OVERLAP layer.
@@ -192,14 +255,14 @@ Placement, clocks, power, test and resets are given in the repository's Integrat
 endef
 
 # readme and manifest, written last so that a folder without a manifest is known to be incomplete
-handoff: handoff-files handoff-grade-files
+handoff: handoff-files handoff-grade-files handoff-a1-files
 	$(handoff_sdc_steps)
 	$(handoff_sdc_check_steps)
 	$(file >$(HANDOFF)/README,$(HANDOFF_README))
 	@cd $(HANDOFF) && find . -maxdepth 1 -type f ! -name MANIFEST -printf '%f\n' | LC_ALL=C sort | xargs sha256sum > MANIFEST
 	@cat $(HANDOFF)/MANIFEST
 
-.PHONY: handoff handoff-files handoff-grade-files handoff-sdc handoff-sdc-check
+.PHONY: handoff handoff-files handoff-grade-files handoff-a1-files handoff-sdc handoff-sdc-check
 
 # an include leaves the including file's default goal as it was
 .DEFAULT_GOAL := $(HANDOFF_GOAL)
