@@ -60,6 +60,13 @@ step grade_slice_place make -f flow/grade_1100.mk grade-slice-place
 signoff_step grade_slice_early signoff/iommu_slice_1100.toml --early build/grade_1100/slice/5_global.def --out build/signoff/ci_grade_slice_early
 step grade_change_test make -f flow/grade_1100.mk grade-change-test
 
+# stepping A1: its case on the RTL (passes on A1, fails on A0), its design files, and the mask check on the
+# released change's base-layer pair and on bad copies
+step a1_case make -f flow/a1_case.mk a1-case-test
+step a1_designs python3 flow/a1/design_json.py --check
+step slice_eco_gds make -f flow/eco.mk eco-gds
+step mask_check_fails_on_bad_input make -f flow/mask_check.mk mask-check-test
+
 # floorplan and scan rules
 step floorplan_slice python3 scripts/check_floorplan.py scripts/floorplan/iommu_slice.toml
 step floorplan_top python3 scripts/check_floorplan.py scripts/floorplan/iommu_top.toml
