@@ -272,3 +272,43 @@ The Design plan's section Speed grade: 1,100 MHz and the grade's limits were rev
      - serious
      - The plan states that the grade needs ``cfg_clk`` = ``clk``/2 = 550 MHz from the chip, and the limits set 1.818 ns.
      - the grade's design files give every testbench run ``+period_ns=0.909``, and the bench's clock source toggles ``cfg_clk`` at each rising edge of ``clk``, so sign-off's bench check of both grade levels runs the configuration at ``clk``/2 (run signoff-1100-1); the Integration notes, section Speed grade: 1,100 MHz, state the grade's ``cfg_clk``
+
+Review of stepping A1
+---------------------
+
+The Design plan's section Stepping A1, the Interface specification and the slice's fill buffer, predictor and top RTL with the first change's patch were reviewed before A1 was built, hunting failures in ordinary operation, at limits and at mode changes. The serious row is A1, and the lesser points are A2 to A4. Row A5 was found later, while the A1 case was written, and is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The plan's bound for software counted only the spine's register stages. A prefetch fill registered at the slice's pin one edge after a write that clears PREFETCH_ENABLE still sees 1 and is stored unfaulted, and behind page fills held by P0 traffic it installs many edges after that bound, evicting a range entry that demand traffic uses.
+     - serious
+     - The specification gives the bound once, as the spine's stages plus the longest wait of a queued fill, in cycles of both clocks: 27 ``clk`` or 14 ``cfg_clk`` cycles from the write edge (Interface specification, section Configuration port and registers). The review's estimate of about 42 edges assumed four page fills held by traffic and three prefetch fills waiting after the fall. Four held page fills cannot occur, since with a page miss of all four streams outstanding no request enters P0, and fills queued before the fall have already waited. The worst reachable case is three page fills registered at edges -2 to 0, each held the full 8 cycles by the fourth stream, and the prefetch fill at edge 1, which installs at edge 27.
+     - testbench run a1_prefetch_gate: an install at edge 27 and none at edge 28, behind three held page fills under sustained traffic; ``make -f flow/a1_case.mk a1-case-test`` sees it fail on the A0 RTL at 1.0 and 0.909 ns
+   * - A2
+     - A configuration reset alone clears PREFETCH_ENABLE, which the plan did not count as a start of the bound.
+     - lesser
+     - The specification's Resets section says that the reset's register edge starts the same bound as a clearing write.
+     - testbench run a1_prefetch_gate, a configuration reset in mid-traffic with prefetch fills outstanding on all four streams
+   * - A3
+     - The specification said that every prefetch fill is handled alike whatever ``ctl_prefetch`` is, which is false at A1, and its where-requests-meet table had no row for a prefetch fill against a PREFETCH_ENABLE write.
+     - lesser
+     - Both steppings' rules are given, marked by stepping, and the table has the row.
+     - testbench run a1_prefetch_gate, fills registered from one edge before to four edges after a clearing and a setting write
+   * - A4
+     - Prefetch misses asked for before the fall are still sent after it, with their reads and fills.
+     - lesser
+     - The specification says so, and that every such fill registered after the fall is dropped.
+     - testbench run a1_prefetch_gate counts the prefetch reads of all four streams of a slice across the fall and expects each fill dropped; the fill protocol model's invariant "prefetch install follows ctl_prefetch at entry" (Protocol models)
+   * - A5
+     - If the walker grants a miss in the cycle before a configuration reset reaches the registers, the lookup starts with a descriptor count, base and root of zero. A demand miss then faults, and in the run that showed it, lookups of every slice kept faulting after the registers were written again (148 wrong faults). Row S5 of the second review covers lookups that start after the reset, not this edge. Stepping A0 has the same fault.
+     - serious
+     - Open. The fix is in the walker, a base-layer change, which A1 cannot take. The A1 case keeps misses from waiting at the walker around its configuration reset, and the hazard stands in the case's comments and in the README's open items.
+     - none yet; seen in a run of the A1 case before that restriction (edge 29643)
