@@ -163,7 +163,11 @@ a1-views: $(A1_BUILD)/views/$(A1_DESIGN)_slow.lib
 a1-equiv: $(A1_EQUIV)/verdict.txt
 a1-slice: a1-gds a1-views a1-equiv
 
-.PHONY: a1-gds a1-views a1-equiv a1-slice
+# the spare mapper on this grade's measured slice, and on inputs that it must refuse
+a1-spare-test: $(A1_BUILD)/reports/a1_measure_paths.txt
+	@A1_TEST_BUILD=$(A1_BUILD) bash $(ROOT)/tests/a1/test_spare_patch.sh
+
+.PHONY: a1-gds a1-views a1-equiv a1-slice a1-spare-test
 
 # an include leaves the including file's default goal as it was
 .DEFAULT_GOAL := $(A1_GOAL)

@@ -64,6 +64,7 @@ step grade_change_test make -f flow/grade_1100.mk grade-change-test
 # released change's base-layer pair and on bad copies
 step a1_case make -f flow/a1_case.mk a1-case-test
 step a1_designs python3 flow/a1/design_json.py --check
+step slice_gds make -f flow/slice.mk slice-gds
 step slice_eco_gds make -f flow/eco.mk eco-gds
 step mask_check_fails_on_bad_input make -f flow/mask_check.mk mask-check-test
 

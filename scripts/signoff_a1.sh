@@ -59,6 +59,9 @@ grade() {
     signoff=build/a1_1100/signoff
   fi
   step "slice_$g" $a1 a1-measure a1-layout a1-slice
+  if [ "$g" = 1000 ]; then
+    step spare_patch_test $a1 a1-spare-test &
+  fi
   step "top_$g" $a1 a1-top-gds a1-top-netlist
   step "masks_slice_$g" $a1 a1-masks-slice
   step "masks_top_$g" $a1 a1-masks-top
@@ -75,6 +78,7 @@ grade() {
   step "flat_timing_$g" $a1 a1-flat-timing
   step "clock_report_$g" $a1 a1-clock-report
   step "ir_sum_$g" $a1 a1-ir-sum
+  wait
 }
 
 grade 1000 &

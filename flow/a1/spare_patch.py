@@ -543,6 +543,8 @@ for name, (master, pins) in database.insts.items():
     inputs = [net for pin, net in pins.items() if direction_of(master, pin) == "INPUT"]
     if outputs or any(net != f"{cluster}_low" for net in inputs):
         continue
+    if master not in functions or len(functions[master]) != 1:
+        continue
     clusters[cluster][family_of[master]] = name
 if not clusters:
     sys.exit("no free spare cell of the listed families")
@@ -577,7 +579,7 @@ def synthesize(table, size, available):
         level = {}
         for family, master in masters.items():
             pins = input_pins(master)
-            function = functions[master]["Y"]
+            function = next(iter(functions[master].values()))
             for split in itertools.product(range(gates), repeat=len(pins)):
                 if sum(split) != gates - 1:
                     continue
@@ -726,7 +728,8 @@ for (old_net, target), members in groups.items():
         output = f"a1_net_{net_count[0]}"
         commands.append(f"eco_take_spare {{{database.raw[spare]}}}")
         commands.append(f"eco_add_net {{{output}}}")
-        commands.append(f"eco_connect {{{database.raw[spare]}}} Y {{{output}}}")
+        output_pin = next(iter(functions[database.insts[spare][0]]))
+        commands.append(f"eco_connect {{{database.raw[spare]}}} {output_pin} {{{output}}}")
         for pin, net in inputs:
             commands.append(f"eco_connect {{{database.raw[spare]}}} {pin} {{{net}}}")
         report.append(f"  spare {spare} {database.insts[spare][0]} drives {output}")
