@@ -125,6 +125,13 @@ a1-slvt-slice:
 a1-slvt-top:
 	@$(PYTHON_EXE) $(ROOT)/scripts/measure_slvt.py $(A1_RULES_TOP) --def $(A1_TOP_DEF)
 
+# the top's layout against the released top's: every cell, place, pin and wire the same
+a1-unchanged-top: $(A1_TOP_COPIES)
+	@$(PYTHON_EXE) $(ROOT)/scripts/check_unchanged_top.py --a0 $(A1_TOP_START)/final/$(A1_TOP).def --a1 $(A1_TOP_DEF)
+
+a1-unchanged-top-test: $(A1_TOP_COPIES)
+	@UNCHANGED_TEST_A0=$(A1_TOP_START)/final/$(A1_TOP).def UNCHANGED_TEST_A1=$(A1_TOP_DEF) bash $(ROOT)/tests/a1/test_check_unchanged_top.sh
+
 # masks that A1 makes again: each A1 gds against its A0 gds, which may differ on metal and via layers alone
 A1_MASKS := $(patsubst %/slice,%,$(A1_BUILD))/masks
 a1-masks-slice:
@@ -136,7 +143,7 @@ a1-masks-top:
 	  A1_GDS=$(A1_TOP_BUILD)/final/$(A1_TOP).gds MASK_REPORT=$(A1_MASKS)/$(A1_TOP_LEVEL).txt
 
 .PHONY: a1-flat-timing a1-clock-report a1-ir-sum a1-scan-shift a1-xcheck a1-floorplan-slice a1-floorplan-top \
-  a1-utilization a1-channels a1-slvt-slice a1-slvt-top a1-masks-slice a1-masks-top
+  a1-utilization a1-channels a1-slvt-slice a1-slvt-top a1-masks-slice a1-masks-top a1-unchanged-top a1-unchanged-top-test
 
 # hand-off views of the A1 top, one session a corner, with the A1 slice's views of that corner
 A1_TOP_VIEWS := $(A1_TOP_BUILD)/views

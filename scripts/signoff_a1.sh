@@ -63,6 +63,10 @@ grade() {
     step spare_patch_test $a1 a1-spare-test &
   fi
   step "top_$g" $a1 a1-top-gds a1-top-netlist
+  step "unchanged_top_$g" $a1 a1-unchanged-top
+  if [ "$g" = 1000 ]; then
+    step unchanged_top_test $a1 a1-unchanged-top-test &
+  fi
   step "masks_slice_$g" $a1 a1-masks-slice
   step "masks_top_$g" $a1 a1-masks-top
   step "scan_shift_$g" $a1 a1-scan-shift
