@@ -295,3 +295,23 @@ Status
 Every 1,000 MHz level signs off (SIGNOFF PASS in signoff-all-8): the slice and the top before the change, the changed slice, and the top closed again with the eight changed slices. Flat timing, the clock report, the sum of the IR drops, the scan shift and the four-state start pass on the final layouts of both pairs, and the router reports no marker on either top. Release 1.0.1 cut the changed levels' views (Runs, release-1-0-1).
 
 Both levels of the 1,100 MHz grade sign off (SIGNOFF PASS in signoff-1100-1), and every own check of the project passes on the grade's pair. Release 1.1 adds the grade's views to the hand-off beside the 1,000 MHz ones, and every SDC of the hand-off now stands alone (Runs, release-1-1).
+
+Stepping A1
+-----------
+
+Stepping A1 changes the slice's function in metal and vias only, at both grades. A prefetch fill that a slice registers while its ``ctl_prefetch`` register is 0 installs nothing (Interface specification, section Prefetch fills while prefetching is off). Software that clears PREFETCH_ENABLE, by a write or by a configuration reset, can rely on no prefetch fill installing a range entry later than 27 ``clk`` cycles, or 14 ``cfg_clk`` cycles, after the edge at which the register takes the new value. Prefetch misses asked for before that edge may still be sent and read, and their fills are dropped. At stepping A0 there is no such bound. Stepping A1 also has the open fault of row A5 of the Design review, which A0 shares: a lookup granted in the cycle before a configuration reset reaches the registers runs with the reset values, so software should reset the configuration only with ENABLE already cleared and the walker idle.
+
+Each A1 macro takes its A0 macro's place unchanged. Every cell of the slice and of the top keeps its master and place, fill included, and so do the outline, notch, pins, pin layers and pin order. Sign-off's frozen check compares each A1 level with its A0 level's routed layout (ports, pins, pin order, outline and base layers), and counts no cell added, removed, resized or moved. The port budgets, clocks, corners and grid are those of the A0 level, and so are the top's layout, netlist and parasitics. The change takes three spare cells of the slice's group ``spare_1_0``, whose inputs leave the tie net, and the slice's routing changes on the nets that they join and the wires that the router moved beside them.
+
+The masks that A1 makes again are the layers on which the A1 GDS differs from the A0 GDS, at both levels of both grades:
+
+======================= ==================================================
+level                   layers that differ
+======================= ==================================================
+``iommu_slice_a1``      V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
+``iommu_top_a1``        V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
+``iommu_slice_1100_a1`` V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
+``iommu_top_1100_a1``   V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
+======================= ==================================================
+
+The top's DEF is the A0 top's byte for byte, so its own cells and wires are unchanged, and the differences in its GDS are those inside the eight slice instances. M1, V0, M7 to M9 and every base layer are those of A0. The hand-off files of A1 carry ``_a1`` in their names (``iommu_top_a1.gds``, ``iommu_top_1100_a1_slow.lib`` and so on), and the cells inside keep the names ``iommu_top`` and ``iommu_slice``.
