@@ -398,6 +398,17 @@ The spine split is taken from the released 1,000 MHz layouts timed flat at 0.909
 
 Two figures of the grade's layouts are not in the budgets. The top's registers were clocked about 18 ps after the slices' mean register at SS and about 17 ps before it at FF in release 1.0.1, since the top's tree and the slice trunk scale differently between the corners, and the top adds hold delay cells on the north ports, which take from their setup. The slice's flow therefore closes its north inputs 30 ps beyond their budgets (``ports(north_setup_margin)`` in the grade's slice settings), while sign-off, which has no such setting, times them at the budgets. The hold delay of ``req_vaddr``, ``req_len`` and ``req_write`` stands behind their port buffers in the slice (``ports(hold_delay)``), so that it does not also slow the P0 slot select from ``req_stream``, which passes through the same registers.
 
+Stepping A1: a metal-only change
+--------------------------------
+
+The released changed design is stepping A0 at both grades. Stepping A1 changes the slice's function in metal and vias only, in four levels: ``iommu_slice_a1`` and ``iommu_top_a1`` from the changed 1,000 MHz pair, and ``iommu_slice_1100_a1`` and ``iommu_top_1100_a1`` from the 1,100 MHz pair. Every cell of every level keeps its master and place, fill, taps and spares included, so only the metal and via masks are made again. The targets of each A1 level are those of its A0 level.
+
+The change. A prefetch fill that a slice registers at its pin while its ``ctl_prefetch`` register is 0 is held in the fill queue as a faulted fill: it installs nothing, takes its turn and clears its stream's prefetch outstanding flag (Interface specification, section Prefetch fills while prefetching is off). The gate sits on the fault bit that the queue's slots store, written from the pin register, off the head and install logic that limits the 1,100 MHz slice. In the slice's netlist it is one function of four existing nets, the old fault bit's data net, two kind bits and ``ctl_prefetch_q``, which three spares realize. Each slice holds six groups of eight spares (NAND2, NOR2, AOI22, OAI22, INV, BUF, XOR2 and a scan flop), and the group ``spare_1_0`` stands 26 to 28 um from the fault-bit flops at both grades.
+
+The bound that software can rely on after a write that clears PREFETCH_ENABLE counts the spine's register stages and the longest wait of a fill that entered the queue before the fall. With the write edge as edge 0, the walker's register takes the value at edge 1 and each slice's at edge 2, so a prefetch fill registered at the pin at edge 1 is the last to be kept. Ahead of it the queue can hold the page fills of at most three streams, since a request must enter P0 in each cycle that a page fill waits, and with a page miss of all four streams outstanding no stream sends one. Each page fill waits up to 8 cycles for an idle TLB cycle and pops on the ninth edge after it reached the head. Registered at edges -2 to 0, they pop at edges 8, 17 and 26, and the prefetch fill installs at edge 27. Fills that the queue took earlier have waited already, and the prefetch fills ahead take one edge each, so no later install is reachable. The bound is 27 ``clk`` cycles, or 14 ``cfg_clk`` cycles. A configuration reset clears PREFETCH_ENABLE at its fourth ``cfg_clk`` edge with ``cfg_rst_n`` low, which starts the same bound.
+
+Rules of the change. Against the released routed layout of its A0 level, each A1 level keeps its cells, places, fill, ports, pins, pin order and outline (sign-off's frozen check with base layers), and adds, removes, resizes and moves no cell, so timing, hold included, is met by the choice of spares and the routing alone. The A1 netlist is proved equal to the synthesized A1 RTL, the scan chains are unchanged, and each A1 GDS differs from its A0 GDS on metal and via layers only. The top changes only where its routing must, and with the slice's pins and abstract unchanged it does not change.
+
 RTL freeze
 ----------
 
