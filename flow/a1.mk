@@ -158,6 +158,23 @@ $(A1_EQUIV)/verdict.txt: $(A1_EQUIV).inputs
 	@cd $$(realpath $(A1_EQUIV)) && $(call EQUIV_RUN,job.yaml) > run.log 2>&1 || (tail -5 run.log; false)
 	@tail -1 $(A1_EQUIV)/run.log | tee $@
 
+# the A1 views against the released A0 views of this grade: same pins and arcs, every value within
+# the bound, so that a top timed with either sees the same macro
+A1_VIEWS_BOUND_PS := 1.0
+A1_VIEWS_BOUND_FF := 0.1
+A1_START_VIEWS := $(A1_START_DIR)/views
+a1-views-compare: $(A1_BUILD)/views/$(A1_DESIGN)_slow.lib
+	@mkdir -p $(A1_BUILD)/reports
+	@$(foreach corner,$(A1_CORNERS),$(PYTHON_EXE) $(ROOT)/scripts/compare_views.py \
+	  $(A1_START_VIEWS)/$(A1_DESIGN)_$(corner).lib $(A1_BUILD)/views/$(A1_DESIGN)_$(corner).lib \
+	  --clock $(A1_START_VIEWS)/$(A1_DESIGN)_$(corner).clock $(A1_BUILD)/views/$(A1_DESIGN)_$(corner).clock \
+	  --max-delta $(A1_VIEWS_BOUND_PS) --max-cap-delta $(A1_VIEWS_BOUND_FF) --label '$(A1_LEVEL) $(corner)' &&) true \
+	  > $(A1_BUILD)/reports/views_compare.txt 2>&1; status=$$?; grep '^PASS\|^FAIL' $(A1_BUILD)/reports/views_compare.txt; \
+	  [ $$status -eq 0 ] || (grep -v '^PASS\|^FAIL' $(A1_BUILD)/reports/views_compare.txt | tail -20; false)
+
+a1-views-compare-test: $(A1_BUILD)/views/$(A1_DESIGN)_slow.lib
+	@VIEWS_TEST_A0=$(A1_START_VIEWS) VIEWS_TEST_A1=$(A1_BUILD)/views bash $(ROOT)/tests/a1/test_compare_views.sh
+
 a1-gds: $(A1_BUILD)/final/$(A1_DESIGN).gds
 a1-views: $(A1_BUILD)/views/$(A1_DESIGN)_slow.lib
 a1-equiv: $(A1_EQUIV)/verdict.txt
@@ -167,7 +184,7 @@ a1-slice: a1-gds a1-views a1-equiv
 a1-spare-test: $(A1_BUILD)/reports/a1_measure_paths.txt
 	@A1_TEST_BUILD=$(A1_BUILD) bash $(ROOT)/tests/a1/test_spare_patch.sh
 
-.PHONY: a1-gds a1-views a1-equiv a1-slice a1-spare-test
+.PHONY: a1-gds a1-views a1-equiv a1-slice a1-spare-test a1-views-compare a1-views-compare-test
 
 # an include leaves the including file's default goal as it was
 .DEFAULT_GOAL := $(A1_GOAL)

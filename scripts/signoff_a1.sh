@@ -61,7 +61,9 @@ grade() {
   step "slice_$g" $a1 a1-measure a1-layout a1-slice
   if [ "$g" = 1000 ]; then
     step spare_patch_test $a1 a1-spare-test &
+    step views_compare_test $a1 a1-views-compare-test &
   fi
+  step "views_compare_$g" $a1 a1-views-compare
   step "top_$g" $a1 a1-top-gds a1-top-netlist
   step "unchanged_top_$g" $a1 a1-unchanged-top
   if [ "$g" = 1000 ]; then
