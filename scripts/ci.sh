@@ -68,6 +68,11 @@ step slice_gds make -f flow/slice.mk slice-gds
 step slice_eco_gds make -f flow/eco.mk eco-gds
 step mask_check_fails_on_bad_input make -f flow/mask_check.mk mask-check-test
 
+# design review row A5 at both steppings: the listed miss still shows, the software sequences that avoid
+# it and recover from it pass, and the check fails on a sequence without its ENABLE clear
+step a5_case make -f flow/a5_case.mk a5-case-test
+step a5_case_fails_on_bad_input make -f flow/a5_case.mk a5-case-bad-input-test
+
 # floorplan and scan rules
 step floorplan_slice python3 scripts/check_floorplan.py scripts/floorplan/iommu_slice.toml
 step floorplan_top python3 scripts/check_floorplan.py scripts/floorplan/iommu_top.toml

@@ -45,6 +45,7 @@ step a0_grade make -f flow/grade_1100.mk grade-slice-gds grade-slice-views grade
 step a1_sources make -f flow/a1_sources.mk a1-sources
 step a1_designs python3 flow/a1/design_json.py --check
 step a1_case make -f flow/a1_case.mk a1-case-test
+step a5_case make -f flow/a5_case.mk a5-case-test
 step mask_check_test make -f flow/mask_check.mk mask-check-test
 
 # one chain for each grade: the slice, its top, both sign-offs, then the checks of the pair
