@@ -276,7 +276,7 @@ The Design plan's section Speed grade: 1,100 MHz and the grade's limits were rev
 Review of stepping A1
 ---------------------
 
-The Design plan's section Stepping A1, the Interface specification and the slice's fill buffer, predictor and top RTL with the first change's patch were reviewed before A1 was built, hunting failures in ordinary operation, at limits and at mode changes. The serious row is A1, and the lesser points are A2 to A4. Row A5 was found later, while the A1 case was written, and is open.
+The Design plan's section Stepping A1, the Interface specification and the slice's fill buffer, predictor and top RTL with the first change's patch were reviewed before A1 was built, hunting failures in ordinary operation, at limits and at mode changes. The serious row is A1, and the lesser points are A2 to A4. Row A5 was found later, while the A1 case was written, and is open, with a software workaround.
 
 .. list-table::
    :header-rows: 1
@@ -310,5 +310,5 @@ The Design plan's section Stepping A1, the Interface specification and the slice
    * - A5
      - If the walker grants a miss in the cycle before a configuration reset reaches the registers, the lookup starts with a descriptor count, base and root of zero. A demand miss then faults, and in the run that showed it, lookups of every slice kept faulting after the registers were written again (148 wrong faults). Row S5 of the second review covers lookups that start after the reset, not this edge. Stepping A0 has the same fault.
      - serious
-     - Open. The fix is in the walker, a base-layer change, which A1 cannot take. The A1 case keeps misses from waiting at the walker around its configuration reset, and the hazard stands in the case's comments and in the README's open items.
-     - none yet; seen in a run of the A1 case before that restriction (edge 29643)
+     - Open. The fix is in the walker, a base-layer change, which A1 cannot take. Software avoids the fault by clearing ENABLE and taking the write response before it asserts ``cfg_rst_n``, and recovers from it by an invalidation of kind 0 before it sets ENABLE again (Integration notes, section Errata). The A1 case keeps misses from waiting at the walker around its configuration reset.
+     - case ``a5_reset_grant``, a listed miss: it fails at A0 and A1 with 65 wrong faults, after the miss accepted 8 edges before the registers reset; ``a5_workaround`` and ``a5_recovery`` pass at both (``make -f flow/a5_case.mk a5-case-test``); first seen in a run of the A1 case (edge 29643)

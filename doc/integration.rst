@@ -299,9 +299,9 @@ Both levels of the 1,100 MHz grade sign off (SIGNOFF PASS in signoff-1100-1), an
 Stepping A1
 -----------
 
-Stepping A1 changes the slice's function in metal and vias only, at both grades. A prefetch fill that a slice registers while its ``ctl_prefetch`` register is 0 installs nothing (Interface specification, section Prefetch fills while prefetching is off). Software that clears PREFETCH_ENABLE, by a write or by a configuration reset, can rely on no prefetch fill installing a range entry later than 27 ``clk`` cycles, or 14 ``cfg_clk`` cycles, after the edge at which the register takes the new value. Prefetch misses asked for before that edge may still be sent and read, and their fills are dropped. At stepping A0 there is no such bound. Stepping A1 also has the open fault of row A5 of the Design review, which A0 shares: a lookup granted in the cycle before a configuration reset reaches the registers runs with the reset values, so software should reset the configuration only with ENABLE already cleared and the walker idle.
+Stepping A1 changes the slice's function in metal and vias only, at both grades. A prefetch fill that a slice registers while its ``ctl_prefetch`` register is 0 installs nothing (Interface specification, section Prefetch fills while prefetching is off). Software that clears PREFETCH_ENABLE, by a write or by a configuration reset, can rely on no prefetch fill installing a range entry later than 27 ``clk`` cycles, or 14 ``cfg_clk`` cycles, after the edge at which the register takes the new value. Prefetch misses asked for before that edge may still be sent and read, and their fills are dropped. At stepping A0 there is no such bound. Stepping A1 also has erratum A5, which A0 shares (section Errata below).
 
-Each A1 macro takes its A0 macro's place unchanged. Every cell of the slice and of the top keeps its master and place, fill included, and so do the outline, notch, pins, pin layers and pin order. Sign-off's frozen check compares each A1 level with its A0 level's routed layout (ports, pins, pin order, outline and base layers), and counts no cell added, removed, resized or moved. The port budgets, clocks, corners and grid are those of the A0 level, and so are the top's layout, netlist and parasitics. The change takes three spare cells of the slice's group ``spare_1_0``, whose inputs leave the tie net, and the slice's routing changes on the nets that they join and the wires that the router moved beside them.
+Each A1 macro takes its A0 macro's place unchanged. Every cell of the slice and of the top keeps its master and place, fill included, and so do the outline, notch, pins, pin layers and pin order. Sign-off's frozen check compares each A1 level with its A0 level's routed layout (ports, pins, pin order, outline and base layers), and counts no cell added, removed, resized or moved. The port budgets, clocks, corners and grid are those of the A0 level, and so are the top's layout, netlist and parasitics. Each A1 slice's timing views have the A0 views' 335 pins and 2,596 tables, and no delay, slew or constraint moved by more than 0.79 ps at 1,000 MHz or 0.47 ps at 1,100 MHz at any corner, nor the mean register latency by more than 0.03 ps (``make -f flow/a1.mk a1-views-compare``, bound 1 ps and 0.1 fF). The change takes three spare cells of the slice's group ``spare_1_0``, whose inputs leave the tie net, and the slice's routing changes on the nets that they join and the wires that the router moved beside them.
 
 The masks that A1 makes again are the layers on which the A1 GDS differs from the A0 GDS, at both levels of both grades:
 
@@ -315,3 +315,21 @@ level                   layers that differ
 ======================= ==================================================
 
 The top's DEF is the A0 top's byte for byte, so its own cells and wires are unchanged, and the differences in its GDS are those inside the eight slice instances. M1, V0, M7 to M9 and every base layer are those of A0. The hand-off files of A1 carry ``_a1`` in their names (``iommu_top_a1.gds``, ``iommu_top_1100_a1_slow.lib`` and so on), and the cells inside keep the names ``iommu_top`` and ``iommu_slice``.
+
+Errata
+------
+
+Erratum A5, steppings A0 and A1 of both grades (Design review, row A5). The walker grants a waiting miss one ``clk`` edge before the lookup takes DESC_BASE, DESC_COUNT and ROOT. If a configuration reset brings the registers to their reset values at that edge, the lookup runs with a count, base and root of zero. The miss is answered with a fault, and FAULT is set after the reset with its record. The empty search also leaves an entry in the walker's gap cache that matches every page, so every later demand miss of every slice is sent to the page walk, and a miss to a range page faults there, until an invalidation of kind 0 or 1 clears the gap cache. A by-page invalidation does not clear it. Only a miss granted in that one cycle is exposed. On an idle walker it is the miss that a slice accepts 8 edges before the registers reset.
+
+Software avoids the fault by clearing ENABLE before a configuration reset: write CONTROL with ENABLE at 0, and assert ``cfg_rst_n`` only after the write response. The arbiter reads ENABLE directly, so the last grant comes at the write edge and its lookup takes the registers at the next ``clk`` edge, before the response can be taken. No further wait is needed. Where the reset can't be preceded by that write, software recovers after it by programming the registers, writing INV_CMD with kind 0 and waiting for INV_DONE before it sets ENABLE, and by clearing FAULT. The one miss that met the reset may still have been answered with a fault.
+
+=================== ================================================================ =====================
+case                what it runs                                                     result at A0 and A1
+=================== ================================================================ =====================
+``a5_reset_grant``  one miss accepted at each edge from 24 before to 2 after the     fails (listed miss):
+                    register reset, no ENABLE write, then 64 lookups of all slices   65 wrong faults
+``a5_workaround``   the same, with ENABLE cleared and the response taken first       passes
+``a5_recovery``     the same, with the invalidation before ENABLE is set again       passes
+=================== ================================================================ =====================
+
+The cases are a bench patch of their own on the A1 bench, run at 1.0 ns by ``make -f flow/a5_case.mk a5-case-test`` in continuous integration, which fails if ``a5_reset_grant`` passes or fails for another cause. In the failing runs the miss accepted 8 edges before the reset faults, and all 32 lookups after the registers are written again and 32 lookups another 500 cycles later fault too. The bench takes the write response one ``cfg_clk`` cycle after the handshake, so the reset comes 12 edges after the write rather than the shortest legal 10.

@@ -336,7 +336,7 @@ Both resets are asynchronous, active low, and are synchronized into their own do
 
 Core reset (``rst_n``). It resets the walker, the spine registers and all eight slices: every cache, queue, credit and predictor is cleared. The walker's reset passes through two register stages of the same kind as the slices' (the spine register and the slice's own reset register), so the walker and the slices leave reset at the same edge. Number the rising ``clk`` edges from the first one at which the ``rst_n`` pin is sampled high, after a reset, as edge 1. The synchronizer's output rises after edge 3, the spine register's after edge 4, and the slices' and the walker's reset registers' after edge 5. Edge 6 is the first at which the logic is not held in reset. Every ``req_ready`` bit and ``mem_rready`` are low up to edge 6, since they come from registers that the reset clears, and the first transfer on those ports can be taken at edge 7. Likewise the logic enters reset at the sixth edge after ``rst_n`` is first sampled low. ``mem_arvalid`` can therefore stay high for up to five cycles after ``rst_n`` falls, while the interconnect, which is reset by the pin itself, ignores it. The memory interconnect is reset with ``rst_n``. The configuration registers keep their values. An invalidation that has been launched is aborted: INV_BUSY falls and INV_ABORTED is set. A command written while the core is in reset, and not yet launched, stays pending and is launched after the reset ends.
 
-Configuration reset (``cfg_rst_n``). It resets the configuration registers and the AXI4-Lite port, whose ready outputs are low while it lasts. The AXI4-Lite master must be reset with it. The core domain runs on. ENABLE is 0 after it, so no new lookup starts until software sets it again. PREFETCH_ENABLE is 0 after it too. The registers take their reset values at the fourth ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low, counting the first as one. At stepping A1 that edge starts the same bound as a write that clears PREFETCH_ENABLE, taken as edge 0 (Configuration port and registers). Prefetch fills of lookups in progress still arrive and follow the same rule. Lookups in progress end normally with the values that they took at their start. An invalidation that the walker has launched runs to its end. INV_BUSY is the OR of the configuration domain's own pending flag and the walker's busy flag, so it reads 1 until then, but that completion sets no status bit.
+Configuration reset (``cfg_rst_n``). It resets the configuration registers and the AXI4-Lite port, whose ready outputs are low while it lasts. The AXI4-Lite master must be reset with it. The core domain runs on. ENABLE is 0 after it, so no new lookup starts until software sets it again. PREFETCH_ENABLE is 0 after it too. The registers take their reset values at the fourth ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low, counting the first as one. At stepping A1 that edge starts the same bound as a write that clears PREFETCH_ENABLE, taken as edge 0 (Configuration port and registers). Prefetch fills of lookups in progress still arrive and follow the same rule. Lookups in progress end normally with the values that they took at their start. At steppings A0 and A1 a miss granted in the cycle before the registers take their reset values looks up with those values (Design review, row A5), so software clears ENABLE, and takes that write's response, before it asserts ``cfg_rst_n`` (Integration notes, section Errata). An invalidation that the walker has launched runs to its end. INV_BUSY is the OR of the configuration domain's own pending flag and the walker's busy flag, so it reads 1 until then, but that completion sets no status bit.
 
 Minimum lengths. ``rst_n`` must be low for at least 8 ``clk`` cycles, and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. The logic enters reset five edges after the interconnect does, so ``rst_n`` must stay low until the walker is held in reset, or the interconnect could take a read from the walker's old state and return its data after the reset (6 cycles). Two more cycles allow for the synchronizer's capture of the asynchronous edge. For ``cfg_rst_n`` the first two cycles let the synchronizer capture the edge, and the rest keep every register in reset for at least one edge, including the handshakes between the clocks, which hold each event for two ``clk`` cycles. The first access after a reset may come in the first cycle in which the port's ready is high.
 
