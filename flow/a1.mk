@@ -56,15 +56,15 @@ FORCE:
 define a1_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(dir $$@)
-	@sha256sum $(2) $$(sort $(3)) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) $$(sort $(3)) > $$@.new.$$$$$$$$ && \
+	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 endef
 
 define a1_values
 $(1): FORCE
 	@mkdir -p $$(dir $$@)
-	@printf '%s\n' $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@printf '%s\n' $(2) > $$@.new.$$$$$$$$ && \
+	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 endef
 
 $(eval $(call a1_values,$(A1_BUILD)/synth.vars,'RANGE_ENTRIES=$(A1_RANGE_ENTRIES)' '$(A1_LIBS_SLOW)' '$(A1_DONT_USE_SYNTH)'))
@@ -73,8 +73,8 @@ $(eval $(call a1_values,$(A1_BUILD)/layout.vars,'$(A1_LIBS_SLOW)' '$(A1_LIBS_FAS
 # synthesis of the A1 rtl, with the script and settings of the grade's A0 slice
 $(A1_BUILD)/rtl.list: a1-sources FORCE
 	@mkdir -p $(dir $@)
-	@printf '%s\n' $(A1_RTL) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@printf '%s\n' $(A1_RTL) > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(eval $(call a1_stamp,$(A1_BUILD)/synth.inputs,$(SYNTH_SCRIPT) $(A1_SDC) $(A1_BUILD)/synth.vars $(A1_BUILD)/rtl.list,$$(A1_RTL)))
 $(A1_BUILD)/synth/$(A1_DESIGN).v: $(A1_BUILD)/synth.inputs
