@@ -60,9 +60,10 @@ step grade_slice_place make -f flow/grade_1100.mk grade-slice-place
 signoff_step grade_slice_early signoff/iommu_slice_1100.toml --early build/grade_1100/slice/5_global.def --out build/signoff/ci_grade_slice_early
 step grade_change_test make -f flow/grade_1100.mk grade-change-test
 
-# stepping A1: its case on the RTL (passes on A1, fails on A0), its design files, and the mask check on the
-# released change's base-layer pair and on bad copies
+# stepping A1: its case on the RTL and the gate's proof (both hold on A1 and fail on A0), its design files,
+# and the mask check on the released change's base-layer pair and on bad copies
 step a1_case make -f flow/a1_case.mk a1-case-test
+step a1_gate_proof make -f flow/a1_bound.mk a1-gate-proof
 step a1_designs python3 flow/a1/design_json.py --check
 step slice_gds make -f flow/slice.mk slice-gds
 step slice_eco_gds make -f flow/eco.mk eco-gds

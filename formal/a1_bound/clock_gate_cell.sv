@@ -1,0 +1,19 @@
+// function of the kit's latch-based gate, for the proof only, because the kit's own model is built from primitives
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_q;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_q = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_q;
+
+endmodule
