@@ -165,10 +165,10 @@ A1_VIEWS_BOUND_FF := 0.1
 A1_START_VIEWS := $(A1_START_DIR)/views
 a1-views-compare: $(A1_BUILD)/views/$(A1_DESIGN)_slow.lib
 	@mkdir -p $(A1_BUILD)/reports
-	@$(foreach corner,$(A1_CORNERS),$(PYTHON_EXE) $(ROOT)/scripts/compare_views.py \
+	@{ $(foreach corner,$(A1_CORNERS),$(PYTHON_EXE) $(ROOT)/scripts/compare_views.py \
 	  $(A1_START_VIEWS)/$(A1_DESIGN)_$(corner).lib $(A1_BUILD)/views/$(A1_DESIGN)_$(corner).lib \
 	  --clock $(A1_START_VIEWS)/$(A1_DESIGN)_$(corner).clock $(A1_BUILD)/views/$(A1_DESIGN)_$(corner).clock \
-	  --max-delta $(A1_VIEWS_BOUND_PS) --max-cap-delta $(A1_VIEWS_BOUND_FF) --label '$(A1_LEVEL) $(corner)' &&) true \
+	  --max-delta $(A1_VIEWS_BOUND_PS) --max-cap-delta $(A1_VIEWS_BOUND_FF) --label '$(A1_LEVEL) $(corner)' &&) true; } \
 	  > $(A1_BUILD)/reports/views_compare.txt 2>&1; status=$$?; grep '^PASS\|^FAIL' $(A1_BUILD)/reports/views_compare.txt; \
 	  [ $$status -eq 0 ] || (grep -v '^PASS\|^FAIL' $(A1_BUILD)/reports/views_compare.txt | tail -20; false)
 
