@@ -36,11 +36,12 @@ a1-bound-cover: a1-sources
 	$(call a1_bound_task,cover,PASS)
 	@echo 'a1 bound: an install 25 edges after its push is reached'
 
-# the wait bound, on the lemmas that its induction needs
+# the wait bound, by induction in three steps: the lemmas, the queue's wait when a prefetch fill arrives, and the wait itself
 a1-bound-proof: a1-gate-proof a1-bound-cover
 	$(call a1_bound_task,lemmas,PASS)
+	$(call a1_bound_task,arrival,PASS)
 	$(call a1_bound_task,wait,PASS)
-	@echo 'a1 bound: gate, cover, lemmas and wait pass'
+	@echo 'a1 bound: gate, cover, lemmas, arrival and wait pass'
 
 a1-bound-bad-input-test: a1-sources
 	$(call a1_bound_failure,wait_short,prefetch_install_in_time)
