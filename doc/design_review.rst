@@ -291,7 +291,7 @@ The Design plan's section Stepping A1, the Interface specification and the slice
      - The plan's bound for software counted only the spine's register stages. A prefetch fill registered at the slice's pin one edge after a write that clears PREFETCH_ENABLE still sees 1 and is stored unfaulted, and behind page fills held by P0 traffic it installs many edges after that bound, evicting a range entry that demand traffic uses.
      - serious
      - The specification gives the bound once, as the spine's stages plus the longest wait of a queued fill, in cycles of both clocks: 27 ``clk`` or 14 ``cfg_clk`` cycles from the write edge (Interface specification, section Configuration port and registers). The review's estimate of about 42 edges assumed four page fills held by traffic and three prefetch fills waiting after the fall. Four held page fills cannot occur, since with a page miss of all four streams outstanding no request enters P0, and fills queued before the fall have already waited. The worst reachable case is three page fills registered at edges -2 to 0, each held the full 8 cycles by the fourth stream, and the prefetch fill at edge 1, which installs at edge 27.
-     - testbench run a1_prefetch_gate: an install at edge 27 and none at edge 28, behind three held page fills under sustained traffic; ``make -f flow/a1_case.mk a1-case-test`` sees it fail on the A0 RTL at 1.0 and 0.909 ns; the gate proved on the slice RTL for every input sequence, and an install 25 edges after its push reached by a cover, with 24 failing (``make -f flow/a1_bound.mk a1-gate-proof a1-bound-cover a1-bound-bad-input-test``); the upper limit of the wait is not proved (Design plan, section Stepping A1)
+     - testbench run a1_prefetch_gate: an install at edge 27 and none at edge 28, behind three held page fills under sustained traffic; ``make -f flow/a1_case.mk a1-case-test`` sees it fail on the A0 RTL at 1.0 and 0.909 ns; on the slice RTL, the gate and the wait of at most 25 edges from push to install proved for every input sequence under the walker's assumptions, an install at 25 edges reached by a cover, and 24 failing (``make -f flow/a1_bound.mk a1-bound-proof a1-bound-bad-input-test``, Design plan, section Stepping A1)
    * - A2
      - A configuration reset alone clears PREFETCH_ENABLE, which the plan did not count as a start of the bound.
      - lesser

@@ -407,7 +407,7 @@ The change. A prefetch fill that a slice registers at its pin while its ``ctl_pr
 
 The bound that software can rely on after a write that clears PREFETCH_ENABLE counts the spine's register stages and the longest wait of a fill that entered the queue before the fall. With the write edge as edge 0, the walker's register takes the value at edge 1 and each slice's at edge 2, so a prefetch fill registered at the pin at edge 1 is the last to be kept. Ahead of it the queue can hold the page fills of at most three streams, since a request must enter P0 in each cycle that a page fill waits, and with a page miss of all four streams outstanding no stream sends one. Each page fill waits up to 8 cycles for an idle TLB cycle and pops on the ninth edge after it reached the head. Registered at edges -2 to 0, they pop at edges 8, 17 and 26, and the prefetch fill installs at edge 27. Fills that the queue took earlier have waited already, and the prefetch fills ahead take one edge each, so no later install is reachable. The bound is 27 ``clk`` cycles, or 14 ``cfg_clk`` cycles. A configuration reset clears PREFETCH_ENABLE at its fourth ``cfg_clk`` edge with ``cfg_rst_n`` low, which starts the same bound.
 
-Two parts of the bound are proved on the A1 slice RTL with a model checker (``formal/a1_bound``, run by ``flow/a1_bound.mk``). The gate holds for every input sequence: a prefetch fill pushed into the queue while the slice's ``ctl_prefetch`` register reads 0 installs nothing, and the same property fails on the A0 RTL (``a1-gate-proof``, by property-directed reachability). A cover reaches an install 25 edges after the fill's push, behind three page fills each held 8 cycles, so a fill pushed at edge 2 installs at edge 27, and the assertion with 24 edges fails on that trace at step 53 (``a1-bound-cover``, ``a1-bound-bad-input-test``). That no fill waits longer than 25 edges rests on the argument above. Its proof by induction (``a1-bound-proof``) is undecided: induction stops on unreachable states of the miss unit's replay queue, for which invariants are still to be written. The proof stands the walker in by assumptions at the slice's pins, read from the walker's RTL and not proved at the top: one fill for each open miss of its kind and stream, no fill of kind 3, and at least 6 edges for a prefetch fill and 13 for a demand fill from the walker's pin register taking the miss to the slice's taking the fill. It frees the range cache's and TLB's lookup results and the predictors' outputs, which only widens the behaviour that it covers.
+The bound is proved on the A1 slice RTL with a model checker (``formal/a1_bound``, run by ``flow/a1_bound.mk``), for every input sequence that the walker's side allows. The gate: a prefetch fill pushed into the queue while the slice's ``ctl_prefetch`` register reads 0 installs nothing, and the same property fails on the A0 RTL (``a1-gate-proof``, by property-directed reachability). The wait: a prefetch fill that installs does so at most 25 edges after its push, so a fill pushed at edge 2 installs at edge 27 at the latest (``a1-bound-proof``). That proof is a k-induction in three steps. Invariants of the fill queue, the miss flags, the replay queues and the streams that wait for a demand fill come first. Next, the queue holds at most 25 edges of wait whenever a prefetch fill arrives, counting each page fill at 9 edges less what it has already waited as the head and every other fill at 1. Last comes the wait itself. A cover reaches an install 25 edges after the push, behind three page fills each held 8 cycles, and the assertion with 24 edges fails on that trace at step 53 (``a1-bound-cover``, ``a1-bound-bad-input-test``). The proof stands the walker in by assumptions at the slice's pins, read from the walker's RTL and not proved at the top: one fill for each open miss of its kind and stream, no fill of kind 3, and at least 6 edges for a prefetch fill and 13 for a demand fill from the walker's pin register taking the miss to the slice's taking the fill. It frees the range cache's and TLB's lookup results and the predictors' outputs, which only widens the behaviour that it covers.
 
 Rules of the change. Against the released routed layout of its A0 level, each A1 level keeps its cells, places, fill, ports, pins, pin order and outline (sign-off's frozen check with base layers), and adds, removes, resizes and moves no cell, so timing, hold included, is met by the choice of spares and the routing alone. The A1 netlist is proved equal to the synthesized A1 RTL, the scan chains are unchanged, and each A1 GDS differs from its A0 GDS on metal and via layers only. The top changes only where its routing must, and with the slice's pins and abstract unchanged it does not change.
 

@@ -1,7 +1,7 @@
 Stepping A1: later checks
 =========================
 
-These runs follow release 1.2. They try the A1 tops' open frozen check again, compare each A1 slice's timing views with its A0 views, add the directed cases of review row A5, prove part of the A1 bound with a model checker, and run ``make signoff-a1`` again from a clean checkout with those changes in. The design, its RTL and its layouts are unchanged.
+These runs follow release 1.2. They try the A1 tops' open frozen check again, compare each A1 slice's timing views with its A0 views, add the directed cases of review row A5, prove the A1 bound with a model checker, and run ``make signoff-a1`` again from a clean checkout with those changes in. The design, its RTL and its layouts are unchanged.
 
 The A1 tops' frozen check
 -------------------------
@@ -67,10 +67,14 @@ target                        property                                          
 ``a1-gate-proof``             the same, on the A0 RTL                              abc pdr          FAIL at step 15, as it must
 ``a1-bound-cover``            an install 25 edges after its push                   smtbmc, yices    reached at step 53 (15 min)
 ``a1-bound-bad-input-test``   no install later than 24 edges after the push        smtbmc, yices    FAIL at step 53, as it must
-``a1-bound-proof``            no install later than 25 edges after the push        k-induction      undecided
+``a1-bound-proof``            invariants of the queue, flags, replay queues and    k-induction, 2   PASS (30 s)
+                              waiting streams
+``a1-bound-proof``            at most 25 edges of queued wait when a prefetch      k-induction, 12  PASS (8 min)
+                              fill arrives
+``a1-bound-proof``            no install later than 25 edges after the push        k-induction, 2   PASS (6 s)
 ============================= ==================================================== ================ ============================
 
-The cover's trace is the hand worst case: three demand page fills ahead of the prefetch fill, each held 8 cycles while the fourth stream loads P0 every cycle. The induction of the last row stops on unreachable states of the miss unit's replay queue, so ``a1-bound-proof`` fails, and the upper limit stays argued. The proof assumes one fill for each open miss of its kind and stream, no fill of kind 3, and at least 6 edges (prefetch) or 13 edges (demand) from the walker's pin register to the slice's, as read in the walker's RTL. No proof at the top backs these.
+The cover's trace is the hand worst case: three demand page fills ahead of the prefetch fill, each held 8 cycles while the fourth stream loads P0 every cycle. A first form of ``a1-bound-proof``, induction at depth 40 on fewer invariants, was undecided: it stopped on unreachable states of the miss unit's replay queue and on a count of fills per key that wrapped at 8 in a 3-bit sum. With the invariants of the replay queues and of the streams that wait for a demand fill added, the sums widened, and the queue's wait at a prefetch fill's arrival proved as a step of its own, each task passes. The whole target took 25 min 47 s with two jobs (01:25 to 01:51), and ``a1-bound-bad-input-test``, run beside it, failed on the 24-edge assertion at step 53, as it must, in 5.5 min. The proof assumes one fill for each open miss of its kind and stream, no fill of kind 3, and at least 6 edges (prefetch) or 13 edges (demand) from the walker's pin register to the slice's, as read in the walker's RTL. No proof at the top backs these. The cover runs without the invariants assumed.
 
 signoff-a1-2: make signoff-a1 on the later checks
 -------------------------------------------------
