@@ -117,4 +117,4 @@ Each record check passed (17 of 17 and 18 of 18). The A1 case, the A5 cases, the
 Continuous integration
 ----------------------
 
-``.ci/run`` on a clean clone of c37a2ac, with an empty HOME, passed 24 of 24 steps in 16.4 min, the two A5 steps among them (21 s and 4 s).
+``.ci/run`` on a clean clone of c37a2ac, with an empty HOME, passed 24 of 24 steps in 16.4 min, the two A5 steps among them (21 s and 4 s). On a clean clone of ca116c7, with the gate's proof added, it passed 25 of 25 steps in 19.2 min (``a1_gate_proof`` 49 s, ``a5_case`` 29 s). The commits after ca116c7 change the README alone.
