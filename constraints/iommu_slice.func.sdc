@@ -18,7 +18,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 if {![info exists ::test_ports_free] || !$::test_ports_free} {
     # functional mode: scan shift is off
     set_case_analysis 0 [get_ports scan_en]
-    # functional mode: the reset register stays in the reset path
+    # functional mode: the clock gates follow their enables
     set_case_analysis 0 [get_ports test_mode]
 }
 

@@ -18,7 +18,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 if {![info exists ::test_ports_free] || !$::test_ports_free} {
     # shift mode: every scan flop takes its scan input
     set_case_analysis 1 [get_ports scan_en]
-    # shift mode: the reset register is bypassed
+    # shift mode: every clock gate is held open, and no reset path is bypassed
     set_case_analysis 1 [get_ports test_mode]
 }
 

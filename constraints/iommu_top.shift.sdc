@@ -25,7 +25,7 @@ if {[llength $typical_only]} {
 # mode
 # shift mode: every scan mux takes the chain
 set_case_analysis 1 [get_ports scan_en]
-# shift mode: the resets bypass their synchronizers and the walker's reset register
+# shift mode: every clock gate is held open, and the resets keep their synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads

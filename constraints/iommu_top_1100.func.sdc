@@ -27,7 +27,7 @@ if {[llength $typical_only]} {
 # mode
 # functional mode: scan shift is off, so every scan mux takes functional data
 set_case_analysis 0 [get_ports scan_en]
-# functional mode: the reset synchronizers and the walker's reset register stay in the reset paths
+# functional mode: the clock gates follow their enables
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads

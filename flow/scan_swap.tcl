@@ -46,7 +46,8 @@ if {[llength $left]} {
 puts "scan swap: $swapped flops"
 
 # keep the gates that read a test enable
-# repair once merged the reset bypass into its neighbours, and case analysis then no longer cut rst_n in the functional mode
+# the gates that read a test port stay as synthesis wrote them, so that case analysis on scan_en and
+# test_mode meets the same logic at every stage
 set kept 0
 foreach port $scan(test_ports) {
     set net [$block findNet $port]
