@@ -1,4 +1,4 @@
-include = "signoff/iommu_slice_1100_a1.limits.toml"
+include = "signoff/iommu_slice_1100.limits.toml"
 design = "designs/iommu_slice_1100_a1.json"
 
 [files]
@@ -6,10 +6,11 @@ synth = "build/a1_1100/slice/synth/iommu_slice.v"
 def = "build/a1_1100/slice/final/iommu_slice.def"
 gds = "build/a1_1100/slice/final/iommu_slice.gds"
 
-# stepping A1 changes the released slice's wiring alone: its cells, places and fill stay
+# stepping A1 is laid out again with its rtl fixes, so its cells change and it is held to its A0
+# level's limits; it takes the released slice's place, keeping the 1,000 MHz floorplan's outline and pins
 [frozen]
-start = "build/grade_1100/slice/final/iommu_slice.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+start = "build/slice/2_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
