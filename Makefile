@@ -61,9 +61,9 @@ signoff:
 signoff-1100:
 	bash scripts/signoff_1100.sh
 
-# stepping A1 of both grades, the sign-off of its four levels and the project's own checks on each pair
+# stepping A1 of both grades laid out from its rtl, the sign-off of its four levels and the project's own checks on each pair
 signoff-a1:
-	bash scripts/signoff_a1.sh
+	bash scripts/signoff_a1_layout.sh
 
 # the grade's layouts and checks, stage by stage
 grade-%:
