@@ -66,7 +66,8 @@
       "+test=reset_cfg +seed=7",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=late_prefetch +seed=8",
-      "+test=a1_prefetch_gate +seed=9"
+      "+test=a1_prefetch_gate +seed=9",
+      "+test=a1_fixes +seed=10"
     ],
     "seconds": 40
   },

@@ -77,7 +77,8 @@
       "+test=reset_cfg +seed=7 +period_ns=0.909",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7 +period_ns=0.909",
       "+test=late_prefetch +seed=8 +period_ns=0.909",
-      "+test=a1_prefetch_gate +seed=9 +period_ns=0.909"
+      "+test=a1_prefetch_gate +seed=9 +period_ns=0.909",
+      "+test=a1_fixes +seed=10 +period_ns=0.909"
     ],
     "seconds": 40
   },

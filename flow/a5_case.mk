@@ -6,13 +6,17 @@ include $(ROOT)/flow/kit.mk
 include $(ROOT)/flow/a1_sources.mk
 
 # design review row A5 on the A1 bench: a demand miss granted at the edge at which a configuration
-# reset clears the registers looks up with their reset values on the A0 and the A1 rtl, so
+# reset clears the registers looks up with their reset values on the A0 and the released A1 rtl, so
 # a5_reset_grant must fail there with wrong faults alone; clearing ENABLE before the reset, and an
-# invalidation of kind 0 before ENABLE is set again, must pass on both
+# invalidation of kind 0 before ENABLE is set again, must pass on both; the fixed A1 rtl takes the
+# registers at the grant, so all three cases pass on it, with no faulting miss to recover from
 A5_CASE_BUILD ?= $(ROOT)/build/a5/case
 A5_CASE_SRC := $(ROOT)/build/a5/src
 A5_CASE_PATCH := $(ROOT)/tests/a5/tb.patch
-A5_CASE_A1_RTL ?= $(A1_SOURCES)/rtl
+A5_CASE_RELEASED := $(ROOT)/build/a5/released
+A5_CASE_RELEASED_PATCHES := $(ROOT)/eco/a1/rtl.patch
+A5_CASE_A1_RTL ?= $(A5_CASE_RELEASED)/rtl
+A5_CASE_FIXED_RTL ?= $(A1_SOURCES)/rtl
 A5_CASE_A0_RTL ?= $(ROOT)/build/eco/src/rtl
 A5_CASE_SEED := 21
 A5_CASE_PERIOD := 1.0
@@ -21,7 +25,7 @@ A5_CASE_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_22
 A5_CASE_WRONG_FAULT := got fault 1 paddr 0x0 len [0-9]* write [0-9]*, expected fault 0 paddr
 SIM_THREADS := 1
 
-A5_CASE_RUNS := a1_reset_grant a0_reset_grant a1_workaround a0_workaround a1_recovery a0_recovery
+A5_CASE_RUNS := $(foreach rtl,a1 a0 fixed,$(rtl)_reset_grant $(rtl)_workaround $(rtl)_recovery)
 a5_case_rtl = $(firstword $(subst _, ,$(1)))
 a5_case_name = a5_$(patsubst $(call a5_case_rtl,$(1))_%,%,$(1))
 
@@ -29,6 +33,25 @@ a5_case_name = a5_$(patsubst $(call a5_case_rtl,$(1))_%,%,$(1))
 a5_case_files = $(A5_CASE_CELL_MODELS) $(1)/common/iommu_pkg.sv $(1)/common/clock_gate.sv $(1)/common/reset_sync.sv \
   $(1)/top/walker_pkg.sv $(sort $(filter-out %/walker_pkg.sv,$(wildcard $(1)/top/*.sv))) $(sort $(wildcard $(1)/slice/*.sv)) \
   $(ROOT)/rtl/models/fakeram7_128x64.sv $(A5_CASE_SRC)/tb/iommu_ref_model.sv $(A5_CASE_SRC)/tb/iommu_tb.sv
+
+# the released A1 rtl is the first change's rtl with the A1 patches that come before the fixes, made
+# again only when one of them changes
+$(A5_CASE_RELEASED).inputs: eco-sources FORCE
+	@mkdir -p $(dir $@)
+	@cd $(ROOT) && find $(patsubst $(ROOT)/%,%,$(ECO_SOURCES)/rtl) -type f | LC_ALL=C sort | xargs -r sha256sum > $@.new
+	@cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(A5_CASE_RELEASED_PATCHES)) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(A5_CASE_RELEASED)/applied: $(A5_CASE_RELEASED).inputs
+	@rm -rf $(A5_CASE_RELEASED)
+	@mkdir -p $(A5_CASE_RELEASED)
+	@cp -r $(ECO_SOURCES)/rtl $(A5_CASE_RELEASED)/rtl
+	@for patch in $(A5_CASE_RELEASED_PATCHES); do \
+	  patch -p1 -d $(A5_CASE_RELEASED) --forward --batch --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
+	    > $(A5_CASE_RELEASED)/patch.log 2>&1 || { cat $(A5_CASE_RELEASED)/patch.log; exit 1; }; \
+	done
+	@rm -f $(A5_CASE_RELEASED)/patch.log
+	@printf '%s\n' $(notdir $(A5_CASE_RELEASED_PATCHES)) > $@
 
 # the A1 bench, copied and patched afresh for every run
 $(A5_CASE_SRC)/applied: a1-sources FORCE
@@ -40,19 +63,25 @@ $(A5_CASE_SRC)/applied: a1-sources FORCE
 	@rm -f $(A5_CASE_SRC)/patch.log
 	@echo a5/tb.patch > $@
 
-$(A5_CASE_BUILD)/a1.f: $(A5_CASE_SRC)/applied
+$(A5_CASE_BUILD)/a1.f: $(A5_CASE_SRC)/applied $(A5_CASE_RELEASED)/applied
 	@mkdir -p $(dir $@)
 	@printf '%s\n' $(call a5_case_files,$(A5_CASE_A1_RTL)) > $@
+
+$(A5_CASE_BUILD)/fixed.f: $(A5_CASE_SRC)/applied
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(call a5_case_files,$(A5_CASE_FIXED_RTL)) > $@
 
 $(A5_CASE_BUILD)/a0.f: $(A5_CASE_SRC)/applied
 	@mkdir -p $(dir $@)
 	@printf '%s\n' $(call a5_case_files,$(A5_CASE_A0_RTL)) > $@
 
-# a failing run is a result here, so each run keeps the simulator's exit code beside its log
-$(addprefix $(A5_CASE_BUILD)/,$(addsuffix .log,$(A5_CASE_RUNS))): $(A5_CASE_BUILD)/%.log: $(A5_CASE_BUILD)/a1.f $(A5_CASE_BUILD)/a0.f
+# a failing run is a result here, so each run keeps the simulator's exit code beside its log; no miss
+# faults at the reset on the fixed rtl, so its recovery case expects none
+$(addprefix $(A5_CASE_BUILD)/,$(addsuffix .log,$(A5_CASE_RUNS))): $(A5_CASE_BUILD)/%.log: $(A5_CASE_BUILD)/a1.f $(A5_CASE_BUILD)/a0.f $(A5_CASE_BUILD)/fixed.f
 	@echo "$(call a5_case_name,$*) on the $(call a5_case_rtl,$*) rtl"
 	@$(call SIM_BENCH,$(A5_CASE_BUILD)/$(call a5_case_rtl,$*).f,iommu_tb,$(A5_CASE_SEED),+test=$(call a5_case_name,$*) \
-	  +period_ns=$(A5_CASE_PERIOD) $(if $(filter %_workaround,$*),$(A5_CASE_WORKAROUND_ARGS)),$@); echo $$? > $@.rc
+	  +period_ns=$(A5_CASE_PERIOD) $(if $(filter %_workaround,$*),$(A5_CASE_WORKAROUND_ARGS)) \
+	  $(if $(filter fixed_recovery,$*),+a5_faulting=0),$@); echo $$? > $@.rc
 
 $(A5_CASE_BUILD)/a1_workaround_skip.log: $(A5_CASE_BUILD)/a1.f
 	@echo 'a5_workaround without its ENABLE clear on the a1 rtl'
@@ -78,7 +107,7 @@ a5_case_offsets = $$(sed -n 's/^note: wrong faults after misses taken at //p' $(
 # $(1) rtl
 define a5_case_checks
 	$(call a5_case_failure,$(A5_CASE_BUILD)/$(1)_reset_grant.log,a5_reset_grant on the $(1) rtl)
-	@echo "listed miss A5: a5_reset_grant fails on the $(1) rtl, $(call a5_case_count,$(A5_CASE_BUILD)/$(1)_reset_grant.log) wrong faults, after the miss taken at $(call a5_case_offsets,$(A5_CASE_BUILD)/$(1)_reset_grant.log)"
+	@echo "erratum A5: a5_reset_grant fails on the $(1) rtl, $(call a5_case_count,$(A5_CASE_BUILD)/$(1)_reset_grant.log) wrong faults, after the miss taken at $(call a5_case_offsets,$(A5_CASE_BUILD)/$(1)_reset_grant.log)"
 	$(call a5_case_pass,$(A5_CASE_BUILD)/$(1)_workaround.log,a5_workaround on the $(1) rtl)
 	@echo "$(1) rtl: a5_workaround passes, with $$(sed -n 's/^note: configuration reset sequence with //p' $(A5_CASE_BUILD)/$(1)_workaround.log)"
 	$(call a5_case_pass,$(A5_CASE_BUILD)/$(1)_recovery.log,a5_recovery on the $(1) rtl)
@@ -88,6 +117,12 @@ endef
 a5-case-test: $(addprefix $(A5_CASE_BUILD)/,$(addsuffix .log,$(A5_CASE_RUNS)))
 	$(call a5_case_checks,a1)
 	$(call a5_case_checks,a0)
+	$(call a5_case_pass,$(A5_CASE_BUILD)/fixed_reset_grant.log,a5_reset_grant on the fixed A1 rtl)
+	@echo "fixed A1 rtl: a5_reset_grant passes, wrong faults after misses taken at $$(sed -n 's/^note: wrong faults after misses taken at //p' $(A5_CASE_BUILD)/fixed_reset_grant.log)"
+	$(call a5_case_pass,$(A5_CASE_BUILD)/fixed_workaround.log,a5_workaround on the fixed A1 rtl)
+	@echo "fixed A1 rtl: a5_workaround passes, with $$(sed -n 's/^note: configuration reset sequence with //p' $(A5_CASE_BUILD)/fixed_workaround.log)"
+	$(call a5_case_pass,$(A5_CASE_BUILD)/fixed_recovery.log,a5_recovery on the fixed A1 rtl)
+	@echo "fixed A1 rtl: a5_recovery passes, $$(sed -n 's/^note: recovered/recovered/p' $(A5_CASE_BUILD)/fixed_recovery.log)"
 
 a5-case-bad-input-test: $(A5_CASE_BUILD)/a1_workaround_skip.log
 	$(call a5_case_failure,$<,a5_workaround without its ENABLE clear on the a1 rtl)
