@@ -276,7 +276,7 @@ The Design plan's section Speed grade: 1,100 MHz and the grade's limits were rev
 Review of stepping A1
 ---------------------
 
-The Design plan's section Stepping A1, the Interface specification and the slice's fill buffer, predictor and top RTL with the first change's patch were reviewed before A1 was built, hunting failures in ordinary operation, at limits and at mode changes. The serious row is A1, and the lesser points are A2 to A4. Row A5 was found later, while the A1 case was written, and is open, with a software workaround.
+The Design plan's section Stepping A1, the Interface specification and the slice's fill buffer, predictor and top RTL with the first change's patch were reviewed before A1 was built, hunting failures in ordinary operation, at limits and at mode changes. The serious row is A1, and the lesser points are A2 to A4. Row A5 was found later, while the A1 case was written, and is fixed in the A1 RTL, which is laid out again for it. Stepping A0 keeps it, with a software workaround.
 
 .. list-table::
    :header-rows: 1
@@ -310,5 +310,5 @@ The Design plan's section Stepping A1, the Interface specification and the slice
    * - A5
      - If the walker grants a miss in the cycle before a configuration reset reaches the registers, the lookup starts with a descriptor count, base and root of zero. A demand miss then faults, and in the run that showed it, lookups of every slice kept faulting after the registers were written again (148 wrong faults). Row S5 of the second review covers lookups that start after the reset, not this edge. Stepping A0 has the same fault.
      - serious
-     - Open. The fix is in the walker, a base-layer change, which A1 cannot take. Software avoids the fault by clearing ENABLE and taking the write response before it asserts ``cfg_rst_n``, and recovers from it by an invalidation of kind 0 before it sets ENABLE again (Integration notes, section Errata). The A1 case keeps misses from waiting at the walker around its configuration reset.
-     - case ``a5_reset_grant``, a listed miss: it fails at A0 and A1 with 65 wrong faults, after the miss accepted 8 edges before the registers reset; ``a5_workaround`` and ``a5_recovery`` pass at both (``make -f flow/a5_case.mk a5-case-test``); first seen in a run of the A1 case (edge 29643)
+     - Fixed in the A1 RTL: the miss arbiter's dispatch register takes DESC_BASE, DESC_COUNT and ROOT at the edge whose grant read ENABLE, and both the lookup and the prefetch engine start from that copy, so every lookup takes the values of the cycle in which it was granted. The fix is in the walker's cells, so both A1 levels of both grades are laid out again (Integration notes, section Stepping A1). Stepping A0 keeps the fault. There software avoids it by clearing ENABLE and taking the write response before it asserts ``cfg_rst_n``, and recovers from it by an invalidation of kind 0 before it sets ENABLE again (Integration notes, section Errata).
+     - case ``a5_reset_grant`` passes on the A1 RTL and fails on the A0 RTL and on release 1.2's A1 RTL, with 65 wrong faults after the miss accepted 8 edges before the registers reset; ``a5_workaround`` and ``a5_recovery`` pass on all three (``make -f flow/a5_case.mk a5-case-test``); first seen in a run of the A1 case (edge 29643)

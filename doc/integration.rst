@@ -149,7 +149,7 @@ These are the flat clock report's figures on the changed pair in run signoff-all
 Port budgets
 ------------
 
-The budgets below are the share of each cycle that is used outside the macro. They count from the mean clock arrival at the macro's registers. The minimum delays are 0, except at the north inputs (``req_*`` and ``out_ready``), which may change 20 ps before that arrival. Each input is taken as driven by a BUFx4_ASAP7_75t_R and each output as loaded with 4 fF.
+The budgets below are the share of each cycle that is used outside the macro. They count from the mean clock arrival at the macro's registers. The minimum delays are 0 at every port, the north inputs (``req_*`` and ``out_ready``) included. Each input is taken as driven by a BUFx4_ASAP7_75t_R and each output as loaded with 4 fF.
 
 ====================================== ============= ============== ============== =============================================
 ports                                  clock         input delay    output delay   notes
@@ -207,12 +207,12 @@ Scan is full scan, with one shift mode at 100 MHz on both clocks in phase, ``sca
 =============== ======================================== =========== =========================
 top chains      registers                                clock       length
 =============== ======================================== =========== =========================
-4\ *s* + *k*    chain *k* of slice *s*                   ``clk``     1,736 to 1,738 flops
+4\ *s* + *k*    chain *k* of slice *s*                   ``clk``     1,738 flops (*k* = 0, 1), 1,739 (*k* = 2, 3)
 32 to 34        the top's ``clk`` registers              ``clk``     2,117 to 2,118 flops
 35              the top's ``cfg_clk`` registers          ``cfg_clk`` 330 flops
 =============== ======================================== =========== =========================
 
-The slice's chains pass straight through the top from its north ports, and the top adds no flop to them. The four registers added by the change are not stitched into a chain. After scan shift both resets must be applied before functional use, since the reset synchronizers and reset registers are scan flops that the chains load like any other state.
+The slice's chains pass straight through the top from its north ports, and the top adds no flop to them. After scan shift both resets must be applied before functional use, since the reset synchronizers and reset registers are scan flops that the chains load like any other state.
 
 Resets
 ------
@@ -319,17 +319,37 @@ The top's DEF is the A0 top's byte for byte, so its own cells and wires are unch
 Errata
 ------
 
-Erratum A5, steppings A0 and A1 of both grades (Design review, row A5). The walker grants a waiting miss one ``clk`` edge before the lookup takes DESC_BASE, DESC_COUNT and ROOT. If a configuration reset brings the registers to their reset values at that edge, the lookup runs with a count, base and root of zero. The miss is answered with a fault, and FAULT is set after the reset with its record. The empty search also leaves an entry in the walker's gap cache that matches every page, so every later demand miss of every slice is sent to the page walk, and a miss to a range page faults there, until an invalidation of kind 0 or 1 clears the gap cache. A by-page invalidation does not clear it. Only a miss granted in that one cycle is exposed. On an idle walker it is the miss that a slice accepts 8 edges before the registers reset.
+Three faults of the walker and of the slice's drain are present at stepping A0 of both grades, whose RTL has the same code in these parts as release 1.2's A1 levels. The A1 RTL fixes all three, and the A1 levels are laid out again for it (section Stepping A1). Each fault has a case on the bench that fails on the A0 RTL and on release 1.2's A1 RTL and passes on the A1 RTL.
+
+Erratum A5, stepping A0 of both grades (Design review, row A5). The walker grants a waiting miss one ``clk`` edge before the lookup takes DESC_BASE, DESC_COUNT and ROOT. If a configuration reset brings the registers to their reset values at that edge, the lookup runs with a count, base and root of zero. The miss is answered with a fault, and FAULT is set after the reset with its record. The empty search also leaves an entry in the walker's gap cache that matches every page, so every later demand miss of every slice is sent to the page walk, and a miss to a range page faults there, until an invalidation of kind 0 or 1 clears the gap cache. A by-page invalidation does not clear it. Only a miss granted in that one cycle is exposed. On an idle walker it is the miss that a slice accepts 8 edges before the registers reset.
 
 Software avoids the fault by clearing ENABLE before a configuration reset: write CONTROL with ENABLE at 0, and assert ``cfg_rst_n`` only after the write response. The arbiter reads ENABLE directly, so the last grant comes at the write edge and its lookup takes the registers at the next ``clk`` edge, before the response can be taken. No further wait is needed. Where the reset can't be preceded by that write, software recovers after it by programming the registers, writing INV_CMD with kind 0 and waiting for INV_DONE before it sets ENABLE, and by clearing FAULT. The one miss that met the reset may still have been answered with a fault.
 
-=================== ================================================================ =====================
-case                what it runs                                                     result at A0 and A1
-=================== ================================================================ =====================
-``a5_reset_grant``  one miss accepted at each edge from 24 before to 2 after the     fails (listed miss):
+=================== ================================================================ ===================== ==========
+case                what it runs                                                     A0, release 1.2's A1  A1
+=================== ================================================================ ===================== ==========
+``a5_reset_grant``  one miss accepted at each edge from 24 before to 2 after the     fails (listed miss):  passes
                     register reset, no ENABLE write, then 64 lookups of all slices   65 wrong faults
-``a5_workaround``   the same, with ENABLE cleared and the response taken first       passes
-``a5_recovery``     the same, with the invalidation before ENABLE is set again       passes
-=================== ================================================================ =====================
+``a5_workaround``   the same, with ENABLE cleared and the response taken first       passes                passes
+``a5_recovery``     the same, with the invalidation before ENABLE is set again       passes                passes
+=================== ================================================================ ===================== ==========
 
-The cases are a bench patch of their own on the A1 bench, run at 1.0 ns by ``make -f flow/a5_case.mk a5-case-test`` in continuous integration, which fails if ``a5_reset_grant`` passes or fails for another cause. In the failing runs the miss accepted 8 edges before the reset faults, and all 32 lookups after the registers are written again and 32 lookups another 500 cycles later fault too. The bench takes the write response one ``cfg_clk`` cycle after the handshake, so the reset comes 12 edges after the write rather than the shortest legal 10.
+The cases are a bench patch of their own on the A1 bench, run at 1.0 ns by ``make -f flow/a5_case.mk a5-case-test`` in continuous integration, which fails if ``a5_reset_grant`` passes on the A0 or release 1.2's A1 RTL or fails there for another cause, or if any case fails on the A1 RTL. In the failing runs the miss accepted 8 edges before the reset faults, and all 32 lookups after the registers are written again and 32 lookups another 500 cycles later fault too. The bench takes the write response one ``cfg_clk`` cycle after the handshake, so the reset comes 12 edges after the write rather than the shortest legal 10.
+
+Fault results and ``inv_ack``, stepping A0 of both grades. A demand fill with ``fill_fault`` decides its request's result, which leaves the slice through a replay of the request. At A0 that replay takes the epoch that holds when it enters P1, so where the fill takes its turn 3 to 5 edges before a clearing edge the replay enters P1 after it, and ``inv_ack`` does not wait for it. INV_DONE can then be set while a fault decided under the old state has not been taken at ``out_*``, which shows where the slice's ``out_ready`` is held low across the command. At A1 the replay carries the epoch of the fill's turn, and ``inv_ack`` waits for it from the fill on. At A0 software that makes a page valid before an invalidation must expect a fault for that page after INV_DONE, from a request issued before the command.
+
+Lookups that an invalidation starts again, stepping A0 of both grades. A lookup that a command makes stale starts again, but at A0 it keeps the DESC_BASE, DESC_COUNT and ROOT of its first start. After software moves the descriptor array or the page table and invalidates, a lookup that was in flight at the command can install the old array's range or the old tree's page, which then stays until the next invalidation. At A1 a lookup that starts again takes the registers again. No register tells software that the walker is idle, so at A0 the only remedy is a second invalidation once every lookup in flight at the first has ended.
+
+=================== ================================================================ ===================== ==========
+case                what it runs                                                     A0, release 1.2's A1  A1
+=================== ================================================================ ===================== ==========
+``inv_fault_drain`` a demand fault fill whose data return 1 to 8 edges before an     fails: INV_DONE       passes
+                    INV_CMD write of kind 2 on its page, one trial each, with        before the fault at
+                    ``out_ready`` low until 30 edges after the write                 3, 4 and 5
+``restart_context`` a lookup held in flight while DESC_BASE and DESC_COUNT move and  fails: 4 results from passes
+                    an INV_CMD of kind 0 is written, then requests to the old range  the old array
+``restart_root``    a walk held in flight while ROOT moves and an INV_CMD of kind 0  fails: 4 results from passes
+                    is written, then requests to the same pages                      the old tree
+=================== ================================================================ ===================== ==========
+
+The cases are a bench patch on the A1 bench (``eco/a1/tb_fixes.patch``), run at 1.0 ns by ``make -f flow/fixes_case.mk fixes-case-test`` in continuous integration, which fails unless each case fails on release 1.2's A1 RTL with its own wrong result or early INV_DONE and passes on the A1 RTL. The A1 levels' bench list runs all three as ``a1_fixes``. They were not run on the A0 RTL, whose code in these parts is the same as release 1.2's A1.

@@ -127,13 +127,13 @@ Miss credits. After reset a slice holds two credits. Each miss, demand or prefet
 
 Demand misses. A slice keeps at most one demand miss outstanding for each stream, for the oldest request in the stream's replay queue. Each demand miss gets exactly one fill of kind 0 or 1 (with or without ``fill_fault``), unless an invalidation drops it in the slice (below).
 
-Prefetch. Each stream remembers the range entry of its last range hit, and whether it has sent a prefetch for that entry. When a range hit of that stream has (VPN - base) >= (limit - base) - ((limit - base) >> 2), and ``ctl_prefetch`` is 1, and the stream has no prefetch outstanding and has sent none for this entry, the stream asks for a prefetch miss with ``miss_index`` = the entry's descriptor index. The slice sends it once it holds a credit and no demand miss is waiting. A prefetch is sent at the edge after which ``miss_valid`` is high with ``miss_kind`` = 1 and ``miss_stream`` = the stream, and each cycle in which ``miss_valid`` is high is one miss, so misses can follow back to back. Until it is sent, the request follows the remembered entry. A range hit on another entry replaces it by that entry's request, or withdraws it where that hit asks for none. The walker reads descriptor ``miss_index`` + 1 when that is below ``DESC_COUNT``, and answers with a fill of kind 2. Otherwise it reads nothing and answers with a fill of kind 2 and ``fill_fault``, so no index past the array (and no wrap of 4,095 + 1 to 0) is ever installed.
+Prefetch. Each stream remembers the range entry of its last range hit, and whether it has sent a prefetch for that entry. When a range hit of that stream has (VPN - base) >= (limit - base) - ((limit - base) >> 2), and ``ctl_prefetch`` is 1, and the stream has no prefetch outstanding and has sent none for this entry, the stream asks for a prefetch miss with ``miss_index`` = the entry's descriptor index. A range hit reads the slice's ``ctl_prefetch`` register in the cycle in which it is in P3, after edge *n* + 3 for a request accepted at edge *n* that hits at its first lookup. The slice sends the prefetch once it holds a credit and no demand miss is waiting. A prefetch is sent at the edge after which ``miss_valid`` is high with ``miss_kind`` = 1 and ``miss_stream`` = the stream, and each cycle in which ``miss_valid`` is high is one miss, so misses can follow back to back. Until it is sent, the request follows the remembered entry. A range hit on another entry replaces it by that entry's request, or withdraws it where that hit asks for none. The walker reads descriptor ``miss_index`` + 1 when that is below ``DESC_COUNT``, and answers with a fill of kind 2. Otherwise it reads nothing and answers with a fill of kind 2 and ``fill_fault``, so no index past the array (and no wrap of 4,095 + 1 to 0) is ever installed.
 
 The stream's prefetch outstanding flag is set at the edge at which it sends a prefetch. It clears only at the edge at which that prefetch's fill takes its turn in the fill queue, or at a clearing edge that drops the fill as a held fill (Invalidation). The stream sends no other prefetch while the flag is set. A prefetch fill with ``fill_fault`` installs nothing at its turn. Neither does a late one (Prefetch fills after an invalidation), nor, at stepping A1, one that arrived while prefetching was off (Prefetch fills while prefetching is off). The stream forgets its entry and its sent flag when that entry is replaced or invalidated, and a prefetch that it has asked for and not yet sent is then withdrawn. Forgetting leaves the outstanding flag as it is.
 
 ``ctl_prefetch`` can change at any time, since PREFETCH_ENABLE can be written while the core runs. At both steppings it decides whether a range hit asks for a prefetch, and a prefetch asked for before it falls is still sent. At stepping A0 that is all it does, and every prefetch fill is handled by the same rules whatever its value. At stepping A1 it also decides, for each prefetch fill, whether the fill can install (Prefetch fills while prefetching is off).
 
-Fills. Fills are installed in arrival order, one a cycle. A range fill (kind 0 or 2) is installed in the range cache unless a valid entry already holds its descriptor index. The victim is the lowest invalid entry, else the entry that a round-robin pointer gives. A page fill writes one TLB way, in a cycle in which no request reads the TLB. It waits for such a cycle for at most 8 cycles, and then takes one input cycle from every stream. The way is the lowest invalid one of the set, else the one that a round-robin pointer gives. Where two ways of a set hold one page, the lowest way is used. A demand fill with ``fill_fault`` retires the head of its stream's replay queue with ``out_fault``. After a demand fill the stream's replay queue is replayed ahead of new input.
+Fills. Fills are installed in arrival order, one a cycle. A range fill (kind 0 or 2) is installed in the range cache unless a valid entry already holds its descriptor index. The victim is the lowest invalid entry, else the entry that a round-robin pointer gives. The pointer moves to the next entry at each replacement of a valid entry, and no invalidation moves it. A page fill writes one TLB way, in a cycle in which no request reads the TLB. It waits for such a cycle for at most 8 cycles, and then takes one input cycle from every stream. The way is the lowest invalid one of the set, else the one that a round-robin pointer gives. The TLB has one pointer for all sets, which moves to the next way at each replacement of a valid way. Where two ways of a set hold one page, the lowest way is used. A demand fill with ``fill_fault`` retires the head of its stream's replay queue with ``out_fault``. After a demand fill the stream's replay queue is replayed ahead of new input.
 
 The fill bus has no flow control. A slice can hold every fill that can be outstanding for it (four demand and four prefetch).
 
@@ -151,7 +151,7 @@ by index (1)    the range entries and the remembered entries of the streams that
 by page (2)     every way of the TLB set ``inv_set``
 =============== ===================================================================================================
 
-A by-index command clears every TLB entry because a changed range can cover pages that the TLB translates. The same clearing edge drops every fill that is held in the slice, including one registered at the pin at the edge before, and clears the outstanding flags (demand and prefetch) of the streams that those fills answer. No other outstanding flag changes at the clearing edge. Such a stream's replay queue then misses again. A fill and a clear at one edge: the clear wins. Requests that matched before the clearing edge were translated under the old entries. ``inv_ack`` pulses once no result translated before the clearing edge is left in the slice, that is, once each of them has been taken at ``out_*``.
+A by-index command clears every TLB entry because a changed range can cover pages that the TLB translates. The same clearing edge drops every fill that is held in the slice, including one registered at the pin at the edge before, and clears the outstanding flags (demand and prefetch) of the streams that those fills answer. No other outstanding flag changes at the clearing edge. Such a stream's replay queue then misses again. A fill and a clear at one edge: the clear wins. Requests that matched before the clearing edge were translated under the old entries. So was a request whose demand fill with ``fill_fault`` took its turn before the clearing edge, since that fill decides its result. At stepping A0 such a fault can be taken after ``inv_ack`` where the fill took its turn 3 to 5 edges before the clearing edge (Integration notes, section Errata). ``inv_ack`` pulses once no result translated before the clearing edge is left in the slice, that is, once each of them has been taken at ``out_*``. ``inv_ack`` rises at the edge after the latest of the clearing edge, the edge at which the last of them is taken, and the edge at which the last request that matched before the clearing edge leaves P3 (edge *n* + 4 for a request accepted at edge *n*), for one cycle. The third edge is at most three edges after the clearing edge, and it decides only where that request leaves P3 without a result, as on a miss.
 
 Prefetch fills after an invalidation (engineering change)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,7 +280,7 @@ The memory port is an AXI4 read master with one-beat reads of 16 bytes. ``mem_ar
 Configuration port and registers
 --------------------------------
 
-The configuration port is an AXI4-Lite slave on ``cfg_clk`` with 32-bit data and a 12-bit address. A write takes effect at the edge at which both its address and data handshakes have completed (the later of the two). ``cfg_wstrb`` must be all ones; a write with other strobes is answered with SLVERR and changes nothing. A read or write to an address not in the table is answered with DECERR (read data 0). One read and one write may be in progress together, and they are answered independently.
+The configuration port is an AXI4-Lite slave on ``cfg_clk`` with 32-bit data and a 12-bit address. A write takes effect at the edge at which both its address and data handshakes have completed (the later of the two). ``cfg_wstrb`` must be all ones; a write with other strobes is answered with SLVERR and changes nothing. A write with all strobes to a read-only register is answered with OKAY and changes nothing. A read or write to an address not in the table is answered with DECERR (read data 0), whatever the write's strobes. One read and one write may be in progress together, and they are answered independently.
 
 ========= =============== ====== ==============================================================
 address   name            access contents
@@ -292,7 +292,7 @@ address   name            access contents
 0x010     DESC_COUNT      RW     [12:0] number of descriptors, 0 to 4,096; larger values are held at 4,096
 0x014     ROOT_LO         RW     page-table root [31:12]; [11:0] read 0
 0x018     ROOT_HI         RW     page-table root [43:32] in [11:0]
-0x020     INV_CMD         WO     [1:0] kind: 0 all, 1 by index, 2 by page; a write starts the command
+0x020     INV_CMD         WO     [1:0] kind: 0 all, 1 by index, 2 by page; a write starts the command; reads 0
 0x024     INV_INDEX       RW     [11:0] descriptor index
 0x028     INV_PAGE_LO     RW     VPN [31:0]
 0x02C     INV_PAGE_HI     RW     VPN [35:32] in [3:0]
@@ -300,18 +300,18 @@ address   name            access contents
 0x034     FAULT_PAGE_HI   RO     [3:0] VPN [35:32]
 0x038     FAULT_SOURCE    RO     [2:0] slice, [5:4] stream, [8] cause: 0 missing entry, 1 memory error
 0x040     MEM_ERROR_LO    RO     address of the first read with an error response [31:0]
-0x044     MEM_ERROR_HI    RO     [11:0] address [43:32], [17:16] response, [23:20] ID
+0x044     MEM_ERROR_HI    RO     [11:0] address [43:32], [17:16] ``mem_rresp`` as received (0 for a beat with ``mem_rlast`` = 0 and OKAY), [23:20] ID
 ========= =============== ====== ==============================================================
 
 Bits not named read 0 and ignore writes. Every register resets to 0 with ``cfg_rst_n``.
 
-ENABLE. The walker starts a lookup only while ENABLE is 1. Misses that arrive while it is 0 stay in the walker's queues (and hold their credits) until it is set. Hits are translated from the caches whatever ENABLE is. Each lookup takes ``DESC_BASE``, ``DESC_COUNT`` and ``ROOT`` at its start and keeps them to its end, so a later write, or a configuration reset, changes no lookup in progress.
+ENABLE. The walker starts a lookup only while ENABLE is 1. Misses that arrive while it is 0 stay in the walker's queues (and hold their credits) until it is set. Hits are translated from the caches whatever ENABLE is. Each lookup takes ``DESC_BASE``, ``DESC_COUNT`` and ``ROOT`` at its start and keeps them to its end, and a lookup that an invalidation starts again takes them again, so a later write, or a configuration reset, changes no lookup in progress. A lookup takes the values that the registers hold in the cycle in which the walker grants its miss on ENABLE. At stepping A0 it takes them one cycle later, and a lookup started again keeps the values of its first start (Integration notes, section Errata).
 
 PREFETCH_ENABLE reaches the slices as ``ctl_prefetch`` through one register stage at the walker and one in each slice. Counted in ``clk`` edges from the write edge (edge 0), the walker takes the new value at edge 1, and every slice registers it at edge 2 at its ``ctl_prefetch`` pin.
 
 At stepping A1 a prefetch fill follows the value that its slice registers at the same edge as the fill (Prefetch fills while prefetching is off). After a write that clears PREFETCH_ENABLE, a prefetch fill registered at a slice's pin at edge 1 or earlier is handled as before, and one registered at edge 2 or later installs nothing. No prefetch fill installs a range entry after edge 27, so the bound that software can rely on is 27 ``clk`` cycles, or 14 ``cfg_clk`` cycles, from the write edge. The latest install is that of a fill registered at edge 1 behind demand page fills of three streams, registered at edges -2 to 0. Each of them waits the full 8 cycles for an idle TLB cycle, because the fourth stream sends a request every cycle. With a demand page fill of all four streams in the queue no request can enter P0, so that case ends sooner. Prefetch misses asked for before the write may still be sent after it, and their reads and fills still take place, but every fill registered at edge 2 or later is dropped. After a write that sets PREFETCH_ENABLE, fills registered at edge 2 or later are handled as usual and earlier ones are dropped. At stepping A0 there is no such bound, since a prefetch fill installs whenever it arrives.
 
-Invalidation command. Writing INV_CMD with kind 0, 1 or 2 sets INV_BUSY at the write edge. The command uses INV_INDEX or INV_PAGE as they stand then. INV_BUSY stays set until the eighth slice has acknowledged this same command, and INV_DONE (and ``cfg_irq`` if IRQ_ENABLE) is then set. A write to INV_CMD, INV_INDEX, INV_PAGE_LO or INV_PAGE_HI while INV_BUSY is 1 is answered with SLVERR and changes nothing, so the pending command is never overwritten. A write of kind 3 is answered with SLVERR. Writes of INV_DONE, INV_ABORTED, FAULT or MEM_ERROR with 1 clear those bits.
+Invalidation command. Writing INV_CMD with kind 0, 1 or 2 sets INV_BUSY at the write edge. The command uses INV_INDEX or INV_PAGE as they stand then. INV_BUSY stays set until the eighth slice has acknowledged this same command, and INV_DONE (and ``cfg_irq`` if IRQ_ENABLE) is then set. A write to INV_CMD, INV_INDEX, INV_PAGE_LO or INV_PAGE_HI while INV_BUSY is 1 is answered with SLVERR and changes nothing, so the pending command is never overwritten. A write of kind 3 is answered with SLVERR. Writes of INV_DONE, INV_ABORTED, FAULT or MEM_ERROR with 1 clear those bits. A bit that is set at the edge of a write that clears it stays set, and FAULT and MEM_ERROR then hold the new event's record.
 
 The invalidation bound is counted in ``clk`` edges from the write edge (edge 0). The walker launches the command at edge 1, the slices register it at edge 2 and clear at edge 3. Seen at the ports, a request accepted at edge 3 or later is translated under the new state, and one accepted earlier may be translated under either. At most 4 edges are allowed. Where the core domain is in reset at the write, the count starts at the edge at which the walker takes the command.
 
@@ -334,9 +334,9 @@ Resets
 
 Both resets are asynchronous, active low, and are synchronized into their own domains by three-stage synchronizers. Every register uses a synchronous reset. No reset path is bypassed in test mode. The synchronizers and the reset registers are scan flops, so in scan test the internal resets are loaded through the chains like any other state, and the reset pins reach only the first stage of their synchronizers.
 
-Core reset (``rst_n``). It resets the walker, the spine registers and all eight slices: every cache, queue, credit and predictor is cleared. The walker's reset passes through two register stages of the same kind as the slices' (the spine register and the slice's own reset register), so the walker and the slices leave reset at the same edge. Number the rising ``clk`` edges from the first one at which the ``rst_n`` pin is sampled high, after a reset, as edge 1. The synchronizer's output rises after edge 3, the spine register's after edge 4, and the slices' and the walker's reset registers' after edge 5. Edge 6 is the first at which the logic is not held in reset. Every ``req_ready`` bit and ``mem_rready`` are low up to edge 6, since they come from registers that the reset clears, and the first transfer on those ports can be taken at edge 7. Likewise the logic enters reset at the sixth edge after ``rst_n`` is first sampled low. ``mem_arvalid`` can therefore stay high for up to five cycles after ``rst_n`` falls, while the interconnect, which is reset by the pin itself, ignores it. The memory interconnect is reset with ``rst_n``. The configuration registers keep their values. An invalidation that has been launched is aborted: INV_BUSY falls and INV_ABORTED is set. A command written while the core is in reset, and not yet launched, stays pending and is launched after the reset ends.
+Core reset (``rst_n``). It resets the walker, the spine registers and all eight slices: every cache, queue, credit and predictor is cleared. The walker's reset passes through two register stages of the same kind as the slices' (the spine register and the slice's own reset register), so the walker and the slices leave reset at the same edge. Number the rising ``clk`` edges from the first one at which the ``rst_n`` pin is sampled high, after a reset, as edge 1. The synchronizer's output rises after edge 3, the spine register's after edge 4, and the slices' and the walker's reset registers' after edge 5. Edge 6 is the first at which the logic is not held in reset. Every ``req_ready`` bit and ``mem_rready`` are low up to edge 6, since they come from registers that the reset clears, and the first transfer on those ports can be taken at edge 7. Likewise the logic enters reset at the sixth edge after ``rst_n`` is first sampled low. ``mem_arvalid`` can therefore stay high for up to five cycles after ``rst_n`` falls, while the interconnect, which is reset by the pin itself, ignores it. The memory interconnect is reset with ``rst_n``. The configuration registers keep their values. A command that the walker has launched when the core logic enters reset, and whose INV_DONE is not yet set, is aborted, and INV_BUSY falls. Exactly one of INV_DONE and INV_ABORTED is set for it, and where the reset meets its last acknowledge either may be. A command written while the core is in reset, and not yet launched, stays pending and is launched after the reset ends. So is a command that the walker takes at the last edge before the logic enters reset (the fifth after ``rst_n`` is first sampled low) when that edge is also a ``cfg_clk`` edge, because the configuration registers do not see such a take. The walker takes a written command at the ``clk`` edge after the write edge, which is never a ``cfg_clk`` edge, so only a command left pending by an earlier core reset can meet this, with ``rst_n`` sampled high at one ``clk`` edge alone between the two resets.
 
-Configuration reset (``cfg_rst_n``). It resets the configuration registers and the AXI4-Lite port, whose ready outputs are low while it lasts. The AXI4-Lite master must be reset with it. The core domain runs on. ENABLE is 0 after it, so no new lookup starts until software sets it again. PREFETCH_ENABLE is 0 after it too. The registers take their reset values at the fourth ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low, counting the first as one. At stepping A1 that edge starts the same bound as a write that clears PREFETCH_ENABLE, taken as edge 0 (Configuration port and registers). Prefetch fills of lookups in progress still arrive and follow the same rule. Lookups in progress end normally with the values that they took at their start. At steppings A0 and A1 a miss granted in the cycle before the registers take their reset values looks up with those values (Design review, row A5), so software clears ENABLE, and takes that write's response, before it asserts ``cfg_rst_n`` (Integration notes, section Errata). An invalidation that the walker has launched runs to its end. INV_BUSY is the OR of the configuration domain's own pending flag and the walker's busy flag, so it reads 1 until then, but that completion sets no status bit.
+Configuration reset (``cfg_rst_n``). It resets the configuration registers and the AXI4-Lite port, whose ready outputs are low while it lasts. The AXI4-Lite master must be reset with it. The core domain runs on. ENABLE is 0 after it, so no new lookup starts until software sets it again. PREFETCH_ENABLE is 0 after it too. A FAULT or MEM_ERROR event that reaches the registers while they are held in reset is lost, and a later one sets the bit and its record. The crossing between the clocks drops an event that follows another of its kind at the next ``clk`` edge, so such an event is lost with the first. The registers take their reset values at the fourth ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low, counting the first as one. At stepping A1 that edge starts the same bound as a write that clears PREFETCH_ENABLE, taken as edge 0 (Configuration port and registers). Prefetch fills of lookups in progress still arrive and follow the same rule. Lookups in progress end normally with the values that they took at their start. A miss granted in the cycle before the registers take their reset values looks up with the values before the reset. At stepping A0 it looks up with the reset values (Design review, row A5), so software clears ENABLE, and takes that write's response, before it asserts ``cfg_rst_n`` (Integration notes, section Errata). An invalidation that the walker has launched runs to its end. INV_BUSY is the OR of the configuration domain's own pending flag and the walker's busy flag, so it reads 1 until then, but that completion sets no status bit.
 
 Minimum lengths. ``rst_n`` must be low for at least 8 ``clk`` cycles, and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. The logic enters reset five edges after the interconnect does, so ``rst_n`` must stay low until the walker is held in reset, or the interconnect could take a read from the walker's old state and return its data after the reset (6 cycles). Two more cycles allow for the synchronizer's capture of the asynchronous edge. For ``cfg_rst_n`` the first two cycles let the synchronizer capture the edge, and the rest keep every register in reset for at least one edge, including the handshakes between the clocks, which hold each event for two ``clk`` cycles. The first access after a reset may come in the first cycle in which the port's ready is high.
 
@@ -357,6 +357,6 @@ a prefetch fill and a PREFETCH_ENABLE write                     A0: the fill is 
 an invalidation and a request on one entry                      a request accepted at or after edge 3 uses the new state; one accepted before may use the old one, and is drained before ``inv_ack``
 two invalidation commands                                       the second is refused with SLVERR while the first is busy
 a configuration write and a read of one register                a read whose address handshake is at the write edge or earlier returns the old value, and a later one the new value
-a core reset during an invalidation                             INV_ABORTED; the slices lose the command
+a core reset during an invalidation                             INV_ABORTED, or INV_DONE where the reset meets the last acknowledge; the slices lose the command (Resets)
 a configuration reset during a lookup                           the lookup ends with its own latched base, count and root
 =============================================================== ================================================================================================

@@ -61,16 +61,18 @@ signoff_step grade_slice_early signoff/iommu_slice_1100.toml --early build/grade
 step grade_change_test make -f flow/grade_1100.mk grade-change-test
 
 # stepping A1: its case on the RTL and the gate's proof (both hold on A1 and fail on A0), its design files,
-# and the mask check on the released change's base-layer pair and on bad copies
+# the cases of its fixes (each fails on the released A1 RTL), and its slice through placement with its
+# equivalence proof and its constraints before routing
 step a1_case make -f flow/a1_case.mk a1-case-test
 step a1_gate_proof make -f flow/a1_bound.mk a1-gate-proof
 step a1_designs python3 flow/a1/design_json.py --check
-step slice_gds make -f flow/slice.mk slice-gds
-step slice_eco_gds make -f flow/eco.mk eco-gds
-step mask_check_fails_on_bad_input make -f flow/mask_check.mk mask-check-test
+step a1_fixes_case make -f flow/fixes_case.mk fixes-case-test
+step a1_slice_place make -f flow/a1_layout.mk a1-slice-place a1-slice-equiv
+signoff_step a1_slice_early signoff/iommu_slice_a1.toml --early build/a1/slice/5_global.def --out build/signoff/ci_a1_slice_early
 
-# design review row A5 at both steppings: the listed miss still shows, the software sequences that avoid
-# it and recover from it pass, and the check fails on a sequence without its ENABLE clear
+# erratum A5 (design review row A5): the listed miss still shows at A0 and the released A1 RTL and not at
+# the fixed one, the software sequences that avoid it and recover from it pass, and the check fails on a
+# sequence without its ENABLE clear
 step a5_case make -f flow/a5_case.mk a5-case-test
 step a5_case_fails_on_bad_input make -f flow/a5_case.mk a5-case-bad-input-test
 
