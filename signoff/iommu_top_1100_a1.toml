@@ -1,4 +1,4 @@
-include = ["signoff/iommu_top_1100.limits.toml", "flow/top/power_sources.toml"]
+include = ["signoff/iommu_top_1100_a1.limits.toml", "flow/top/power_sources.toml"]
 design = "designs/iommu_top_1100_a1.json"
 patience = 3
 related_clocks = [["clk", "cfg_clk"]]
@@ -8,8 +8,8 @@ synth = "build/a1_1100/top/synth/iommu_top.v"
 def = "build/a1_1100/top/final/iommu_top.def"
 gds = "build/a1_1100/top/final/iommu_top.gds"
 
-# stepping A1 is laid out again with its rtl fixes, so its cells change and it is held to its A0
-# level's limits; it takes the released top's place, keeping the 1,000 MHz floorplan's outline and pins
+# stepping A1 is laid out again with its rtl fixes, so its cells change (signoff/pending); it takes
+# the released top's place, keeping the 1,000 MHz floorplan's outline and pins
 [frozen]
 start = "build/top/2_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
