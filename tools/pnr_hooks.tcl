@@ -20,3 +20,8 @@ proc hook_repair_options {} {
 proc hook_place_options {} {
     return [list -skip_register_spreading]
 }
+
+# the router's repair goes by the worst end unless told to close the ends within its reach first
+proc hook_repair_reachable {} {
+    set_opt_config -close_reachable 1
+}
