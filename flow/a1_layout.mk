@@ -23,6 +23,7 @@ A1_SLICE_SDC := $(ROOT)/constraints/iommu_slice.func.sdc
 A1_TOP_SDC := $(ROOT)/constraints/iommu_top.func.sdc
 A1_SLICE_SETTINGS := $(ROOT)/flow/slice/settings_a1.tcl
 A1_TOP_SETTINGS := $(ROOT)/flow/top/settings.tcl
+A1_TOP_SETTINGS_BASE :=
 A1_VT := $(VT)
 A1_DONT_USE_SYNTH := $(DONT_USE_SYNTH)
 A1_RULES_SLICE := $(ROOT)/scripts/floorplan/iommu_slice.toml
@@ -34,7 +35,8 @@ A1_TOP_LEVEL := iommu_top_1100_a1
 A1_SLICE_SDC := $(ROOT)/constraints/iommu_slice_1100.func.sdc
 A1_TOP_SDC := $(ROOT)/constraints/iommu_top_1100.func.sdc
 A1_SLICE_SETTINGS := $(ROOT)/flow/slice/settings_1100.tcl
-A1_TOP_SETTINGS := $(ROOT)/flow/top/settings_1100.tcl
+A1_TOP_SETTINGS := $(ROOT)/flow/top/settings_1100_a1.tcl
+A1_TOP_SETTINGS_BASE := $(ROOT)/flow/top/settings_1100.tcl
 A1_VT := $(VT) SLVT
 A1_DONT_USE_SYNTH := $(DONT_USE_SYNTH) *_ASAP7_75t_SL
 A1_RULES_SLICE := $(ROOT)/scripts/floorplan/iommu_slice_1100.toml
@@ -55,7 +57,7 @@ a1-slice-%: a1-sources
 # top, on the A1 slice's views
 A1_TOP_BUILD := $(A1_BUILD)/top
 A1_TOP_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/flow/top/top.mk TOP_BUILD=$(A1_TOP_BUILD) \
-  TOP_SDC=$(A1_TOP_SDC) TOP_SETTINGS=$(A1_TOP_SETTINGS) \
+  TOP_SDC=$(A1_TOP_SDC) TOP_SETTINGS=$(A1_TOP_SETTINGS) TOP_SETTINGS_BASE=$(A1_TOP_SETTINGS_BASE) \
   SLICE_VIEWS=$(A1_SLICE_BUILD)/views SLICE_GDS=$(A1_SLICE_BUILD)/final/iommu_slice.gds \
   TOP_RTL='$(A1_TOP_RTL)'
 

@@ -33,6 +33,9 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 # repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {$route(reachable_first)} {
+    hook repair_reachable
+}
 repair_timing -setup -setup_margin $route(setup_margin)
 unset_case_analysis [get_ports $scan(test_ports)]
 # the north ports are left to the fixes on the routed wires, since their setup and hold both hang on the
@@ -40,7 +43,9 @@ unset_case_analysis [get_ports $scan(test_ports)]
 set spine [spine_nets]
 unset_dont_touch $spine
 set_dont_touch $strip_nets
-repair_timing -hold -hold_margin $cts(hold_margin)
+if {$route(hold_repair)} {
+    repair_timing -hold -hold_margin $cts(hold_margin)
+}
 unset_dont_touch $strip_nets
 set_dont_touch $spine
 

@@ -87,6 +87,10 @@ set cts(hold_margin) 6
 set route(signal_layers) M2-M7
 set route(clock_layers) M4-M7
 set route(setup_margin) 10
+# the repair on global routes may close the ends within its reach before the worst, and hold is
+# repaired there as well as on the extracted wires of the fix stage
+set route(reachable_first) 0
+set route(hold_repair) 1
 set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # fixes on the routed wires

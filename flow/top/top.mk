@@ -29,7 +29,7 @@ TOP_ENV = DESIGN=$(TOP) BUILD=$(TOP_BUILD) FLOW_DIR=$(ROOT)/flow PLATFORM_DIR=$(
   SLICE_TYPICAL_ONLY=$(SLICE_TYPICAL_ONLY) THREADS=4
 
 # a grade's settings source the level's own, so both are inputs of every stage
-TOP_COMMON = $(ROOT)/flow/session.tcl $(ROOT)/flow/constrain.tcl $(sort $(TOP_SETTINGS) $(TOP_FLOW)/settings.tcl) $(TOP_SDC) \
+TOP_COMMON = $(ROOT)/flow/session.tcl $(ROOT)/flow/constrain.tcl $(sort $(TOP_SETTINGS) $(TOP_SETTINGS_BASE) $(TOP_FLOW)/settings.tcl) $(TOP_SDC) \
   $(PNR_HOOKS) $(TOP_BUILD)/layout.vars
 
 FORCE:
