@@ -24,6 +24,8 @@ pipeline_prefetch   slice_pipeline  CHECK_PREFETCH_DATA=true                    
 pipeline_eco        slice_pipeline  CHECK_PREFETCH_DATA=true,DROP_LATE_PREFETCH=true pass
 pipeline_match      slice_pipeline  FILL_CLEARS_MATCH=false                     output_translated_under_another_entry
 pipeline_ready      slice_pipeline  READY_COUNTS_QUEUES=false                   stream_accepted_past_its_depth
+pipeline_errors     slice_pipeline  WALK_ERRORS=true,PREFETCH_ENABLE=false      pass
+pipeline_fault      slice_pipeline  WALK_ERRORS=true,PREFETCH_ENABLE=false,FAULT_EPOCH_AT_FILL=false fault_output_after_inv_ack_decided_before_the_clearing_edge
 "
 
 selected=" ${*:-} "

@@ -7,12 +7,14 @@ const
   FILL_WAIT: 2;
   COMMANDS: 1;
   PREFETCH_ENABLE: true;
+  WALK_ERRORS: false;
 
   -- switches that run.sh flips to show each known counterexample
   FILL_CLEARS_MATCH: true;
   READY_COUNTS_QUEUES: true;
   CHECK_PREFETCH_DATA: false;
   DROP_LATE_PREFETCH: false;
+  FAULT_EPOCH_AT_FILL: true;
 
 type
   stream_t: 0..STREAMS-1;
@@ -30,6 +32,7 @@ type
     seq: seq_t;
     replay: boolean;
     fault: boolean;
+    decided: count_t;
   end;
 
   stage_t: record
@@ -69,6 +72,8 @@ type
     demand_floor: version_t;
     prefetch_pending: boolean;
     prefetch_floor: version_t;
+    fault_epoch: boolean;
+    fault_decided: count_t;
   end;
 
   fill_t: record
@@ -126,6 +131,17 @@ begin
     case INV_PAGE: return x = PAGE;
   end;
   return false;
+end;
+
+-- commands past their clearing edge, and past their inv_ack
+function cleared(): count_t;
+begin
+  return inv_pin ? commands - 1 : commands;
+end;
+
+function acknowledged(): count_t;
+begin
+  return ack_pending ? cleared() - 1 : cleared();
 end;
 
 function stage_of(r: request_t): stage_t;
@@ -193,6 +209,10 @@ end;
 
 procedure pop_queue(s: stream_t);
 begin
+  if stream[s].queue[0].fault then
+    undefine stream[s].fault_epoch;
+    undefine stream[s].fault_decided;
+  end;
   for i := 0 to DEPTH-2 do
     if i + 1 < stream[s].queue_count then
       stream[s].queue[i] := stream[s].queue[i+1];
@@ -203,6 +223,13 @@ begin
   if stream[s].replay_next > 0 then
     stream[s].replay_next := stream[s].replay_next - 1;
   end;
+end;
+
+procedure mark_fault(s: stream_t);
+begin
+  stream[s].queue[0].fault := true;
+  stream[s].fault_epoch := epoch;
+  stream[s].fault_decided := cleared();
 end;
 
 procedure demand_miss(s: stream_t);
@@ -336,10 +363,13 @@ begin
     return v = 0;
   end;
   s := (fill = 1 | fill = 3) ? 0 : 1;
+
+  -- with WALK_ERRORS a page walk can end in an error response at any time, which returns a fault fill
   if fill <= 2 then
     return stream[s].demand_pending
-           & fresh[stream[s].demand_target] <= v & stream[s].demand_floor <= v
-           & v <= memory[stream[s].demand_target];
+           & (fresh[stream[s].demand_target] <= v & stream[s].demand_floor <= v
+              & v <= memory[stream[s].demand_target]
+              | WALK_ERRORS & stream[s].demand_target = PAGE & v = 1);
   end;
   return stream[s].prefetch_pending & stream[s].prefetch_floor <= v & v <= memory[D1];
 end;
@@ -428,7 +458,11 @@ ruleset request: 0..4; out_ready: boolean; fill: 0..3; fill_version: version_t; 
     -- inv_ack
     if ack_pending & !p2.valid | ack_pending & p2.epoch = epoch then
       if !(p3.valid & p3.epoch != epoch)
-         & !(exists i: 0..EGRESS-1 do i < egress_count & egress[i].epoch != epoch end) then
+         & !(exists i: 0..EGRESS-1 do i < egress_count & egress[i].epoch != epoch end)
+         & !(FAULT_EPOCH_AT_FILL
+             & exists t: stream_t do
+                 stream[t].queue_count > 0 & stream[t].queue[0].fault & stream[t].fault_epoch != epoch
+               end) then
         ack_pending := false;
         for x: target_t do
           done_version[x] := memory[x];
@@ -454,6 +488,8 @@ ruleset request: 0..4; out_ready: boolean; fill: 0..3; fill_version: version_t; 
             error "output after inv_ack translated under the old entry";
           end;
         end;
+      elsif egress[0].request.decided < acknowledged() then
+        error "fault output after inv_ack decided before the clearing edge";
       end;
       for i := 0 to EGRESS-2 do
         if i + 1 < egress_count then
@@ -503,7 +539,7 @@ ruleset request: 0..4; out_ready: boolean; fill: 0..3; fill_version: version_t; 
           case FILL_RANGE:
             stream[f.stream].demand_out := false;
             if f.fault then
-              stream[f.stream].queue[0].fault := true;
+              mark_fault(f.stream);
             else
               install_range(f);
               range_written := true;
@@ -512,7 +548,7 @@ ruleset request: 0..4; out_ready: boolean; fill: 0..3; fill_version: version_t; 
           case FILL_PAGE:
             stream[f.stream].demand_out := false;
             if f.fault then
-              stream[f.stream].queue[0].fault := true;
+              mark_fault(f.stream);
             else
               tlb_valid := true;
               tlb_sram.valid := true;
@@ -563,7 +599,12 @@ ruleset request: 0..4; out_ready: boolean; fill: 0..3; fill_version: version_t; 
       if next_p2.tlb_tag then
         next_p2.tlb_version := old_sram.version;
       end;
-      next_p2.epoch := old_epoch;
+      -- a forced replay takes the epoch of its fault fill
+      if FAULT_EPOCH_AT_FILL & p1.request.fault then
+        next_p2.epoch := stream[p1.request.stream].fault_epoch;
+      else
+        next_p2.epoch := old_epoch;
+      end;
     end;
 
     -- P0 input: replay ahead of the skid buffer and new requests
@@ -584,6 +625,9 @@ ruleset request: 0..4; out_ready: boolean; fill: 0..3; fill_version: version_t; 
       r.target := stream[replay_stream].queue[stream[replay_stream].replay_next].target;
       r.seq := stream[replay_stream].queue[stream[replay_stream].replay_next].seq;
       r.fault := stream[replay_stream].queue[stream[replay_stream].replay_next].fault;
+      if r.fault then
+        r.decided := stream[replay_stream].fault_decided;
+      end;
       r.replay := true;
       next_p0 := stage_of(r);
       stream[replay_stream].replay_next := stream[replay_stream].replay_next + 1;
@@ -595,6 +639,7 @@ ruleset request: 0..4; out_ready: boolean; fill: 0..3; fill_version: version_t; 
 
     accepted := false;
     if request != 0 then
+      undefine r;
       r.stream := (request <= 3) ? 0 : 1;
       switch request
         case 1: r.target := D0;
