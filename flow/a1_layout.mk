@@ -131,5 +131,25 @@ a1-slvt-top:
 .PHONY: a1-flat-timing a1-clock-report a1-ir-sum a1-scan-shift a1-xcheck a1-floorplan-slice a1-floorplan-top \
   a1-utilization a1-channels a1-slvt-slice a1-slvt-top
 
+# hand-off views of the top, one session a corner, with the A1 slice's views of that corner
+A1_TOP_VIEWS := $(A1_TOP_BUILD)/views
+A1_VIEW_CORNERS := slow fast typical
+a1_top_libs = $(call kit_libs,$(1),$(VT) SLVT) $(A1_SLICE_BUILD)/views/iommu_slice_$(2).lib
+A1_TOP_VIEWS_ENV = DESIGN=iommu_top BUILD=$(A1_TOP_BUILD) TOP_ODB=$(A1_TOP_BUILD)/9_eco.odb VIEWS=$(A1_TOP_VIEWS) \
+  FLOW_DIR=$(ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(A1_TOP_SETTINGS) SDC=$(A1_TOP_SDC) \
+  LIBS_SLOW='$(call a1_top_libs,SS,slow)' LIBS_TYPICAL='$(call a1_top_libs,TT,typical)' \
+  LIBS_FAST='$(call a1_top_libs,FF,fast)' SLICE_TYPICAL_ONLY=0 THREADS=4
+
+a1-top-views: a1-top-gds
+	@mkdir -p $(A1_TOP_VIEWS)/logs
+	@echo 'a1 top views, $(A1_GRADE) MHz'
+	@$(foreach corner,$(A1_VIEW_CORNERS),CORNER=$(corner) $(A1_TOP_VIEWS_ENV) \
+	  $(call PNR_RUN,$(ROOT)/flow/top/handoff.tcl,$(A1_TOP_VIEWS)/logs/views_$(corner).log) &&) true
+	@$(PYTHON_EXE) $(ROOT)/scripts/check_abstract.py --lef $(A1_TOP_VIEWS)/iommu_top.lef --def $(A1_TOP_DEF) \
+	  --tech $(TECH_LEF) > $(A1_TOP_VIEWS)/logs/check_abstract.log || (cat $(A1_TOP_VIEWS)/logs/check_abstract.log; false)
+	@cat $(A1_TOP_VIEWS)/logs/check_abstract.log
+
+.PHONY: a1-top-views
+
 # an include leaves the including file's default goal as it was
 .DEFAULT_GOAL := $(A1_LAYOUT_GOAL)

@@ -58,7 +58,7 @@ handoff-grade-files: handoff-files
 	  --lef $(HANDOFF)/iommu_top_1100.lef --plan doc/integration.rst --section "Speed grade: 1,100 MHz" \
 	  --output $(HANDOFF)/iommu_top_1100_budgets.rst
 
-# stepping A1 of both grades, built by make signoff-a1, under names of their own; the cells inside keep the
+# stepping A1 of both grades, laid out by make signoff-a1, under names of their own; the cells inside keep the
 # names iommu_top and iommu_slice, since each A1 macro takes its A0 macro's place
 HANDOFF_A1_SLICE := $(HANDOFF_ROOT)/build/a1/slice
 HANDOFF_A1_TOP := $(HANDOFF_ROOT)/build/a1/top
@@ -77,13 +77,13 @@ cp $(1)/views/iommu_slice.lef $(HANDOFF)/$(3).lef
 $(foreach corner,slow typical fast,cp $(1)/views/iommu_slice_$(corner).lib $(HANDOFF)/$(3)_$(corner).lib;)
 cp $(1)/final/iommu_slice.v $(HANDOFF)/$(3).v
 cp $(1)/final/iommu_slice.spef $(HANDOFF)/$(3).spef
-cp $(1)/10_a1.odb $(HANDOFF)/$(3).odb
+cp $(1)/9_route.odb $(HANDOFF)/$(3).odb
 cp $(1)/final/iommu_slice.def $(HANDOFF)/$(3).def
 endef
 
 handoff-a1-files: handoff-grade-files
-	@$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/flow/a1_top.mk A1_GRADE=1000 a1-slice a1-top-gds a1-top-views
-	@$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/flow/a1_top.mk A1_GRADE=1100 A1_SOURCES_MADE=1 a1-slice a1-top-gds a1-top-views
+	@$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/flow/a1_layout.mk A1_GRADE=1000 a1-slice-views a1-top-views
+	@$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/flow/a1_layout.mk A1_GRADE=1100 A1_SOURCES_MADE=1 a1-slice-views a1-top-views
 	$(call handoff_a1_pair,$(HANDOFF_A1_SLICE),$(HANDOFF_A1_TOP),iommu_slice_a1,iommu_top_a1)
 	$(call handoff_a1_pair,$(HANDOFF_A1_GRADE_SLICE),$(HANDOFF_A1_GRADE_TOP),iommu_slice_1100_a1,iommu_top_1100_a1)
 	@cd $(HANDOFF_ROOT) && $(HANDOFF_PYTHON) scripts/handoff_budgets.py signoff/iommu_slice_a1.toml signoff/iommu_slice_eco.toml \
