@@ -94,6 +94,9 @@ a1-clock-report:
 a1-ir-sum:
 	@$(A1_FLAT) ir-sum
 
+a1-cross-clock:
+	@$(A1_FLAT) cross-clock
+
 # scan shift and four-state start on the routed netlists
 # the top's stages write no netlist, so the test writes one from the fixed database
 A1_DFT = $(MAKE) --no-print-directory -f $(ROOT)/flow/dft.mk DFT_BUILD=$(A1_BUILD)/dft \
@@ -128,7 +131,7 @@ a1-slvt-slice:
 a1-slvt-top:
 	@$(PYTHON_EXE) $(ROOT)/scripts/measure_slvt.py $(A1_RULES_TOP) --def $(A1_TOP_DEF)
 
-.PHONY: a1-flat-timing a1-clock-report a1-ir-sum a1-scan-shift a1-xcheck a1-floorplan-slice a1-floorplan-top \
+.PHONY: a1-flat-timing a1-clock-report a1-ir-sum a1-cross-clock a1-scan-shift a1-xcheck a1-floorplan-slice a1-floorplan-top \
   a1-utilization a1-channels a1-slvt-slice a1-slvt-top
 
 # hand-off views of the top, one session a corner, with the A1 slice's views of that corner

@@ -53,3 +53,15 @@ ir-sum:
 	@python3 $(ROOT)/scripts/ir_sum.py --slice $(SLICE_RUN) --top $(TOP_RUN)
 
 .PHONY: ir-sum
+
+# worst setup and hold slack between clk and cfg_clk at the top, on its sign-off run's own database and
+# parasitics, from which the Integration notes give the skew allowed between the two clock pins
+cross_clock_session = { XCLK_RUN=$(TOP_RUN) XCLK_CORNER=$(1) openroad -no_splash -no_init -threads $(FLAT_THREADS) \
+  -exit $(ROOT)/scripts/cross_clock_slack.tcl > $(FLAT_BUILD)/logs/cross_clock_$(1).log 2>&1 && \
+  grep -h '^SLACK' $(FLAT_BUILD)/logs/cross_clock_$(1).log; } || { tail -3 $(FLAT_BUILD)/logs/cross_clock_$(1).log; failed=1; };
+
+cross-clock:
+	@mkdir -p $(FLAT_BUILD)/logs
+	@failed=0; $(foreach corner,$(FLAT_CORNERS),$(call cross_clock_session,$(corner))) exit $$failed
+
+.PHONY: cross-clock

@@ -72,6 +72,7 @@ grade() {
   step "flat_timing_$g" $a1 a1-flat-timing
   step "clock_report_$g" $a1 a1-clock-report
   step "ir_sum_$g" $a1 a1-ir-sum
+  step "cross_clock_$g" $a1 a1-cross-clock
   wait
 }
 
