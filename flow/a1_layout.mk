@@ -26,8 +26,8 @@ A1_TOP_SETTINGS := $(ROOT)/flow/top/settings.tcl
 A1_TOP_SETTINGS_BASE :=
 A1_VT := $(VT)
 A1_DONT_USE_SYNTH := $(DONT_USE_SYNTH)
-A1_RULES_SLICE := $(ROOT)/scripts/floorplan/iommu_slice.toml
-A1_RULES_TOP := $(ROOT)/scripts/floorplan/iommu_top.toml
+A1_RULES_SLICE := $(ROOT)/scripts/floorplan/iommu_slice_a1.toml
+A1_RULES_TOP := $(ROOT)/scripts/floorplan/iommu_top_a1.toml
 else ifeq ($(A1_GRADE),1100)
 A1_BUILD := $(ROOT)/build/a1_1100
 A1_SLICE_LEVEL := iommu_slice_1100_a1
@@ -39,8 +39,8 @@ A1_TOP_SETTINGS := $(ROOT)/flow/top/settings_1100_a1.tcl
 A1_TOP_SETTINGS_BASE := $(ROOT)/flow/top/settings_1100.tcl
 A1_VT := $(VT) SLVT
 A1_DONT_USE_SYNTH := $(DONT_USE_SYNTH) *_ASAP7_75t_SL
-A1_RULES_SLICE := $(ROOT)/scripts/floorplan/iommu_slice_1100.toml
-A1_RULES_TOP := $(ROOT)/scripts/floorplan/iommu_top_1100.toml
+A1_RULES_SLICE := $(ROOT)/scripts/floorplan/iommu_slice_1100_a1.toml
+A1_RULES_TOP := $(ROOT)/scripts/floorplan/iommu_top_1100_a1.toml
 else
 $(error A1_GRADE must be 1000 or 1100)
 endif
