@@ -299,22 +299,11 @@ Both levels of the 1,100 MHz grade sign off (SIGNOFF PASS in signoff-1100-1), an
 Stepping A1
 -----------
 
-Stepping A1 changes the slice's function in metal and vias only, at both grades. A prefetch fill that a slice registers while its ``ctl_prefetch`` register is 0 installs nothing (Interface specification, section Prefetch fills while prefetching is off). Software that clears PREFETCH_ENABLE, by a write or by a configuration reset, can rely on no prefetch fill installing a range entry later than 27 ``clk`` cycles, or 14 ``cfg_clk`` cycles, after the edge at which the register takes the new value. Prefetch misses asked for before that edge may still be sent and read, and their fills are dropped. At stepping A0 there is no such bound. Stepping A1 also has erratum A5, which A0 shares (section Errata below).
+Stepping A1 changes the slice's handling of prefetch fills while prefetching is off, at both grades. A prefetch fill that a slice registers while its ``ctl_prefetch`` register is 0 installs nothing (Interface specification, section Prefetch fills while prefetching is off). Software that clears PREFETCH_ENABLE, by a write or by a configuration reset, can rely on no prefetch fill installing a range entry later than 27 ``clk`` cycles, or 14 ``cfg_clk`` cycles, after the edge at which the register takes the new value. Prefetch misses asked for before that edge may still be sent and read, and their fills are dropped. At stepping A0 there is no such bound. Stepping A1 also fixes the three faults of stepping A0 that section Errata below gives.
 
-Each A1 macro takes its A0 macro's place unchanged. Every cell of the slice and of the top keeps its master and place, fill included, and so do the outline, notch, pins, pin layers and pin order. Sign-off's frozen check compares each A1 level with its A0 level's routed layout (ports, pins, pin order, outline and base layers), and counts no cell added, removed, resized or moved. The port budgets, clocks, corners and grid are those of the A0 level, and so are the top's layout, netlist and parasitics. Each A1 slice's timing views have the A0 views' 335 pins and 2,596 tables, and no delay, slew or constraint moved by more than 0.79 ps at 1,000 MHz or 0.47 ps at 1,100 MHz at any corner, nor the mean register latency by more than 0.03 ps (``make -f flow/a1.mk a1-views-compare``, bound 1 ps and 0.1 fF). The change takes three spare cells of the slice's group ``spare_1_0``, whose inputs leave the tie net, and the slice's routing changes on the nets that they join and the wires that the router moved beside them.
+The fixes add registers to the slice and to the walker, so each A1 macro is a new layout of its level, made with its A0 level's stages, constraints and settings, and every mask is made again. Each A1 macro takes its A0 macro's place: its outline, notch, pins, pin layers and pin order are those of the 1,000 MHz floorplans, which sign-off's frozen check confirms at both levels of both grades, and its SRAM places, grid, port strip and bumps are those of A0. The port budgets, clocks and corners are those of the A0 level. Release 1.2 made A1 in metal and vias alone, without the fixes, and its A1 macros are replaced by these.
 
-The masks that A1 makes again are the layers on which the A1 GDS differs from the A0 GDS, at both levels of both grades:
-
-======================= ==================================================
-level                   layers that differ
-======================= ==================================================
-``iommu_slice_a1``      V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
-``iommu_top_a1``        V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
-``iommu_slice_1100_a1`` V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
-``iommu_top_1100_a1``   V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
-======================= ==================================================
-
-The top's DEF is the A0 top's byte for byte, so its own cells and wires are unchanged, and the differences in its GDS are those inside the eight slice instances. M1, V0, M7 to M9 and every base layer are those of A0. The hand-off files of A1 carry ``_a1`` in their names (``iommu_top_a1.gds``, ``iommu_top_1100_a1_slow.lib`` and so on), and the cells inside keep the names ``iommu_top`` and ``iommu_slice``.
+The A1 slices' scan chains hold 1,740, 1,740, 1,740 and 1,738 flops at both grades, and the top's own ``clk`` chains 32 to 34 hold 2,129, 2,129 and 2,128 flops. Chain 35 keeps its 330 ``cfg_clk`` flops, and top chain 4\ *s* + *k* is chain *k* of slice *s*, as at A0. The hand-off files of A1 carry ``_a1`` in their names (``iommu_top_a1.gds``, ``iommu_top_1100_a1_slow.lib`` and so on), and the cells inside keep the names ``iommu_top`` and ``iommu_slice``.
 
 Errata
 ------

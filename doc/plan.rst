@@ -398,18 +398,20 @@ The spine split is taken from the released 1,000 MHz layouts timed flat at 0.909
 
 Two figures of the grade's layouts are not in the budgets. The top's registers were clocked about 18 ps after the slices' mean register at SS and about 17 ps before it at FF in release 1.0.1, since the top's tree and the slice trunk scale differently between the corners, and the top adds hold delay cells on the north ports, which take from their setup. The slice's flow therefore closes its north inputs 30 ps beyond their budgets (``ports(north_setup_margin)`` in the grade's slice settings), while sign-off, which has no such setting, times them at the budgets. The hold delay of ``req_vaddr``, ``req_len`` and ``req_write`` stands behind their port buffers in the slice (``ports(hold_delay)``), so that it does not also slow the P0 slot select from ``req_stream``, which passes through the same registers.
 
-Stepping A1: a metal-only change
---------------------------------
+Stepping A1
+-----------
 
-The released changed design is stepping A0 at both grades. Stepping A1 changes the slice's function in metal and vias only, in four levels: ``iommu_slice_a1`` and ``iommu_top_a1`` from the changed 1,000 MHz pair, and ``iommu_slice_1100_a1`` and ``iommu_top_1100_a1`` from the 1,100 MHz pair. Every cell of every level keeps its master and place, fill, taps and spares included, so only the metal and via masks are made again. The targets of each A1 level are those of its A0 level.
+The released changed design is stepping A0 at both grades. Stepping A1 changes the slice's handling of prefetch fills while prefetching is off, and fixes three faults of A0 in the slice's drain and in the walker (Integration notes, section Errata). It comes in four levels: ``iommu_slice_a1`` and ``iommu_top_a1`` at 1,000 MHz, and ``iommu_slice_1100_a1`` and ``iommu_top_1100_a1`` at 1,100 MHz. The fixes add registers at both levels, 4 in each slice and 85 in the walker, which the slice's spares cannot give and the top has none for, so each A1 level is laid out from the A1 RTL with its A0 level's stages, constraints and settings. Each keeps its A0 level's outline, pins, pin order, SRAM places, grid, notch, port strip and bumps, and so takes its place in the chip. Release 1.2 made A1 in metal and vias alone, from three spare cells of each slice, without the fixes.
 
-The change. A prefetch fill that a slice registers at its pin while its ``ctl_prefetch`` register is 0 is held in the fill queue as a faulted fill: it installs nothing, takes its turn and clears its stream's prefetch outstanding flag (Interface specification, section Prefetch fills while prefetching is off). The gate sits on the fault bit that the queue's slots store, written from the pin register, off the head and install logic that limits the 1,100 MHz slice. In the slice's netlist it is one function of four existing nets, the old fault bit's data net, two kind bits and ``ctl_prefetch_q``, which three spares realize. Each slice holds six groups of eight spares (NAND2, NOR2, AOI22, OAI22, INV, BUF, XOR2 and a scan flop), and the group ``spare_1_0`` stands 26 to 28 um from the fault-bit flops at both grades.
+The change. A prefetch fill that a slice registers at its pin while its ``ctl_prefetch`` register is 0 is held in the fill queue as a faulted fill: it installs nothing, takes its turn and clears its stream's prefetch outstanding flag (Interface specification, section Prefetch fills while prefetching is off). The gate sits on the fault bit that the queue's slots store, written from the pin register, off the head and install logic that limits the 1,100 MHz slice.
 
 The bound that software can rely on after a write that clears PREFETCH_ENABLE counts the spine's register stages and the longest wait of a fill that entered the queue before the fall. With the write edge as edge 0, the walker's register takes the value at edge 1 and each slice's at edge 2, so a prefetch fill registered at the pin at edge 1 is the last to be kept. Ahead of it the queue can hold the page fills of at most three streams, since a request must enter P0 in each cycle that a page fill waits, and with a page miss of all four streams outstanding no stream sends one. Each page fill waits up to 8 cycles for an idle TLB cycle and pops on the ninth edge after it reached the head. Registered at edges -2 to 0, they pop at edges 8, 17 and 26, and the prefetch fill installs at edge 27. Fills that the queue took earlier have waited already, and the prefetch fills ahead take one edge each, so no later install is reachable. The bound is 27 ``clk`` cycles, or 14 ``cfg_clk`` cycles. A configuration reset clears PREFETCH_ENABLE at its fourth ``cfg_clk`` edge with ``cfg_rst_n`` low, which starts the same bound.
 
-The bound is proved on the A1 slice RTL with a model checker (``formal/a1_bound``, run by ``flow/a1_bound.mk``), for every input sequence that the walker's side allows. The gate: a prefetch fill pushed into the queue while the slice's ``ctl_prefetch`` register reads 0 installs nothing, and the same property fails on the A0 RTL (``a1-gate-proof``, by property-directed reachability). The wait: a prefetch fill that installs does so at most 25 edges after its push, so a fill pushed at edge 2 installs at edge 27 at the latest (``a1-bound-proof``). That proof is a k-induction in three steps. Invariants of the fill queue, the miss flags, the replay queues and the streams that wait for a demand fill come first. Next, the queue holds at most 25 edges of wait whenever a prefetch fill arrives, counting each page fill at 9 edges less what it has already waited as the head and every other fill at 1. Last comes the wait itself. A cover reaches an install 25 edges after the push, behind three page fills each held 8 cycles, and the assertion with 24 edges fails on that trace at step 53 (``a1-bound-cover``, ``a1-bound-bad-input-test``). The proof stands the walker in by assumptions at the slice's pins, read from the walker's RTL and not proved at the top: one fill for each open miss of its kind and stream, no fill of kind 3, and at least 6 edges for a prefetch fill and 13 for a demand fill from the walker's pin register taking the miss to the slice's taking the fill. It frees the range cache's and TLB's lookup results and the predictors' outputs, which only widens the behaviour that it covers.
+The bound is proved on the A1 slice RTL with a model checker (``formal/a1_bound``, run by ``flow/a1_bound.mk``), for every input sequence that the walker's side allows. The gate: a prefetch fill pushed into the queue while the slice's ``ctl_prefetch`` register reads 0 installs nothing, proved by property-directed reachability, and the same property fails on the A0 RTL at step 15 of a bounded model check (``a1-gate-proof``). The wait: a prefetch fill that installs does so at most 25 edges after its push, so a fill pushed at edge 2 installs at edge 27 at the latest (``a1-bound-proof``). That proof is a k-induction in three steps. Invariants of the fill queue, the miss flags, the replay queues and the streams that wait for a demand fill come first. Next, the queue holds at most 25 edges of wait whenever a prefetch fill arrives, counting each page fill at 9 edges less what it has already waited as the head and every other fill at 1. Last comes the wait itself. A cover reaches an install 25 edges after the push, behind three page fills each held 8 cycles, and the assertion with 24 edges fails on that trace at step 53 (``a1-bound-cover``, ``a1-bound-bad-input-test``). The proof stands the walker in by assumptions at the slice's pins, read from the walker's RTL and not proved at the top: one fill for each open miss of its kind and stream, no fill of kind 3, and at least 6 edges for a prefetch fill and 13 for a demand fill from the walker's pin register taking the miss to the slice's taking the fill. It frees the range cache's and TLB's lookup results and the predictors' outputs, which only widens the behaviour that it covers.
 
-Rules of the change. Against the released routed layout of its A0 level, each A1 level keeps its cells, places, fill, ports, pins, pin order and outline (sign-off's frozen check with base layers), and adds, removes, resizes and moves no cell, so timing, hold included, is met by the choice of spares and the routing alone. The A1 netlist is proved equal to the synthesized A1 RTL, the scan chains are unchanged, and each A1 GDS differs from its A0 GDS on metal and via layers only. The top changes only where its routing must, and with the slice's pins and abstract unchanged it does not change.
+The fixes. A demand fill with ``fill_fault`` decides its request's result, which leaves through a replay of the request. The miss unit records the epoch of the edge at which that fill takes its turn, for each stream, and the replay enters P1 with it, so the drain waits for the result from the fill on, and ``inv_ack`` also waits while a stream's head holds a fault of the old epoch. A lookup that an invalidation starts again takes DESC_BASE, DESC_COUNT and ROOT again, from its own clock gate, while the request's page, stream and slice keep theirs. The miss arbiter's dispatch register takes DESC_BASE, DESC_COUNT and ROOT at the edge whose grant read ENABLE, from a clock gate enabled by the grant, and both engines start from that copy, so no lookup can take values of another cycle than its grant's.
+
+Rules of the stepping. Each A1 level keeps the ports, pins, pin order and outline of the 1,000 MHz floorplans (sign-off's frozen check), and is held to its A0 level's targets. The A1 netlist is proved equal to the A1 RTL, and the scan chains take the new registers as the stitching places them. The locked A1 limits keep the metal-only stepping's bound of no cell added, removed, resized or moved, which a level laid out again cannot meet, so those four goals stand as pending rows.
 
 RTL freeze
 ----------
