@@ -53,6 +53,11 @@ readme-picture-1100:
 	$(MAKE) -f flow/grade_1100.mk grade-top-routed-picture
 	convert build/grade_1100/top/iommu_top_routed.png -resize 1400x doc/images/iommu_top_1100.png
 
+# the picture of the 1,000 MHz A1 top's routed layout, for the README
+readme-picture-a1:
+	$(MAKE) -f flow/a1_layout.mk A1_GRADE=1000 a1-top-routed-picture
+	convert build/a1/top/iommu_top_routed.png -resize 1400x doc/images/iommu_top_a1.png
+
 # every level to GDS, then sign-off and the project's own checks
 signoff:
 	bash scripts/signoff_all.sh
@@ -69,7 +74,7 @@ signoff-a1:
 grade-%:
 	$(MAKE) -f flow/grade_1100.mk $@
 
-.PHONY: ci bench model designs check-floorplan test-check-floorplan scan-shift xcheck flat-timing clock-report ir-sum readme-picture readme-picture-1100 signoff signoff-1100 signoff-a1
+.PHONY: ci bench model designs check-floorplan test-check-floorplan scan-shift xcheck flat-timing clock-report ir-sum readme-picture readme-picture-1100 readme-picture-a1 signoff signoff-1100 signoff-a1
 
 # the change of the slice and the top closed again with it
 include flow/eco_top.mk
