@@ -231,6 +231,7 @@ set_max_transition [expr {$eco(slew_limit) * (1 - $eco(slew_margin) / 100.0)}] [
 unset_case_analysis [get_ports $scan(test_ports)]
 set resized 0
 set unsized {}
+set buffered {}
 for {set round 0} {$round < 3} {incr round} {
     set drivers {}
     set block_pins {}
@@ -264,6 +265,28 @@ for {set round 0} {$round < 3} {incr round} {
                 lappend touched [$net getName]
                 incr resized
             }
+            continue
+        }
+        # a logic gate that drives a wide net, such as the join of scan_en and test_mode into every clock gate's
+        # test enable, keeps its cell, which holds case analysis, and drives its loads through a buffer at their middle
+        if {$eco(gate_slew_buffer) && ![string match BUF* $master] && ![dict exists $buffered $name]} {
+            set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+            set loads {}
+            set xs 0
+            set ys 0
+            foreach other [$net getITerms] {
+                if {![$other isInputSignal]} continue
+                lappend loads [escaped "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+                lassign [$other getAvgXY] - x y
+                set xs [expr {$xs + $x}]
+                set ys [expr {$ys + $y}]
+            }
+            set count [llength $loads]
+            set buffer [insert_buffer -buffer_cell $eco(slew_buffer) -load_pins [get_pins $loads] \
+                -location [list [ord::dbu_to_microns [expr {$xs / $count}]] [ord::dbu_to_microns [expr {$ys / $count}]]] \
+                -buffer_name eco_slew -net_name eco_slew]
+            dict set buffered $name 1
+            incr resized
             continue
         }
         if {![regexp {^(BUF\w+?)_(ASAP7_75t_\w+)$} $master -> size flavour] || [set step [lsearch $eco(slew_sizes) $size]] < 0 \

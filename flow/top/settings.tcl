@@ -116,3 +116,5 @@ set eco(slew_sizes) {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 # a slice output that leaves less gets a buffer this far under its pin
 set eco(slew_buffer) BUFx6f_ASAP7_75t_L
 set eco(slew_drop) 1.5
+# a logic gate whose routed net reads over the slew limit may get a buffer at the middle of its loads
+set eco(gate_slew_buffer) 0
