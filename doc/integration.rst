@@ -103,7 +103,16 @@ port          func        shift       relation
 ``cfg_clk``   500 MHz     100 MHz     from the same source as ``clk``, for the AXI4-Lite port
 ============= =========== =========== ==============================================================
 
-In func mode each rising edge of ``cfg_clk`` must coincide with every second rising edge of ``clk`` at the macro's pins. In shift mode the two clocks are in phase. The phase of ``cfg_clk`` must be fixed by the way it is generated, not by the state of a divider after a reset. Paths between the clocks are timed as synchronous paths of one ``clk`` period, and the macro builds both trees to the same insertion delay from its pins, so any skew between the two pins is taken directly from those paths.
+In func mode each rising edge of ``cfg_clk`` must coincide with every second rising edge of ``clk`` at the macro's pins. In shift mode the two clocks are in phase. The phase of ``cfg_clk`` must be fixed by the way it is generated, not by the state of a divider after a reset. Paths between the clocks have no synchronizer. They are timed as synchronous paths of one ``clk`` period with the two pins' edges at the same time, and the top's timing model does not hold them, so the chip must keep the skew between the two pins within the bounds below. A ``cfg_clk`` edge later than its ``clk`` edge takes from the hold of the paths from ``clk`` to ``cfg_clk`` and from the setup of those back, and an earlier one the reverse. The bounds are the worst slacks of those paths at SS and FF in the sign-off timing of the A1 tops (run signoff-a1-3, ``make -f flow/a1_layout.mk a1-cross-clock``, which reads each sign-off run's own database and parasitics). The A0 tops' paths were not measured.
+
+===================== ===================== ===================== ======================================
+level                 ``cfg_clk`` late by   ``cfg_clk`` early by  limited by
+===================== ===================== ===================== ======================================
+``iommu_top_a1``      at most 50.2 ps       at most 39.7 ps       hold at FF, each way
+``iommu_top_1100_a1`` at most 56.4 ps       at most 28.6 ps       hold at FF, each way
+===================== ===================== ===================== ======================================
+
+Each of the top's two trees is delayed to the slices' mean register arrival, and they do not meet it alike. In the flat clock report of run signoff-a1-3 the mean insertion at the top's ``clk`` registers is 344.8 ps and at its ``cfg_clk`` registers 350.8 ps at FF, and 555.4 and 542.0 ps at SS, at 1,000 MHz (341.5 and 348.4 ps at FF, 549.9 and 534.0 ps at SS, at 1,100 MHz), so the two trees differ by up to 13.3 ps (16.0 ps). Those differences are inside the paths' slack above, which is timed on the built trees. The tightest paths run from DESC_BASE into the lookup engines' copies, which a lookup started again takes, and from the walker's fault record into FAULT_PAGE.
 
 Slice insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
