@@ -32,33 +32,33 @@ iommu_slice_1100,wire_length_um,176575
 iommu_slice_1100_a1,bench_hit_latency_cycles,4
 iommu_slice_1100_a1,bench_invalidation_cycles,3
 iommu_slice_1100_a1,bench_translations_per_kcycle,1000
-iommu_slice_1100_a1,cell_area_um2,4225.84
+iommu_slice_1100_a1,cell_area_um2,4277.86
 iommu_slice_1100_a1,core_area_um2,10469.6
 iommu_slice_1100_a1,die_area_um2,11430.7
 iommu_slice_1100_a1,excepted_endpoints,0
 iommu_slice_1100_a1,exceptions,4
-iommu_slice_1100_a1,hold_slack_ns,0.005783
+iommu_slice_1100_a1,hold_slack_ns,0.00844
 iommu_slice_1100_a1,period_ns,0.909
-iommu_slice_1100_a1,power_mw,28.9493
-iommu_slice_1100_a1,setup_slack_ns,0.023744
-iommu_slice_1100_a1,synth_cells,17894
-iommu_slice_1100_a1,timed_endpoints,28788
-iommu_slice_1100_a1,wire_length_um,176692
+iommu_slice_1100_a1,power_mw,28.9373
+iommu_slice_1100_a1,setup_slack_ns,0.029006
+iommu_slice_1100_a1,synth_cells,17838
+iommu_slice_1100_a1,timed_endpoints,28804
+iommu_slice_1100_a1,wire_length_um,175308
 iommu_slice_a1,bench_hit_latency_cycles,4
 iommu_slice_a1,bench_invalidation_cycles,3
 iommu_slice_a1,bench_translations_per_kcycle,1000
-iommu_slice_a1,cell_area_um2,4209.35
+iommu_slice_a1,cell_area_um2,4199.42
 iommu_slice_a1,core_area_um2,10469.6
 iommu_slice_a1,die_area_um2,11430.7
 iommu_slice_a1,excepted_endpoints,0
 iommu_slice_a1,exceptions,4
-iommu_slice_a1,hold_slack_ns,0.010362
+iommu_slice_a1,hold_slack_ns,0.010264
 iommu_slice_a1,period_ns,1
-iommu_slice_a1,power_mw,26.1444
-iommu_slice_a1,setup_slack_ns,0.031048
-iommu_slice_a1,synth_cells,17809
-iommu_slice_a1,timed_endpoints,28788
-iommu_slice_a1,wire_length_um,177725
+iommu_slice_a1,power_mw,26.2054
+iommu_slice_a1,setup_slack_ns,0.030463
+iommu_slice_a1,synth_cells,17640
+iommu_slice_a1,timed_endpoints,28804
+iommu_slice_a1,wire_length_um,175821
 iommu_slice_eco,bench_hit_latency_cycles,4
 iommu_slice_eco,bench_invalidation_cycles,3
 iommu_slice_eco,bench_translations_per_kcycle,1000
@@ -109,35 +109,35 @@ iommu_top_1100,wire_length_um,581002
 iommu_top_1100_a1,bench_hit_latency_cycles,4
 iommu_top_1100_a1,bench_invalidation_cycles,3
 iommu_top_1100_a1,bench_translations_per_kcycle,1000
-iommu_top_1100_a1,cell_area_um2,6040.07
+iommu_top_1100_a1,cell_area_um2,5380.25
 iommu_top_1100_a1,core_area_um2,164597
 iommu_top_1100_a1,die_area_um2,167915
 iommu_top_1100_a1,excepted_endpoints,4
 iommu_top_1100_a1,exceptions,8
-iommu_top_1100_a1,hold_slack_ns,0.005308
+iommu_top_1100_a1,hold_slack_ns,0.002305
 iommu_top_1100_a1,max_delays_ns,2.727
 iommu_top_1100_a1,period_ns,0.909
-iommu_top_1100_a1,power_mw,239.747
-iommu_top_1100_a1,setup_slack_ns,0.025104
-iommu_top_1100_a1,synth_cells,19132
-iommu_top_1100_a1,timed_endpoints,31610
-iommu_top_1100_a1,wire_length_um,581002
+iommu_top_1100_a1,power_mw,239.199
+iommu_top_1100_a1,setup_slack_ns,0.025403
+iommu_top_1100_a1,synth_cells,19878
+iommu_top_1100_a1,timed_endpoints,31752
+iommu_top_1100_a1,wire_length_um,585030
 iommu_top_a1,bench_hit_latency_cycles,4
 iommu_top_a1,bench_invalidation_cycles,3
 iommu_top_a1,bench_translations_per_kcycle,1000
-iommu_top_a1,cell_area_um2,5773.67
+iommu_top_a1,cell_area_um2,5601.99
 iommu_top_a1,core_area_um2,164597
 iommu_top_a1,die_area_um2,167915
 iommu_top_a1,excepted_endpoints,4
 iommu_top_a1,exceptions,8
-iommu_top_a1,hold_slack_ns,0.000708
+iommu_top_a1,hold_slack_ns,0.008238
 iommu_top_a1,max_delays_ns,3
 iommu_top_a1,period_ns,1
-iommu_top_a1,power_mw,216.708
-iommu_top_a1,setup_slack_ns,0.020553
-iommu_top_a1,synth_cells,18937
-iommu_top_a1,timed_endpoints,31610
-iommu_top_a1,wire_length_um,579428
+iommu_top_a1,power_mw,216.819
+iommu_top_a1,setup_slack_ns,0.021512
+iommu_top_a1,synth_cells,19464
+iommu_top_a1,timed_endpoints,31752
+iommu_top_a1,wire_length_um,576618
 iommu_top_eco,bench_hit_latency_cycles,4
 iommu_top_eco,bench_invalidation_cycles,3
 iommu_top_eco,bench_translations_per_kcycle,1000
