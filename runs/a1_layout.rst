@@ -111,3 +111,17 @@ The bound's proof
 -----------------
 
 The slice RTL changed in the miss unit, the range cache and the invalidation unit, so every task of ``formal/a1_bound`` ran again on the A1 sources with the fixes (commit f731df6 and after, development checkout, on a loaded machine): the gate passed by PDR, the gate on the A0 RTL failed at step 15 by bounded model checking, the cover reached an install 25 edges after its push at step 53 (57 min), the lemmas (depth 2), the queue's wait at a prefetch fill's arrival (depth 12, 991 s) and the wait (depth 2) passed by k-induction, and the bound of 24 edges failed at step 53, as it must. The cover and the 24-edge task ran beside each other with two jobs, the arrival and the wait one after the other.
+
+The test-enable net
+-------------------
+
+Commit 3c2857b lets the fix stage drive a logic gate's slow net through a buffer at the middle of its loads, for the 1,000 MHz A1 top alone (``eco(gate_slew_buffer)``). The top was built again with that fix-stage change from the A1 RTL in a development checkout. The fix stage then left no driver as it was (``slew: 13 drivers sized up or buffered at a slice pin, 0 left as they were ()``), and its own report kept one spine repeater's input 2.5 ps over the stage's margin of 304 ps, under the limit of 320 ps. The flow read +14.7 ps of setup and +8.7 ps of hold. A partial sign-off run of that layout passed the two checks that it ran:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1227 s
+   PASS  slack        36 of 36 items passed, 1228 s
+   figures: period_ns=1 setup_slack_ns=0.021848 hold_slack_ns=0.008376
+   SIGNOFF PARTIAL iommu_top_a1 (not signed off): 2 passed; not run: lock, design, bench, ...
+
+No other check ran on it, and ``make signoff-a1`` was not run on commit 3c2857b.
