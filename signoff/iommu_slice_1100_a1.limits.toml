@@ -3,9 +3,8 @@ kit = "asap7"
 cells = 46000                      # twice the estimate of 23,000
 
 # stepping A1 of the 1,100 MHz speed grade of the slice, whose outline, pins and
-# memories are those of the 1,000 MHz slice: the function changes in metal and
-# vias only, so every cell keeps its master and place (the figures below come
-# from the frozen check against the A0 routed layout)
+# memories are those of the 1,000 MHz slice, laid out again from the A1 RTL, so
+# its cells change and the limits are those of the grade's slice
 
 [limits]
 ir_drop_pct = 0.8                  # this level's share of the 3% a rail
@@ -41,19 +40,3 @@ max = 7
 [[goal]]
 figure = "die_area_um2"
 max = 11431
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0

@@ -6,7 +6,7 @@ synth = "build/a1_1100/slice/synth/iommu_slice.v"
 def = "build/a1_1100/slice/final/iommu_slice.def"
 gds = "build/a1_1100/slice/final/iommu_slice.gds"
 
-# stepping A1 is laid out again with its rtl fixes, so its cells change (signoff/pending); it takes
+# stepping A1 is laid out again with its rtl fixes, so its cells change; it takes
 # the released slice's place, keeping the 1,000 MHz floorplan's outline and pins
 [frozen]
 start = "build/slice/2_floorplan.def"

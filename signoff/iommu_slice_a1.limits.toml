@@ -2,9 +2,9 @@ kind = "block"
 kit = "asap7"
 cells = 46000                      # twice the estimate of 23,000
 
-# stepping A1 of the slice after its engineering change: the function changes
-# in metal and vias only, so every cell keeps its master and place (the
-# figures below come from the frozen check against the A0 routed layout)
+# stepping A1 of the slice after its engineering change, laid out again from
+# the A1 RTL in the released slice's outline and pins, so its cells change and
+# the limits are those of the changed slice
 
 [limits]
 ir_drop_pct = 0.8                  # this level's share of the 3% a rail
@@ -40,19 +40,3 @@ max = 7
 [[goal]]
 figure = "die_area_um2"
 max = 11431
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0

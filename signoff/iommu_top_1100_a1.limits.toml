@@ -6,9 +6,8 @@ cells = 30000                      # the top's own logic; twice the estimate of 
 # The grade keeps the 1,000 MHz top's notched outline, pins and bumps and sits
 # beside the same neighbours, so the port budgets are the specification's
 # delays outside the block, unchanged in picoseconds; cfg_clk is clk / 2. A1
-# changes the function in metal and vias only, so every cell keeps its master
-# and place (the figures below come from the frozen check against the A0
-# routed layout).
+# is laid out again from the A1 RTL, so its cells change and the limits are
+# those of the grade's top.
 
 [limits]
 ir_drop_pct = 2.2                  # this level's share of the 3% a rail
@@ -105,19 +104,3 @@ max = 4
 [[goal]]
 figure = "die_area_um2"
 max = 168000
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0

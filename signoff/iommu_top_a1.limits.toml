@@ -3,9 +3,8 @@ kit = "asap7"
 cells = 30000                      # the top's own logic; twice the estimate of 15,000
 
 # stepping A1 of the top after the slice's engineering change, holding eight
-# A1 slices: the function changes in metal and vias only, so every cell keeps
-# its master and place (the figures below come from the frozen check against
-# the A0 routed layout)
+# A1 slices, laid out again from the A1 RTL in the released top's outline and
+# pins, so its cells change and the limits are those of the changed top
 
 [limits]
 ir_drop_pct = 2.2                  # this level's share of the 3% a rail
@@ -103,19 +102,3 @@ max = 4
 [[goal]]
 figure = "die_area_um2"
 max = 168000
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0

@@ -8,7 +8,7 @@ synth = "build/a1/top/synth/iommu_top.v"
 def = "build/a1/top/final/iommu_top.def"
 gds = "build/a1/top/final/iommu_top.gds"
 
-# stepping A1 is laid out again with its rtl fixes, so its cells change (signoff/pending); it takes
+# stepping A1 is laid out again with its rtl fixes, so its cells change; it takes
 # the released top's place, keeping the 1,000 MHz floorplan's outline and pins
 [frozen]
 start = "build/top/2_floorplan.def"
