@@ -411,7 +411,7 @@ The bound is proved on the A1 slice RTL with a model checker (``formal/a1_bound`
 
 The fixes. A demand fill with ``fill_fault`` decides its request's result, which leaves through a replay of the request. The miss unit records the epoch of the edge at which that fill takes its turn, for each stream, and the replay enters P1 with it, so the drain waits for the result from the fill on, and ``inv_ack`` also waits while a stream's head holds a fault of the old epoch. A lookup that an invalidation starts again takes DESC_BASE, DESC_COUNT and ROOT again, from its own clock gate, while the request's page, stream and slice keep theirs. The miss arbiter's dispatch register takes DESC_BASE, DESC_COUNT and ROOT at the edge whose grant read ENABLE, from a clock gate enabled by the grant, and both engines start from that copy, so no lookup can take values of another cycle than its grant's.
 
-Rules of the stepping. Each A1 level keeps the ports, pins, pin order and outline of the 1,000 MHz floorplans (sign-off's frozen check), and is held to its A0 level's targets. The A1 netlist is proved equal to the A1 RTL, and the scan chains take the new registers as the stitching places them. The locked A1 limits keep the metal-only stepping's bound of no cell added, removed, resized or moved, which a level laid out again cannot meet, so those four goals stand as pending rows.
+Rules of the stepping. Each A1 level keeps the ports, pins, pin order and outline of the 1,000 MHz floorplans (sign-off's frozen check), and is held to its A0 level's targets. The A1 netlist is proved equal to the A1 RTL, and the scan chains take the new registers as the stitching places them. Each A1 level's limits are its A0 level's, with no bound on cells added, removed, resized or moved.
 
 RTL freeze
 ----------

@@ -223,7 +223,7 @@ iommu_slice_1100.odb, .def     the grade slice's final database and its DEF
 iommu_slice_1100_budgets.rst   the grade slice's port budgets, from the Design plan's section on the grade
 iommu_top_a1.*                 stepping A1 of the top, holding eight A1 slices, the same set of files as iommu_top.*
 iommu_slice_a1.*               stepping A1 of the slice, the same set of files as iommu_slice.*
-iommu_slice_a1.odb, .def       the A1 slice's final database, after its spares were rewired, and its DEF
+iommu_slice_a1.odb, .def       the A1 slice's final database and its DEF
 iommu_top_1100_a1.*            stepping A1 of the 1,100 MHz top, the same set of files as iommu_top.*
 iommu_slice_1100_a1.*          stepping A1 of the 1,100 MHz slice, the same set of files as iommu_slice.*
 iommu_slice_1100_a1.odb, .def  the A1 grade slice's final database and its DEF
@@ -233,9 +233,10 @@ The 1,100 MHz grade runs clk at 0.909 ns and cfg_clk at clk/2 (550 MHz), and tak
 place: outline, notch, pins, pin layers and pin order are the same, and its cells keep the names iommu_top
 and iommu_slice, so a library holds one grade or the other. Its shift mode is that of 1,000 MHz.
 
-Stepping A1 changes the slice's function in metal and vias only. Each A1 macro has the cells, places, outline,
-pins and pin order of its A0 macro, and takes the A0 macro's place with the same port budgets. The masks that
-A1 makes again are listed in the Integration notes.
+Stepping A1 changes the slice's handling of prefetch fills while prefetching is off and fixes three faults of A0
+in the slice and the walker (Integration notes, sections Stepping A1 and Errata). Each A1 macro is a new layout
+of its level, so every mask is made again; it keeps the outline, notch, pins, pin layers and pin order of its A0
+macro, and takes the A0 macro's place with the same port budgets.
 
 The kit has one set of extraction rules, so each SPEF serves the slow, typical and fast corners.
 The top's abstract is as large as the outline's bounding box, since the kit's technology LEF has no OVERLAP layer.
