@@ -1,6 +1,6 @@
 --- a/tb/iommu_tb.sv
 +++ b/tb/iommu_tb.sv
-@@ -3800,6 +3800,257 @@
+@@ -3800,6 +3800,259 @@
        latency_probe();
      endtask
  
@@ -172,9 +172,11 @@
 +               model_now.desc_count, from_edge("write", lag), first, second);
 +    endtask
 +
++    // the second array lies near the top of the address space, so that the
++    // upper bits of DESC_BASE are 1 in some lookup
 +    task restart_array_sweep();
 +      restart_array_trial(2, 44'h6_2000_0000, 2);
-+      restart_array_trial(5, 44'h6_4000_0040, 4);
++      restart_array_trial(5, 44'hFFE_4000_0040, 4);
 +
 +      // streams on readable ranges of the moved array
 +      for (int s = 0; s < 8; s++)
@@ -258,7 +260,7 @@
      task run_test();
        case (test_name)
          "workload": test_workload();
-@@ -3812,6 +4063,10 @@
+@@ -3812,6 +4065,10 @@
          "reset_both": test_reset_both();
          "late_prefetch": test_late_prefetch();
          "a1_prefetch_gate": test_a1_prefetch_gate();
