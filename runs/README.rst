@@ -58,6 +58,9 @@ a1-layout R            fix stage, reachable ends first         -15.3          -5
 a1-layout H            fix stage, hold on extracted wires      +16.0          0         +7.1     0         0         1419.88 x 118.26 um      a1_layout.rst
 signoff-a1-3           make signoff-a1, A1 laid out (11)       +21.5          0         +2.3     0         0         1419.88 x 118.26 um      a1_layout.rst
 a1-layout S            sign-off electrical, slack, 1,000 top   +21.8          0         +8.4     0         0         1419.88 x 118.26 um      a1_layout.rst
+signoff-a1-4           make signoff-a1, every A1 level PASS    +21.8          0         +2.3     0         0         1419.88 x 118.26 um      a1_signoff.rst
+signoff-all-11         make signoff, every level PASS          +20.6          0         +0.9     0         0         1419.88 x 118.26 um      a1_signoff.rst
+signoff-1100-2         make signoff-1100, both levels PASS     +25.1          0         +5.3     0         0         1419.88 x 118.26 um      a1_signoff.rst
 ====================== ======================================= ============== ========= ======== ========= ========= ======================== ============================
 
 (1) Ideal clocks, before hold repair. (2) Trial global route at placement. (3) All at the notch's pins, each of which touched the notch's obstruction at the die's edge; sign-off's own routing check found none. From top-route-4 the router reports none. (4) Sign-off's routing check, wires within 72 nm of the notch floor once the obstruction was drawn back along the whole edge; the router reported none. (5) The router's markers; sign-off's routing check was ended with the run and gave no verdict. (6) The router's markers; sign-off's routing check found 2 wires within 72 nm of the notch's east wall. (7) Sign-off's routing check alone on its routed DEF passed (a partial run). (8) The two top-level sign-offs were ended by the out-of-memory killer and run again; the changed top passed whole, the top in one run up to its constraints' check and in partial runs after it. Figures on the same layouts as signoff-all-8. (9) The worst of the four A1 levels (``iommu_top_a1``). Both A1 slices passed the release bars; both A1 tops failed them on the two pending 'tool:' rows alone (frozen, goals). (10) Without the release bars: both A1 slices SIGNOFF PASS, both A1 tops SIGNOFF OPEN on the same two rows; 49 of 51 steps, the two others lost to a race in the script and passed when run again. (11) The worst of the four A1 levels laid out again with the RTL fixes. Both A1 slices and the 1,100 MHz top SIGNOFF OPEN on the cell bounds of the locked A1 limits alone (pending); the 1,000 MHz top SIGNOFF FAIL on electrical, slew at 13 clock gates' test enables.

@@ -125,19 +125,19 @@ iommu_top_1100_a1,wire_length_um,585030
 iommu_top_a1,bench_hit_latency_cycles,4
 iommu_top_a1,bench_invalidation_cycles,3
 iommu_top_a1,bench_translations_per_kcycle,1000
-iommu_top_a1,cell_area_um2,5601.99
+iommu_top_a1,cell_area_um2,5602.19
 iommu_top_a1,core_area_um2,164597
 iommu_top_a1,die_area_um2,167915
 iommu_top_a1,excepted_endpoints,4
 iommu_top_a1,exceptions,8
-iommu_top_a1,hold_slack_ns,0.008238
+iommu_top_a1,hold_slack_ns,0.008376
 iommu_top_a1,max_delays_ns,3
 iommu_top_a1,period_ns,1
-iommu_top_a1,power_mw,216.819
-iommu_top_a1,setup_slack_ns,0.021512
+iommu_top_a1,power_mw,216.818
+iommu_top_a1,setup_slack_ns,0.021848
 iommu_top_a1,synth_cells,19464
 iommu_top_a1,timed_endpoints,31752
-iommu_top_a1,wire_length_um,576618
+iommu_top_a1,wire_length_um,576673
 iommu_top_eco,bench_hit_latency_cycles,4
 iommu_top_eco,bench_invalidation_cycles,3
 iommu_top_eco,bench_translations_per_kcycle,1000
