@@ -103,16 +103,33 @@ port          func        shift       relation
 ``cfg_clk``   500 MHz     100 MHz     from the same source as ``clk``, for the AXI4-Lite port
 ============= =========== =========== ==============================================================
 
-In func mode each rising edge of ``cfg_clk`` must coincide with every second rising edge of ``clk`` at the macro's pins. In shift mode the two clocks are in phase. The phase of ``cfg_clk`` must be fixed by the way it is generated, not by the state of a divider after a reset. Paths between the clocks have no synchronizer. They are timed as synchronous paths of one ``clk`` period with the two pins' edges at the same time, and the top's timing model does not hold them, so the chip must keep the skew between the two pins within the bounds below. A ``cfg_clk`` edge later than its ``clk`` edge takes from the hold of the paths from ``clk`` to ``cfg_clk`` and from the setup of those back, and an earlier one the reverse. The bounds are the worst slacks of those paths at SS and FF in the sign-off timing of the A1 tops (run signoff-a1-3, ``make -f flow/a1_layout.mk a1-cross-clock``, which reads each sign-off run's own database and parasitics). The A0 tops' paths were not measured.
+In func mode each rising edge of ``cfg_clk`` must coincide with every second rising edge of ``clk`` at the macro's pins. In shift mode the two clocks are in phase. The phase of ``cfg_clk`` must be fixed by the way it is generated, not by the state of a divider after a reset. Paths between the clocks have no synchronizer. They are timed as synchronous paths of one ``clk`` period with the two pins' edges at the same time, and the top's timing model does not hold them, so the chip must keep the skew between the two pins within the bounds below. A ``cfg_clk`` edge later than its ``clk`` edge takes from the hold of the paths from ``clk`` to ``cfg_clk`` and from the setup of those back, and an earlier one the reverse. The bounds are the worst slacks of those paths at SS and FF in the sign-off timing of each top (runs signoff-all-11, signoff-1100-2 and signoff-a1-4; ``make -f flow/flat.mk cross-clock``, and ``make -f flow/a1_layout.mk a1-cross-clock`` for the A1 pairs, each of which reads a sign-off run's own database and parasitics).
 
 ===================== ===================== ===================== ======================================
 level                 ``cfg_clk`` late by   ``cfg_clk`` early by  limited by
 ===================== ===================== ===================== ======================================
-``iommu_top_a1``      at most 50.2 ps       at most 39.7 ps       hold at FF, each way
+``iommu_top``         at most 63.2 ps       at most 51.2 ps       hold at FF, each way
+``iommu_top_eco``     at most 63.2 ps       at most 51.3 ps       hold at FF, each way
+``iommu_top_1100``    at most 38.9 ps       at most 35.0 ps       hold at FF, each way
+``iommu_top_a1``      at most 50.5 ps       at most 39.2 ps       hold at FF, each way
 ``iommu_top_1100_a1`` at most 56.4 ps       at most 28.6 ps       hold at FF, each way
 ===================== ===================== ===================== ======================================
 
-Each of the top's two trees is delayed to the slices' mean register arrival, and they do not meet it alike. In the flat clock report of run signoff-a1-3 the mean insertion at the top's ``clk`` registers is 344.8 ps and at its ``cfg_clk`` registers 350.8 ps at FF, and 555.4 and 542.0 ps at SS, at 1,000 MHz (341.5 and 348.4 ps at FF, 549.9 and 534.0 ps at SS, at 1,100 MHz), so the two trees differ by up to 13.3 ps (16.0 ps). Those differences are inside the paths' slack above, which is timed on the built trees. The tightest paths run from DESC_BASE into the lookup engines' copies, which a lookup started again takes, and from the walker's fault record into FAULT_PAGE.
+``iommu_top`` is the 1,000 MHz top before the change and ``iommu_top_eco`` the top closed again with the changed slices, which the hand-off ships as ``iommu_top``.
+
+Each of the top's two trees is delayed to the slices' mean register arrival, and they do not meet it alike. The flat clock report gives the mean insertion at the top's registers of each clock:
+
+===================== =============== =============== =============== =============== ===============
+level                 ``clk``, FF     ``cfg_clk``, FF ``clk``, SS     ``cfg_clk``, SS run
+===================== =============== =============== =============== =============== ===============
+``iommu_top``         335.2 ps        371.2 ps        564.8 ps        567.2 ps        signoff-all-11
+``iommu_top_eco``     335.2 ps        371.3 ps        564.9 ps        567.3 ps        signoff-all-11
+``iommu_top_1100``    355.9 ps        368.1 ps        559.7 ps        568.7 ps        signoff-1100-2
+``iommu_top_a1``      345.0 ps        350.7 ps        555.6 ps        541.9 ps        signoff-a1-4
+``iommu_top_1100_a1`` 341.5 ps        348.4 ps        549.9 ps        534.0 ps        signoff-a1-4
+===================== =============== =============== =============== =============== ===============
+
+The two trees differ by up to 36.0 ps at the A0 1,000 MHz tops, 12.2 ps at the A0 1,100 MHz top, and 13.7 ps and 16.0 ps at the A1 tops. Those differences are inside the paths' slack above, which is timed on the built trees. At A0 the tightest paths run from the walker's invalidation state and error record into the configuration registers and from INV_CMD's kind and INV_INDEX into the walker's invalidation unit; at A1 from DESC_BASE into the lookup engines' copies, which a lookup started again takes, and from the walker's fault record into the fault registers.
 
 Slice insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -301,18 +318,18 @@ Each SRAM is taken at 3.3 mW, its 3 mW at 1,000 MHz scaled with the clock. The g
 Status
 ------
 
-Every 1,000 MHz level signs off (SIGNOFF PASS in signoff-all-8): the slice and the top before the change, the changed slice, and the top closed again with the eight changed slices. Flat timing, the clock report, the sum of the IR drops, the scan shift and the four-state start pass on the final layouts of both pairs, and the router reports no marker on either top. Release 1.0.1 cut the changed levels' views (Runs, release-1-0-1).
+Every 1,000 MHz level signs off (SIGNOFF PASS in signoff-all-8, and again on the same layouts in signoff-all-11): the slice and the top before the change, the changed slice, and the top closed again with the eight changed slices. Flat timing, the clock report, the sum of the IR drops, the scan shift and the four-state start pass on the final layouts of both pairs, and the router reports no marker on either top. Release 1.0.1 cut the changed levels' views (Runs, release-1-0-1).
 
-Both levels of the 1,100 MHz grade sign off (SIGNOFF PASS in signoff-1100-1), and every own check of the project passes on the grade's pair. Release 1.1 adds the grade's views to the hand-off beside the 1,000 MHz ones, and every SDC of the hand-off now stands alone (Runs, release-1-1).
+Both levels of the 1,100 MHz grade sign off (SIGNOFF PASS in signoff-1100-1, and again on the same layouts in signoff-1100-2), and every own check of the project passes on the grade's pair. Release 1.1 adds the grade's views to the hand-off beside the 1,000 MHz ones, and every SDC of the hand-off now stands alone (Runs, release-1-1).
 
 Stepping A1
 -----------
 
 Stepping A1 changes the slice's handling of prefetch fills while prefetching is off, at both grades. A prefetch fill that a slice registers while its ``ctl_prefetch`` register is 0 installs nothing (Interface specification, section Prefetch fills while prefetching is off). Software that clears PREFETCH_ENABLE, by a write or by a configuration reset, can rely on no prefetch fill installing a range entry later than 27 ``clk`` cycles, or 14 ``cfg_clk`` cycles, after the edge at which the register takes the new value. Prefetch misses asked for before that edge may still be sent and read, and their fills are dropped. At stepping A0 there is no such bound. Stepping A1 also fixes the three faults of stepping A0 that section Errata below gives.
 
-The fixes add registers to the slice and to the walker, so each A1 macro is a new layout of its level, made with its A0 level's stages, constraints and settings, and every mask is made again. Each A1 macro takes its A0 macro's place: its outline, notch, pins, pin layers and pin order are those of the 1,000 MHz floorplans, which sign-off's frozen check confirms at both levels of both grades, and its SRAM places, grid, port strip and bumps are those of A0. The port budgets, clocks and corners are those of the A0 level. Release 1.2 made A1 in metal and vias alone, without the fixes, and its A1 macros are replaced by these.
+The fixes add registers to the slice and to the walker, so each A1 macro is a new layout of its level, made with its A0 level's stages, constraints and settings, and every mask is made again. Each A1 macro takes its A0 macro's place: its outline, notch, pins, pin layers and pin order are those of the 1,000 MHz floorplans, which sign-off's frozen check confirms at both levels of both grades, and its SRAM places, grid, port strip and bumps are those of A0. The port budgets, clocks and corners are those of the A0 level. Release 1.2 made A1 in metal and vias alone, without the fixes, and its A1 macros are replaced by these. All four A1 levels sign off against their A0 levels' limits (SIGNOFF PASS in signoff-a1-4), and every own check of the project passes on both A1 pairs.
 
-The A1 slices' scan chains hold 1,740, 1,740, 1,740 and 1,738 flops at both grades, and the top's own ``clk`` chains 32 to 34 hold 2,129, 2,129 and 2,128 flops. Chain 35 keeps its 330 ``cfg_clk`` flops, and top chain 4\ *s* + *k* is chain *k* of slice *s*, as at A0. The hand-off files of A1 carry ``_a1`` in their names (``iommu_top_a1.gds``, ``iommu_top_1100_a1_slow.lib`` and so on), and the cells inside keep the names ``iommu_top`` and ``iommu_slice``.
+In the scan shift of run signoff-a1-4, the A1 slices' scan chains hold 1,740, 1,740, 1,740 and 1,738 flops at both grades, and the top's own ``clk`` chains 32 to 34 hold 2,129, 2,129 and 2,128 flops. Chain 35 keeps its 330 ``cfg_clk`` flops, and top chain 4\ *s* + *k* is chain *k* of slice *s*, as at A0. The hand-off files of A1 carry ``_a1`` in their names (``iommu_top_a1.gds``, ``iommu_top_1100_a1_slow.lib`` and so on), and the cells inside keep the names ``iommu_top`` and ``iommu_slice``.
 
 Errata
 ------
