@@ -318,9 +318,9 @@ Each SRAM is taken at 3.3 mW, its 3 mW at 1,000 MHz scaled with the clock. The g
 Status
 ------
 
-Every 1,000 MHz level signs off (SIGNOFF PASS in signoff-all-8, and again on the same layouts in signoff-all-11): the slice and the top before the change, the changed slice, and the top closed again with the eight changed slices. Flat timing, the clock report, the sum of the IR drops, the scan shift and the four-state start pass on the final layouts of both pairs, and the router reports no marker on either top. Release 1.0.1 cut the changed levels' views (Runs, release-1-0-1).
+Every 1,000 MHz level signs off (SIGNOFF PASS in signoff-all-8, and again with the same figures in signoff-all-11): the slice and the top before the change, the changed slice, and the top closed again with the eight changed slices. Flat timing, the clock report, the sum of the IR drops, the scan shift and the four-state start pass on the final layouts of both pairs, and the router reports no marker on either top. Release 1.0.1 cut the changed levels' views (Runs, release-1-0-1).
 
-Both levels of the 1,100 MHz grade sign off (SIGNOFF PASS in signoff-1100-1, and again on the same layouts in signoff-1100-2), and every own check of the project passes on the grade's pair. Release 1.1 adds the grade's views to the hand-off beside the 1,000 MHz ones, and every SDC of the hand-off now stands alone (Runs, release-1-1).
+Both levels of the 1,100 MHz grade sign off (SIGNOFF PASS in signoff-1100-1, and again with the same figures in signoff-1100-2), and every own check of the project passes on the grade's pair. Release 1.1 adds the grade's views to the hand-off beside the 1,000 MHz ones, and every SDC of the hand-off now stands alone (Runs, release-1-1).
 
 Stepping A1
 -----------

@@ -67,7 +67,7 @@ signoff-all-11
    pass  eco_flat_timing, eco_clock_report, eco_ir_sum, floorplan_slice_eco, floorplan_top_eco, scan_shift_eco, xcheck_eco, utilization_eco, slvt_slice_eco, slvt_top_eco
    32 passed, 0 failed
 
-Every layout of the run has the DEF of the same level built at commit a52a86c, and its figures are those of signoff-all-10: setup +32.1 and +20.6 ps and hold +10.4 and +0.9 ps at the slice and the top, +31.1 and +20.5 ps and +10.4 and +0.8 ps at the changed slice and top, flat timing +32.0 ps of setup and +9.6 ps of hold on the frozen pair and +30.8 and +9.6 ps on the changed one, port skew 32.0 ps at FF, the IR sums 1.23% and 1.20%. ``runs/signoff.csv`` was left as it was. The slack between the clocks at both tops, by ``make -f flow/flat.mk cross-clock`` on each top's sign-off run after it ended:
+The slice, the top and the changed slice have the DEFs of the same levels built at commit a52a86c in the stopped runs of ``runs/a1_layout.rst`` (the changed top was not built there), and every level's figures are those of signoff-all-10: setup +32.1 and +20.6 ps and hold +10.4 and +0.9 ps at the slice and the top, +31.1 and +20.5 ps and +10.4 and +0.8 ps at the changed slice and top, flat timing +32.0 ps of setup and +9.6 ps of hold on the frozen pair and +30.8 and +9.6 ps on the changed one, port skew 32.0 ps at FF, the IR sums 1.23% and 1.20%. ``runs/signoff.csv`` was left as it was. The slack between the clocks at both tops, by ``make -f flow/flat.mk cross-clock`` on each top's sign-off run after it ended:
 
 .. code-block:: text
 
